@@ -1,0 +1,391 @@
+// Uniform load pipeline: stages P, A, T and D, then the result flops.
+// Stage P reads the predictor, picks the leader lane and forms every lane's set index. Stage A selects the leader's
+// set index and offset, addresses the tag macro and forms the full address. Stage T compares tags and lane offsets, and
+// stage D reads the quad from the banks and decides whether the load is delivered or diverted to the reissue queue.
+// Every stage advances on every clock; the only back-pressure is the registered req_ready.
+module uniform_pipe
+  import cfu_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // Request port
+  input  logic                     req_valid,
+  output logic                     req_ready,
+  input  logic [WAVE_W-1:0]        req_wave,
+  input  logic [DEST_W-1:0]        req_dest,
+  input  logic [PC_HASH_W-1:0]     req_pc_hash,
+  input  logic [ADDR_W-1:0]        req_base,
+  input  logic [LANES-1:0]         req_mask,
+  input  logic [LANES*32-1:0]      req_offset,
+
+  // Port holds
+  input  logic                     slot_claim,
+  input  logic                     queue_read_claim,
+  input  logic                     test_hold,
+  input  logic [QUEUE_PTR_W:0]     queue_free,
+  input  logic [WAVES-1:0]         wave_pending,
+
+  // Cache slot in stage A, tag result in stage T
+  output logic                     slot_owned,
+  output logic [SET_W-1:0]         lookup_set,
+  output logic [TAG_W-1:0]         lookup_tag,
+  input  logic                     lookup_hit,
+  output logic [1:0]               lookup_quad,
+
+  // Miss unit
+  output logic [LINE_ADDR_W-1:0]   stage_t_line,
+  output logic                     miss_request,
+  output logic [LINE_ADDR_W-1:0]   miss_line,
+
+  // Bank data in stage D
+  input  logic [LINE_W-1:0]        bank_line,
+
+  // Divert to the reissue queue in stage D
+  output logic                     stage_d_valid,
+  output logic                     divert_valid,
+  output logic [WAVE_W-1:0]        divert_wave,
+  output logic [DEST_W-1:0]        divert_dest,
+  output logic [PC_HASH_W-1:0]     divert_pc_hash,
+  output logic [ADDR_W-1:0]        divert_base,
+  output logic [LANES-1:0]         divert_mask,
+  output logic                     divert_predicted_uniform,
+  output logic [LANES*32-1:0]      divert_offset,
+
+  output logic                     pipe_empty,
+
+  // Scalar results and squashes
+  output logic                     sres_valid,
+  output logic [WAVE_W-1:0]        sres_wave,
+  output logic [DEST_W-1:0]        sres_dest,
+  output logic [LANES-1:0]         sres_lanes,
+  output logic [1:0]               sres_word,
+  output logic [127:0]             sres_data,
+  output logic                     squash_valid,
+  output logic [WAVE_W-1:0]        squash_wave,
+  output logic [DEST_W-1:0]        squash_dest
+);
+
+  // Stage valid bits
+  logic p_valid;
+  logic a_valid;
+  logic t_valid;
+  logic d_valid;
+  logic a_owned;
+  logic t_owned;
+  logic d_owned;
+
+  logic accept;
+
+  assign accept = req_valid && req_ready;
+
+  // ---------------------------------------------------------------- stage P
+
+  logic                 p_clk;
+  logic [WAVE_W-1:0]    p_wave;
+  logic [DEST_W-1:0]    p_dest;
+  logic [PC_HASH_W-1:0] p_pc_hash;
+  logic [ADDR_W-1:0]    p_base;
+  logic [LANES-1:0]     p_mask;
+  logic [LANES*32-1:0]  p_offset;
+
+  clock_gate u_p_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (p_clk)
+  );
+
+  always_ff @(posedge p_clk) begin
+    p_wave <= req_wave;
+    p_dest <= req_dest;
+    p_pc_hash <= req_pc_hash;
+    p_base <= req_base;
+    p_mask <= req_mask;
+    p_offset <= req_offset;
+  end
+
+  // Prediction
+  logic              predicted_uniform;
+  logic [LANE_W-1:0] predicted_leader;
+  logic              update_valid;
+  logic              verdict_uniform;
+  logic              d_mask_empty;
+  logic [LANE_W-1:0] d_lowest_lane;
+  logic [PC_HASH_W-1:0] d_pc_hash;
+
+  uniform_predictor u_predictor (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read_index         (p_pc_hash),
+    .read_uniform       (predicted_uniform),
+    .read_leader        (predicted_leader),
+    .update_valid       (update_valid),
+    .update_index       (d_pc_hash),
+    .update_uniform     (verdict_uniform),
+    .update_mask_empty  (d_mask_empty),
+    .update_lowest_lane (d_lowest_lane)
+  );
+
+  // Leader lane, one-hot: the predicted lane if active, else the lowest active lane
+  logic [LANES-1:0] predicted_onehot;
+  logic [LANES-1:0] lowest_onehot;
+  logic [LANES-1:0] p_leader_onehot;
+  logic             predicted_active;
+  logic             p_any_active;
+
+  assign predicted_onehot = LANES'(1) << predicted_leader;
+  assign lowest_onehot = p_mask & (~p_mask + LANES'(1));
+  assign predicted_active = |(predicted_onehot & p_mask);
+  assign p_any_active = |p_mask;
+  assign p_leader_onehot = predicted_active ? predicted_onehot : lowest_onehot;
+
+  // Per-lane set index from the low 12 address bits
+  logic [SET_W-1:0] p_set_index [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_p_set
+    assign p_set_index[lane] = SET_W'((p_base[11:0] + p_offset[32*lane +: 12]) >> 6);
+  end
+
+  // ---------------------------------------------------------------- stage A
+
+  logic                 a_clk;
+  logic [WAVE_W-1:0]    a_wave;
+  logic [DEST_W-1:0]    a_dest;
+  logic [PC_HASH_W-1:0] a_pc_hash;
+  logic [ADDR_W-1:0]    a_base;
+  logic [LANES-1:0]     a_mask;
+  logic [LANES*32-1:0]  a_offset;
+  logic [LANES-1:0]     a_leader_onehot;
+  logic [SET_W-1:0]     a_set_index [LANES];
+  logic                 a_predicted_uniform;
+
+  clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (p_valid),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_wave <= p_wave;
+    a_dest <= p_dest;
+    a_pc_hash <= p_pc_hash;
+    a_base <= p_base;
+    a_mask <= p_mask;
+    a_offset <= p_offset;
+    a_leader_onehot <= p_leader_onehot;
+    a_set_index <= p_set_index;
+    a_predicted_uniform <= predicted_uniform;
+  end
+
+  // Leader select, AND-OR over the lanes
+  logic [SET_W-1:0]    leader_set;
+  logic [OFFSET_W-1:0] leader_offset;
+
+  always_comb begin
+    leader_set = '0;
+    leader_offset = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (a_leader_onehot[lane]) begin
+        leader_set = leader_set | a_set_index[lane];
+        leader_offset = leader_offset | a_offset[32*lane +: 32];
+      end
+    end
+  end
+
+  // Dword address; the low two bits only carry into it
+  logic [ADDR_W-1:2] a_address;
+
+  assign a_address = (ADDR_W-2)'((a_base + ADDR_W'(leader_offset)) >> 2);
+
+  assign slot_owned = a_owned;
+  assign lookup_set = leader_set;
+  assign lookup_tag = a_address[ADDR_W-1:12];
+
+  // ---------------------------------------------------------------- stage T
+
+  logic                 t_clk;
+  logic [WAVE_W-1:0]    t_wave;
+  logic [DEST_W-1:0]    t_dest;
+  logic [PC_HASH_W-1:0] t_pc_hash;
+  logic [ADDR_W-1:0]    t_base;
+  logic [LANES-1:0]     t_mask;
+  logic [LANES*32-1:0]  t_offset;
+  logic [ADDR_W-1:2]    t_address;
+  logic                 t_predicted_uniform;
+
+  clock_gate u_t_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (t_clk)
+  );
+
+  always_ff @(posedge t_clk) begin
+    t_wave <= a_wave;
+    t_dest <= a_dest;
+    t_pc_hash <= a_pc_hash;
+    t_base <= a_base;
+    t_mask <= a_mask;
+    t_offset <= a_offset;
+    t_address <= a_address;
+    t_predicted_uniform <= a_predicted_uniform;
+  end
+
+  assign stage_t_line = t_address[ADDR_W-1:6];
+  assign lookup_quad = t_address[5:4];
+
+  // Offset compare, finished in stage D
+  verdict_tree u_verdict (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .stage_a_valid (a_valid),
+    .leader_offset (leader_offset),
+    .lane_offset   (t_offset),
+    .lane_mask     (d_mask),
+    .uniform       (verdict_uniform)
+  );
+
+  // ---------------------------------------------------------------- stage D
+
+  logic                 d_clk;
+  logic [WAVE_W-1:0]    d_wave;
+  logic [DEST_W-1:0]    d_dest;
+  logic [ADDR_W-1:0]    d_base;
+  logic [LANES-1:0]     d_mask;
+  logic [LANES*32-1:0]  d_offset;
+  logic [ADDR_W-1:2]    d_address;
+  logic                 d_predicted_uniform;
+  logic                 d_hit;
+
+  clock_gate u_d_gate (
+    .clk         (clk),
+    .enable      (t_valid),
+    .test_enable (scan_en),
+    .gated_clk   (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
+    d_wave <= t_wave;
+    d_dest <= t_dest;
+    d_pc_hash <= t_pc_hash;
+    d_base <= t_base;
+    d_mask <= t_mask;
+    d_offset <= t_offset;
+    d_address <= t_address;
+    d_predicted_uniform <= t_predicted_uniform;
+  end
+
+  // The hit arrives late in stage T, so it bypasses the gated stage register
+  always_ff @(posedge clk) begin
+    d_hit <= lookup_hit;
+  end
+
+  // Decision
+  logic deliver;
+  logic divert;
+
+  assign deliver = d_valid && d_predicted_uniform && verdict_uniform && d_owned && d_hit && !wave_pending[d_wave];
+  assign divert = d_valid && !deliver;
+
+  assign stage_d_valid = d_valid;
+  assign divert_valid = divert;
+  assign divert_wave = d_wave;
+  assign divert_dest = d_dest;
+  assign divert_pc_hash = d_pc_hash;
+  assign divert_base = d_base;
+  assign divert_mask = d_mask;
+  assign divert_predicted_uniform = d_predicted_uniform;
+  assign divert_offset = d_offset;
+
+  // Predictor update for every load
+  always_comb begin
+    d_lowest_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (d_mask[lane]) begin
+        d_lowest_lane = LANE_W'(lane);
+      end
+    end
+  end
+
+  assign d_mask_empty = !(|d_mask);
+  assign update_valid = d_valid;
+
+  // Miss request for the leader's line; a hint for the divergent path, since the load is diverted anyway
+  assign miss_request = d_valid && d_owned && !d_hit;
+  assign miss_line = d_address[ADDR_W-1:6];
+
+  // Quad select from the two banks read for this load
+  logic [127:0] d_quad;
+
+  assign d_quad = bank_line[128*d_address[5:4] +: 128];
+
+  // ---------------------------------------------------------------- results
+
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (d_owned),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    sres_wave <= d_wave;
+    sres_dest <= d_dest;
+    sres_lanes <= d_mask;
+    sres_word <= d_address[3:2];
+    sres_data <= d_quad;
+  end
+
+  always_ff @(posedge clk) begin
+    squash_wave <= d_wave;
+    squash_dest <= d_dest;
+  end
+
+  // ---------------------------------------------------------------- control
+
+  // Credit for the reissue queue: every load in P to D, the one on the port now and the next one may all divert
+  logic [2:0]           loads_in_flight;
+  logic [QUEUE_PTR_W:0] credit_needed;
+  logic                 credit_ok;
+  logic                 ready_next;
+
+  assign loads_in_flight = 3'(p_valid) + 3'(a_valid) + 3'(t_valid) + 3'(d_valid);
+  assign credit_needed = (QUEUE_PTR_W + 1)'(loads_in_flight) + (QUEUE_PTR_W + 1)'(2);
+  assign credit_ok = queue_free >= credit_needed;
+  assign ready_next = credit_ok && !slot_claim && !queue_read_claim && !test_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+      p_valid <= 1'b0;
+      a_valid <= 1'b0;
+      t_valid <= 1'b0;
+      d_valid <= 1'b0;
+      a_owned <= 1'b0;
+      t_owned <= 1'b0;
+      d_owned <= 1'b0;
+      sres_valid <= 1'b0;
+      squash_valid <= 1'b0;
+    end else begin
+      req_ready <= ready_next;
+      p_valid <= accept;
+      a_valid <= p_valid;
+      t_valid <= a_valid;
+      d_valid <= t_valid;
+      a_owned <= p_valid && predicted_uniform && p_any_active;
+      t_owned <= a_owned;
+      d_owned <= t_owned;
+      sres_valid <= deliver;
+      squash_valid <= divert && d_predicted_uniform;
+    end
+  end
+
+  assign pipe_empty = !p_valid && !a_valid && !t_valid && !d_valid;
+
+endmodule

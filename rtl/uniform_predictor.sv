@@ -1,0 +1,90 @@
+// Uniform-load predictor: 256 entries of a two-bit counter and a leader lane.
+// The table is read in stage P by the request's PC hash and written in stage D for every load. Each entry has its own
+// clock gate, so only the entry being updated is clocked. A read of the entry that is written in the same clock returns
+// the old value, because the write lands at the closing edge.
+module uniform_predictor
+  import cfu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // Read in stage P
+  input  logic [PC_HASH_W-1:0]  read_index,
+  output logic                  read_uniform,
+  output logic [LANE_W-1:0]     read_leader,
+
+  // Update in stage D
+  input  logic                  update_valid,
+  input  logic [PC_HASH_W-1:0]  update_index,
+  input  logic                  update_uniform,
+  input  logic                  update_mask_empty,
+  input  logic [LANE_W-1:0]     update_lowest_lane
+);
+
+  logic [1:0]        counter [PRED_ENTRIES];
+  logic [LANE_W-1:0] leader [PRED_ENTRIES];
+
+  // Read port
+  logic [1:0] read_counter;
+
+  assign read_counter = counter[read_index];
+  assign read_uniform = read_counter >= 2'd2;
+  assign read_leader = leader[read_index];
+
+  // Saturating counter step
+  logic [1:0] current_counter;
+  logic [1:0] next_counter;
+
+  assign current_counter = counter[update_index];
+
+  always_comb begin
+    next_counter = current_counter;
+    if (update_uniform) begin
+      if (current_counter != 2'd3) begin
+        next_counter = current_counter + 2'd1;
+      end
+    end else begin
+      if (current_counter != 2'd0) begin
+        next_counter = current_counter - 2'd1;
+      end
+    end
+  end
+
+  // Entries, one clock gate each
+  for (genvar entry = 0; entry < PRED_ENTRIES; entry++) begin : g_entry
+    logic write_entry;
+    logic entry_clock_enable;
+    logic entry_clk;
+
+    assign write_entry = update_valid && (update_index == PC_HASH_W'(entry));
+    assign entry_clock_enable = write_entry || !rst_n;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [1:0]        entry_counter;
+    logic [LANE_W-1:0] entry_leader;
+
+    // Reset to weakly uniform with lane 0 as leader
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry_counter <= 2'd2;
+        entry_leader <= '0;
+      end else begin
+        entry_counter <= next_counter;
+        if (!update_mask_empty) begin
+          entry_leader <= update_lowest_lane;
+        end
+      end
+    end
+
+    assign counter[entry] = entry_counter;
+    assign leader[entry] = entry_leader;
+  end
+
+endmodule
