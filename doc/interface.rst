@@ -1,0 +1,421 @@
+Jacksmelt-CFU interface
+=======================
+
+Jacksmelt-CFU takes one vector load per clock from the compute unit's issue stage. When every active lane of the load
+reads the same dword, the unit returns it as one 128-bit scalar result five clocks later. Every other load returns once,
+later, as a 1,024-bit vector result. This document gives what the compute unit, the memory fabric and the register bus
+see at the ports, cycle by cycle, and is the reference for the testbench and the reference model.
+
+We number clock edges from the edge that accepts a load: the load is accepted at edge 0, and cycle *n* is the time
+between edge *n* and edge *n+1*. A transfer on a valid/ready port happens at a rising edge where both are high. Lane *i*
+of a 1,024-bit bus occupies bits ``32*i+31:32*i``, and dword *d* of a line occupies ``fill_data[32*d+31:32*d]``.
+
+Ports
+-----
+
+Budgets are the external delays the neighbouring block uses, before an input or after an output, out of the clock period.
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The south edge carries 2,952 signals and the
+north edge 139.
+
+.. list-table:: Core-domain ports (south edge, ``clk``)
+   :header-rows: 1
+   :widths: 18 6 7 9 60
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Meaning
+   * - ``req_valid``
+     - in
+     - 1
+     - 285 ps
+     - A load is offered.
+   * - ``req_ready``
+     - out
+     - 1
+     - 360 ps
+     - The unit accepts a load at the next edge. Registered, then gated by ``rst_n``.
+   * - ``req_wave``
+     - in
+     - 6
+     - 285 ps
+     - Wave of the load (64 waves).
+   * - ``req_dest``
+     - in
+     - 8
+     - 285 ps
+     - Destination register, returned with the result.
+   * - ``req_pc_hash``
+     - in
+     - 8
+     - 285 ps
+     - Predictor index.
+   * - ``req_base``
+     - in
+     - 48
+     - 285 ps
+     - Byte address common to all lanes.
+   * - ``req_mask``
+     - in
+     - 32
+     - 285 ps
+     - Active lanes.
+   * - ``req_offset``
+     - in
+     - 1,024
+     - 285 ps
+     - Unsigned 32-bit byte offset of each lane.
+   * - ``sres_valid``
+     - out
+     - 1
+     - 320 ps
+     - A scalar result, one cycle per result.
+   * - ``sres_wave``, ``sres_dest``
+     - out
+     - 6, 8
+     - 320 ps
+     - Wave and destination of the load.
+   * - ``sres_lanes``
+     - out
+     - 32
+     - 320 ps
+     - Lanes that receive the dword (the load's ``req_mask``).
+   * - ``sres_word``
+     - out
+     - 2
+     - 320 ps
+     - Which dword of ``sres_data`` the lanes take.
+   * - ``sres_data``
+     - out
+     - 128
+     - 320 ps
+     - Aligned 16-byte block holding the load's dword.
+   * - ``vres_valid``
+     - out
+     - 1
+     - 320 ps
+     - A vector result, one cycle per result.
+   * - ``vres_wave``, ``vres_dest``
+     - out
+     - 6, 8
+     - 320 ps
+     - Wave and destination of the load.
+   * - ``vres_lanes``
+     - out
+     - 32
+     - 320 ps
+     - Lane enables (the load's ``req_mask``).
+   * - ``vres_data``
+     - out
+     - 1,024
+     - 320 ps
+     - One dword per lane, zero in inactive lanes.
+   * - ``squash_valid``
+     - out
+     - 1
+     - 360 ps
+     - A load predicted uniform will not return on the scalar port.
+   * - ``squash_wave``, ``squash_dest``
+     - out
+     - 6, 8
+     - 360 ps
+     - Wave and destination of the squashed load.
+   * - ``miss_valid``
+     - out
+     - 1
+     - 360 ps
+     - A line request is offered. Registered, then gated by ``rst_n``.
+   * - ``miss_ready``
+     - in
+     - 1
+     - 360 ps
+     - The fabric takes the request at the next edge.
+   * - ``miss_id``
+     - out
+     - 2
+     - 360 ps
+     - Miss slot, returned with the fill.
+   * - ``miss_addr``
+     - out
+     - 42
+     - 360 ps
+     - Line address (byte address bits 47:6).
+   * - ``fill_valid``
+     - in
+     - 1
+     - 360 ps
+     - A line arrives. There is no ready; a fill is always taken.
+   * - ``fill_id``
+     - in
+     - 2
+     - 360 ps
+     - Miss slot of the fill.
+   * - ``fill_data``
+     - in
+     - 512
+     - 360 ps
+     - The line, dword 0 in the lowest bits.
+
+.. list-table:: Fabric-domain, clock, reset and test ports (north edge)
+   :header-rows: 1
+   :widths: 18 6 7 14 55
+
+   * - Port
+     - Dir
+     - Width
+     - Clock, budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 714 ps (1.4 GHz) in ``func`` and ``mbist``, 10 ns in ``shift``.
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low.
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 2.5 ns (400 MHz), asynchronous to ``clk``; 10 ns in ``shift``.
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``, 1.1 ns
+     - Fabric reset, active low, released synchronously to ``hclk`` by the AHB system.
+   * - ``hsel``, ``hready``
+     - in
+     - 1, 1
+     - ``hclk``, 1.1 ns
+     - AHB-Lite select and bus ready.
+   * - ``haddr``
+     - in
+     - 12
+     - ``hclk``, 1.1 ns
+     - Byte address within the register block.
+   * - ``htrans``, ``hwrite``, ``hsize``
+     - in
+     - 2, 1, 3
+     - ``hclk``, 1.1 ns
+     - Transfer type, direction and size.
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``, 1.1 ns
+     - Write data, in the data phase.
+   * - ``hreadyout``, ``hresp``
+     - out
+     - 1, 1
+     - ``hclk``, 1.1 ns
+     - Slave ready and response (0 OKAY, 1 ERROR).
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``, 1.1 ns
+     - Read data, in the data phase.
+   * - ``scan_en``
+     - in
+     - 1
+     - 20% of period
+     - Scan shift enable; also opens every clock gate.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24, 24
+     - 20% of period
+     - One bit per scan chain. The chain count is set at the first synthesis.
+
+Unused AHB-Lite signals (``hburst``, ``hprot``, ``hmastlock``) are not brought in. In the ``shift`` mode every port has
+a 20% budget of the 10 ns period.
+
+Addresses
+---------
+
+Each lane's byte address is the 48-bit sum ``(req_base + req_offset[i]) mod 2**48``, with the offset zero-extended. The
+full sum is formed first and its bits 1:0 are then ignored, so loads are dword aligned. From the lane address *a*:
+
+=========.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Fail-map bit
+     - Macro
+     - Fault-injection token
+   * - 0
+     - tag macro
+     - ``u_tag_ram``
+   * - 1 to 8
+     - data bank 0 to 7 (bank *b* holds dwords 2b and 2b+1 of every line)
+     - ``g_bank[0]`` to ``g_bank[7]``
+   * - 9 to 12
+     - offset macro 0 to 3 (macro *k* holds lanes 8k to 8k+7)
+     - ``g_offset[0]`` to ``g_offset[3]``
+   * - 13 to 16
+     - entry macro 0 to 3 (wave, destination, PC hash, base, mask, predicted-uniform flag)
+     - ``g_entry[0]`` to ``g_entry[3]``
+
+A run goes like this:
+
+1. Software writes CTRL.RUN = 1. A write that takes RUN from 0 to 1 also clears STATUS.DONE and FAIL in the same edge.
+2. RUN crosses to ``clk`` through a two-flop synchronizer. The sequencer holds ``req_ready`` low and waits until stages
+   P to D, the reissue queue, the divergent engine and every miss slot are empty. Loads already accepted complete and
+   return normally, and misses already requested wait for their fills, so the fabric must go on returning fills.
+3. The sequencer takes the macros, clears its fail flags and runs the test. ``req_ready`` stays low.
+4. At the end it clears every cache valid bit, since the test overwrote the cache, raises done and releases the load
+   port. The predictor and the reissue queue keep their state (the queue is empty).
+5. Done crosses to ``hclk`` through a two-flop synchronizer. At an ``hclk`` edge where the synchronized done is 1, was 0
+   at the edge before, and CTRL.RUN is 1, STATUS.DONE is set and FAIL is loaded from the core's fail flags. The copy is
+   readable within four ``hclk`` cycles after done rises. The fail flags stay unchanged while done is high.
+6. Software reads STATUS and FAIL, then writes RUN = 0. The core sees RUN low, clears done and returns to idle. The
+   copy keeps its value until the next 0-to-1 write of RUN or ``hresetn``.
+
+A RUN that falls during a test does not abort it; that test's result is not recorded, because the copy is loaded only
+while RUN is 1. A RUN that rises again before such a test ends is served by it.
+
+The macro behavioural models used by the testbench inject a fault through a package with the variables ``fault_on``,
+``fault_instance``, ``fault_addr``, ``fault_bit`` and ``fault_value``. A model whose instance path, with backslashes and
+spaces removed, contains ``fault_instance`` returns ``fault_value`` on that bit of that word on every read while
+``fault_on`` is set. Each token in the table above matches exactly one macro, in the RTL and in the netlists. With solid
+backgrounds every stuck bit at an address the macro has is caught. The models hold the last read value on ``rd_out``
+while ``ce_in`` is low, where the PDK's model gives an undefined value; the design must rely on neither.
+
+Resets
+------
+
+``rst_n`` resets the core domain: the pipeline, predictor, cache valid bits and replacement state, miss slots,
+reissue queue, pending counts, divergent engine and memory-test sequencer. ``hresetn`` resets the fabric domain: the
+register port, CTRL, the fabric-side copy of done and the fail map, and the done synchronizer. Neither reset touches
+the other domain's state. Both clocks must run while their reset is low.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released synchronously through ``reset_sync`` (two flops); the core flops use
+the synchronized reset as a synchronous reset. Let *r* be the first ``clk`` edge that samples ``rst_n`` high.
+
+* Load port: ``req_ready`` is forced low the moment ``rst_n`` falls, so no load is accepted at any edge while ``rst_n``
+  is low. It stays low through edge *r*\ +1 and rises at edge *r*\ +2, so the first load can be accepted at edge
+  *r*\ +3. If ``rst_n`` rises within the recovery window of an edge, each of these comes one edge later; the testbench
+  releases ``rst_n`` at least 100 ps away from a ``clk`` edge.
+* Loads in flight: every load accepted before ``rst_n`` falls is lost and returns no result and no squash. The issue
+  stage is reset with the same ``rst_n``. ``sres_valid``, ``vres_valid`` and ``squash_valid`` are cleared at the second
+  ``clk`` edge after ``rst_n`` falls at the latest; the compute unit ignores the result ports while ``rst_n`` is low.
+* Miss interface: ``miss_valid`` is forced low the moment ``rst_n`` falls, so no request transfers after that. Every
+  miss slot is freed. The fabric port facing the unit resets with ``rst_n``: it drops every outstanding request and
+  drives no fill from the first edge at which ``rst_n`` is low until ``rst_n`` is high again. The unit ignores
+  ``fill_valid`` while in reset.
+* State after release: the cache is empty (every valid bit cleared), every predictor counter is 2 with leader 0, the
+  reissue queue and the engine are empty, and every wave's pending count is zero.
+* Register port: unaffected. AHB transfers go on with zero wait states, and STATUS and FAIL keep the fabric-side copy,
+  so a core reset after a test has ended never changes a result that software reads.
+* Memory test in progress: the test ends and the core's done falls. The core's fail flags have no reset; they are
+  cleared only when the sequencer takes the macros for the next test, and the sequencer takes them no earlier than
+  16 ``clk`` cycles after *r*. A done that was crossing to ``hclk`` when the reset began therefore loads the finished
+  test's own fail map, or is not seen at all.
+* Restart: if CTRL.RUN is still 1 when ``rst_n`` ends, the test starts again from the beginning. ``req_ready`` may rise
+  for a few clocks before the sequencer holds it; loads accepted then complete before the test takes the macros. While
+  the restarted test runs, STATUS and FAIL still show the copy from before (cleared, or an earlier result), and the
+  copy is loaded again when the restarted test's done rises.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+``hresetn`` is used directly as a synchronous reset by every ``hclk`` flop. It is timed as an AHB input and released
+synchronously by the AHB system.
+
+* Register port: at the first ``hclk`` edge that samples ``hresetn`` low, ``hreadyout`` goes high, ``hresp`` low and
+  ``hrdata`` zero, and a transfer in progress is abandoned. An address phase sampled while ``hresetn`` is low is
+  ignored; masters drive IDLE in reset. The first edge that samples ``hresetn`` high also samples an address phase
+  normally, so a write or read in the first cycle after the reset is served with zero wait states.
+* CTRL.RUN, STATUS.DONE and FAIL read 0 after the reset.
+* Core traffic: unaffected. The core sees RUN fall through its synchronizer.
+* Memory test in progress: the test is not aborted. It runs to the end, clears the cache valid bits and raises done,
+  sees RUN low and clears done, and the sequencer returns to idle; the load port is held until the test's end as usual.
+  The result is not recorded, since RUN is 0: STATUS and FAIL stay 0. If software writes RUN = 1 while that test still
+  runs, the test's done loads the copy, with the result of a complete March C- pass on every macro.
+* A core done that was crossing when ``hresetn`` began is ignored for the same reason.
+
+Both resets together leave the unit idle, with RUN = 0 and the copy cleared.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must last long enough for every clock edge, pipeline and crossing that it clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 19 19
+
+   * - Step
+     - ``rst_n``
+     - ``hresetn``
+   * - The assertion is not a timed path (``rst_n`` through ``reset_sync`` and the reset tree, ``hresetn`` from the
+       AHB system), so the first edge after it falls is not counted
+     - 1 ``clk`` cycle
+     - 1 ``hclk`` cycle
+   * - Both ``reset_sync`` stages held low across two edges, so the release starts from a known state wherever it
+       falls
+     - 2 ``clk`` cycles
+     -
+   * - One edge of synchronous clear of the pipeline, the queue and engine control, the miss slots, the predictor, the
+       valid bits, the sequencer and the core-side crossing synchronizers (or, for ``hresetn``, the register port,
+       CTRL, the copy and the done synchronizer)
+     - 1 ``clk`` cycle
+     - 1 ``hclk`` cycle
+   * - Minimum low time
+     - 4 cycles, 2.86 ns
+     - 2 cycles, 5.0 ns
+
+``reset_sync`` keeps the core in reset for two more edges after ``rst_n`` rises, which is why ``req_ready`` rises only at
+edge *r*\ +2. A 5 ns ``hresetn`` holds RUN low for seven ``clk`` cycles, more than the three that the core needs to see it
+fall.
+
+Where requests meet
+-------------------
+
+Several requests can meet on one line, set, wave or slot. The outcome in each case is fixed as below, or the order is
+free where stated.
+
+Same line, two loads on consecutive clocks
+    Two loads of one cold line on consecutive clocks share one miss slot and one fill. Each allocation compares its line
+    with every slot in use and with the slot being allocated in the same clock, and at most one slot is allocated per
+    clock, so there is one miss request for the line. Both loads are diverted and return with the line's data.
+
+Same set, fill against hits
+    A fill updates its set with a read-modify-write over two cache slots, because the tag macro has no write mask. The
+    victim is the lowest invalid way, or else the pseudo-LRU way. Its valid bit is cleared at the end of the read
+    slot's tag cycle, before any bank is written, and the new line becomes valid when all eight banks are written. A
+    lookup before the clear may hit the victim's old line and gets correct data; a lookup after it misses. A fill whose
+    line is already valid in the set writes nothing. Fills are written one at a time, so two fills to one set never
+    overwrite each other's tag. At most one way hits any lookup.
+
+Same wave
+    Results of one wave come in request order (see Order). A scalar hit of a wave with an older load pending is
+    diverted.
+
+Same miss slot
+    When the engine finds its line already held by a miss slot, it becomes that slot's waiter in the same clock. A slot
+    with a waiter is freed only after both the cache write and the hand-over of the line to the engine. The reissue
+    queue records no miss slot, because a slot may be freed and reused while an entry waits.
+
+Fills against lookups
+    Fills and the divergent engine take free cache slots, those whose stage A holds no load or a load predicted
+    divergent. When a user has waited and finds no free slot, it claims one: ``req_ready`` drops for one cycle and the
+    slot three clocks later reaches stage A empty. When fills and the engine both wait, they alternate.
+
+Queue full
+    The credit rule under Load port and credits keeps the reissue queue from overflowing whatever the divert pattern.
+    For example, with six free entries and four loads in P to D, ``req_ready`` stays high (6 ≥ 4 + 2); with five, it
+    falls.
+
+Memory test against traffic
+    The test drains the core first and holds ``req_ready`` low until it ends. No load is lost or reordered.
+
+Predictor read against update
+    The read sees the old value, as given under Predictor.
+
+Fill arrival against a miss request
+    A fill for a slot and a new request from another slot may meet in one cycle; both are served. A fill is written to
+    its slot's line buffer at the edge it arrives.
