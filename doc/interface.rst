@@ -236,7 +236,184 @@ Addresses
 Each lane's byte address is the 48-bit sum ``(req_base + req_offset[i]) mod 2**48``, with the offset zero-extended. The
 full sum is formed first and its bits 1:0 are then ignored, so loads are dword aligned. From the lane address *a*:
 
-=========.. list-table::
+=========================  ==============  ===============================================
+Field                      Bits            Use
+=========================  ==============  ===============================================
+line address               ``a[47:6]``     42 bits, sent as ``miss_addr``
+tag                        ``a[47:12]``    36 bits
+set index                  ``a[11:6]``     64 sets
+dword in line              ``a[5:2]``      crossbar select, 0 to 15
+quad in line               ``a[5:4]``      which 16-byte block goes to ``sres_data``
+dword in quad              ``a[3:2]``      ``sres_word``
+=========================  ==============  ===============================================
+
+For example, ``req_base`` = 0x0000_1234_5600 and an offset of 0x48 give the address 0x1234_5648, line 0x48_D159, set
+25, dword 2, quad 0 and ``sres_word`` = 2. An offset of 0xFFFF_FFFC on the same base gives 0x1_1234_55FC, because the
+carry out of bit 31 goes into the base's upper bits.
+
+Loads and results
+-----------------
+
+The active lanes are the set bits of ``req_mask``. The leader is the predicted lane when that lane is active, and
+otherwise the lowest active lane. A load is uniform when its mask is not empty and every active lane's offset equals the
+leader's offset, all 32 bits. A load with an empty mask is never uniform.
+
+A load is delivered on the scalar port when all four of these hold in stage D:
+
+1. the predictor said uniform,
+2. the load is uniform,
+3. the leader's line hit in the cache,
+4. no older load of the same wave is in the reissue queue or the divergent engine.
+
+Every other load is diverted. It enters the reissue queue and returns once on the vector port. A diverted load that was
+predicted uniform is also squashed, and a load predicted divergent is diverted without a squash. The squash covers every
+reason for a divert: a divergent verdict, an empty mask, a tag miss or a pending older load of the wave.
+
+Uniform pipeline timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline never stalls, so these timings are exact for every accepted load.
+
+=====  ==============  ================================================================================
+Cycle  Stage           What is seen at the ports
+=====  ==============  ================================================================================
+0      P               The load was taken at edge 0. The predictor entry is read.
+1      A               The leader's cache slot is addressed.
+2      T               Tag compare and per-lane offset compare.
+3      D               Data, verdict and the deliver-or-divert decision. Predictor update.
+4      out             ``sres_*`` for a delivered load, or ``squash_*`` for a squashed load.
+5                      The compute unit samples the result or squash at edge 5.
+=====  ==============  ================================================================================
+
+A uniform hit therefore returns 5 clocks after its request (the specification's limit is 7), and every verdict that the
+compute unit waits for, a scalar result or a squash, comes 5 clocks after the request (the limit is 5). The testbench
+reports these as ``FIGURE uniform_hit_clocks`` and ``FIGURE verdict_clocks``. A delivered load gives exactly one cycle
+of ``sres_valid``, a squashed load exactly one cycle of ``squash_valid``, and no load gives both.
+
+Scalar result
+~~~~~~~~~~~~~
+
+For a delivered load with address *a*, ``sres_data[32*k+31:32*k]`` holds dword ``4*a[5:4] + k`` of the line, for *k*
+from 0 to 3. ``sres_word`` is ``a[3:2]``, ``sres_lanes`` is the load's ``req_mask``, and ``sres_wave`` and ``sres_dest``
+are the load's. The compute unit writes dword ``sres_word`` of the block to every lane in ``sres_lanes``.
+
+Vector result
+~~~~~~~~~~~~~
+
+For a diverted load, ``vres_lanes`` is the load's ``req_mask``. For an active lane *i*, ``vres_data`` lane *i* holds the
+dword at lane *i*'s address, and for an inactive lane it is zero. A load with an empty mask returns with ``vres_lanes``
+= 0 and all-zero data. The vector result of a squashed load comes at least one cycle after its squash. There is no
+back-pressure on the result ports, and the compute unit takes every result.
+
+The time from a divert to its vector result is not fixed. It depends on the queue ahead of it, on misses and on how many
+distinct lines the load touches. A steady stream of divergent hits costs one clock per distinct line in each group of
+``VLANES`` lanes (``FIGURE divergent_clocks_per_line``, at most 1.0).
+
+Order
+~~~~~
+
+Results of one wave, scalar and vector together, come in the order in which the loads were accepted. The order between
+waves is free, so a younger load of another wave may pass a diverted load. A scalar and a vector result may come in the
+same cycle only for different waves. A wave's pending count rises at edge 4 of each diverted load and falls when the
+engine drives that load's vector result. A younger load of the wave can reach the scalar port one cycle after that
+vector result at the earliest.
+
+Predictor
+---------
+
+The predictor has 256 entries indexed by ``req_pc_hash``. Each entry holds a 2-bit saturating counter and a 5-bit leader
+lane. After ``rst_n`` every counter is 2 (weakly uniform) and every leader is lane 0.
+
+* Read: in stage P (cycle 0) the load reads its entry. It is predicted uniform when the counter is 2 or 3, and the
+  predicted lane is the entry's leader.
+* Update: in stage D (cycle 3) every load updates its entry, whether it was predicted uniform or not and whether or not
+  it is delivered. A uniform load adds 1 to the counter (saturating at 3), and any other load subtracts 1 (saturating
+  at 0). The leader becomes the load's lowest active lane, and an empty mask leaves the leader unchanged. The new value
+  is written at edge 4 and is computed from the entry's value in cycle 3, so updates of one entry accumulate.
+* Read against update: a read in stage P of the entry that stage D updates in the same cycle sees the old value.
+
+So a load accepted at edge *e* sees the updates of every load accepted at or before edge *e*-4, and none of the loads
+accepted at edges *e*-3, *e*-2 and *e*-1. For example, four loads with the same PC hash on four consecutive clocks, from
+reset, all read counter 2, and the fifth reads the counter as left by the first.
+
+Load port and credits
+---------------------
+
+``req_ready`` is a registered signal. It is high in cycle *c*, allowing a transfer at edge *c*\ +1, only if in cycle
+*c*-1 all of these held:
+
+* F ≥ N + 2, where F is the number of free reissue-queue entries after edge *c*, counting the queue's write and read at
+  that edge, and N is the number of loads in stages P, A, T and D in cycle *c*-1. The two extra entries cover the
+  transfer at edge *c* and the one that this ``req_ready`` allows at edge *c*\ +1.
+* no cache-slot claim and no queue read claim was made (each claim takes one cycle of ``req_ready``),
+* the memory test does not hold the port,
+* the core is out of reset.
+
+``req_ready`` is also forced low, without waiting for a clock edge, while ``rst_n`` is low. The compute unit must treat
+``req_ready`` as able to fall in any cycle. With no misses, no divergent loads and an empty queue, ``req_ready`` stays
+high, and the unit takes one load per clock (``FIGURE uniform_loads_per_clock``, at least 1.0).
+
+Misses and fills
+----------------
+
+A load predicted uniform with a non-empty mask looks up its leader's line. If it misses and no miss slot holds the line,
+the miss unit allocates one of slots 0 to 2 and requests the line, whatever the load's verdict. If no slot is free, no
+request is made, and the load is diverted either way. Slot 3 is reserved for the divergent engine, which requests the
+lines its loads miss on.
+
+* ``miss_valid``, ``miss_id`` and ``miss_addr`` are held stable from the cycle ``miss_valid`` rises until the edge at
+  which ``miss_ready`` is high. ``miss_valid`` falls only after a transfer or when ``rst_n`` falls.
+* ``miss_id`` is the slot number. At most four requests are outstanding, and an id is requested again only after its
+  fill has arrived. The order in which slots are requested is free.
+* No two outstanding requests, accepted or waiting, carry the same line address.
+* The fabric returns exactly one fill for every accepted request, with ``fill_id`` equal to the request's ``miss_id``.
+  The fill may come in any order and with any latency, at the earliest at the edge after the request's transfer. A
+  fill is one cycle of ``fill_valid`` with the whole line. Only one fill arrives per cycle.
+* A fill for an id that has no outstanding request is a fabric error. The unit's behaviour is then undefined, and the
+  testbench asserts that it never happens.
+* The fabric's memory is constant during a run. The cache is read-only.
+
+Register port
+-------------
+
+The AHB-Lite slave runs on ``hclk`` with zero wait states for OKAY transfers. A transfer starts when ``hsel``,
+``hready`` and ``htrans[1]`` are high at an ``hclk`` edge (the address phase). ``htrans`` IDLE or BUSY is no transfer.
+The register is decoded from ``haddr[11:2]``, and ``haddr[1:0]`` is ignored.
+
+======  ========  ======  =====  =======================================================================
+Offset  Name      Access  Bits   Meaning
+======  ========  ======  =====  =======================================================================
+0x000   CTRL      RW      0      RUN: memory-test run request, a level held until DONE has been read
+0x004   STATUS    RO      0      DONE: the fabric-side copy of the test's done flag
+0x008   FAIL      RO      16:0   One fail flag per macro, fabric-side copy, in the order below
+======  ========  ======  =====  =======================================================================
+
+Unused bits read 0. Writes to STATUS and FAIL are ignored with an OKAY response.
+
+Responses:
+
+* OKAY: ``hreadyout`` stays high and ``hresp`` low. Read data is driven on ``hrdata`` in the data phase, the cycle after
+  the address phase. A write takes ``hwdata`` at the end of its data phase, so a read that follows a write to the same
+  register returns the written value.
+* ERROR, for an offset above 0x00B or ``hsize`` other than 3'b010 (word): in the first data-phase cycle ``hreadyout`` is
+  low and ``hresp`` high, and in the second ``hreadyout`` and ``hresp`` are both high. The write is ignored. No
+  transfer is sampled during the first cycle, since ``hready`` is low, and one may be sampled at the end of the second.
+* ``hrdata`` is zero in every cycle that is not the data phase of an OKAY read.
+* ``hreadyout`` is high in reset and when idle, and ``hresp`` is low. A transfer never waits on the core domain.
+
+Memory test
+-----------
+
+A test runs March C- with solid backgrounds on all 17 macros, one after another in fail-map order, at speed on
+``clk``. Each word gets ten operations in six elements:
+
+    up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)
+
+Each read is compared in the cycle after it. A mismatch in any bit sets that macro's fail flag, which stays set until
+the next test starts. The operations take 26,240 clocks (2,560 per 256-word data bank and 640 per 64-word macro), 18.7
+us at 714 ps, and the whole test, from taking the macros to done, ends within 26,240 + 64 clocks.
+
+.. list-table::
    :header-rows: 1
    :widths: 14 56 30
 
