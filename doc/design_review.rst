@@ -1,0 +1,116 @@
+Jacksmelt-CFU design review
+===========================
+
+Before any design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked
+concrete cases through it, recomputed its budgets and reported only faults they could show, each with a failing case.
+The plan was then fixed, and the specification carries every fix. DR-14 was found later, when the specification's
+reset rules were worked through the memory test's crossing, and was reviewed the same way.
+
+Each finding is covered by a testbench run (``+test=NAME``) or by a layout run recorded in runs/. Every bench run also
+carries the RTL assertions on one user of the tag macro and banks per clock, no reissue-queue overflow, at most one miss
+slot per line and a one-hot tag hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - ``req_ready`` is a register, so a credit check on last clock's counts let a seventh load in with six entries free
+       and every load diverted. Its write found the queue full, and an entry was lost with its wave's pending count.
+     - Free entries counted for the next clock must be at least the loads in P to D plus two.
+     - ``test=queue_full``
+   * - DR-2
+     - serious
+     - A cache-slot claim made two clocks ahead landed one edge late and met an accepted load on the tag macro.
+     - A claim is decided three clocks before the slot's stage A.
+     - ``test=claims``
+   * - DR-3
+     - serious
+     - Two loads of one cold line on consecutive clocks took two miss slots. Both fills wrote the line into two ways,
+       and a later hit with two hit bits read another way's data.
+     - One allocation per clock, compared with every slot in use and with the one being allocated. One-hot hit
+       asserted.
+     - ``test=same_line``
+   * - DR-4
+     - serious
+     - A queued load recorded a miss slot that was handed over, freed and reused for another line before the load
+       reached the head. It returned the other line's dwords.
+     - No miss slot in a queue entry. The engine matches at the head and registers as a waiter, and a slot with a
+       waiter is freed only after hand-over.
+     - ``test=same_line``
+   * - DR-5
+     - serious
+     - Lanes were marked done at the slot claim. A head load with two missing lines, other slots held, returned stale
+       dwords or waited forever.
+     - A lane is done only when its dword is written. A missing line is requested on the reserved slot and walked again
+       after hand-over.
+     - ``test=same_line``, ``test=misses``
+   * - DR-6
+     - serious
+     - Every load used a cache slot and every divert a queue write and read, so a divergent stream cost one clock more
+       per load than the requirement allows.
+     - Loads predicted divergent make no cache access. Next-head bypass and queue read claims.
+     - ``test=workload`` (``FIGURE divergent_clocks_per_line`` at most 1.0)
+   * - DR-7
+     - serious
+     - With a reset synchronizer on the fabric side, the first write after ``hresetn`` ended completed while the slave
+       was still in reset, and was lost.
+     - Fabric flops use ``hresetn`` directly, timed as an AHB input.
+     - ``test=reset_fabric``
+   * - DR-8
+     - serious
+     - ``rst_n`` fell between edges and the registered ``req_ready`` still accepted a load that the reset then lost.
+       ``miss_valid`` had the same fault.
+     - Both ports are gated after their flops by the raw ``rst_n``.
+     - ``test=reset_core``
+   * - DR-9
+     - serious
+     - After a test ended with a failing macro, a core reset cleared the fail flags while done was still high, and a
+       status read returned done with a clean fail map.
+     - A fabric-side copy of done and the fail map, loaded on the rising synchronized done, serves every read.
+     - ``test=mbist``
+   * - DR-10
+     - serious
+     - The sketched north row needed 310.8 um of a 285 um core with 2 um halos and left no channel for the 1,633 bank
+       and tag pins.
+     - The 64x28 macros go under the offset stacks, bank pairs abut on their pin-free sides, and every halo and
+       channel is given. Lane pins stay off the end stretches.
+     - Trial floorplan and global routing (runs/)
+   * - DR-11
+     - serious
+     - The one-clock line walk across the lane slices came to about 750 ps in SLVT with 270 um of wire.
+     - A compact walk block of about 35 um square, fed by a register stage, compares 27 bits. ``VLANES`` = 16 is the
+       fallback.
+     - Placed timing of the walk loop at SS (runs/)
+   * - DR-12
+     - minor
+     - Stage A came to about 838 ps in LVT with wire.
+     - Each lane's set index is formed in stage P, so stage A selects 6 bits.
+     - Placed timing of stage A at SS (runs/)
+   * - DR-13
+     - minor
+     - With writes first on the queue's single port, a burst of diverted loads kept the idle engine from the head until
+       the burst ended.
+     - The next-head bypass and queue read claims (DR-6).
+     - ``test=claims`` (first load's latency)
+   * - DR-14
+     - serious
+     - A core reset in the cycles after done rose, while done was still crossing to ``hclk``, let a restarted test
+       clear the fail flags before the fabric side loaded them. The copy showed done with a clean fail map.
+     - The fail flags have no reset and are cleared only when a test takes the macros, at least 16 clocks after a core
+       reset ends. The copy is loaded only while RUN is 1.
+     - ``test=reset_min`` (core reset in each cycle of the done transfer)
+
+The reviewers also worked these cases without finding a fault: back-to-back uniform hits from one and from several
+waves, a squash followed one clock later by a hit of the same wave, the pending count against the scalar port, a
+predictor read meeting an update of the same entry, the scalar result's choice of two banks, a fill's read-modify-write
+against a hit in the slot before, four fills on consecutive clocks, an empty mask and an inactive predicted leader,
+memory-test entry with misses in flight and ``miss_ready`` low, the outline arithmetic, every port path against its
+budget, and the March C- length. The static IR drop could not be checked from the plan, which gives no strap widths. The
+power grid run checks it.
