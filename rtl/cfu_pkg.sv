@@ -44,6 +44,11 @@ package cfu_pkg;
   localparam int MACRO_OFFSET0 = 9;
   localparam int MACRO_ENTRY0 = 13;
 
+  // Divergent path: dword select width and loads in flight in the engine
+  localparam int DWORD_W = 4;
+  localparam int ENGINE_CONTEXTS = 4;
+  localparam int CONTEXT_W = 2;
+
   // Memory-test bus shared by every macro wrapper
   typedef struct packed {
     logic       sel;
