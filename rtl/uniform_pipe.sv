@@ -24,7 +24,7 @@ module uniform_pipe
   input  logic                     slot_claim,
   input  logic                     queue_read_claim,
   input  logic                     test_hold,
-  input  logic [QUEUE_PTR_W:0]     queue_free,
+  input  logic [QUEUE_PTR_W:0]     queue_free_next,
   input  logic [WAVES-1:0]         wave_pending,
 
   // Cache slot in stage A, tag result in stage T
@@ -349,7 +349,8 @@ module uniform_pipe
 
   // ---------------------------------------------------------------- control
 
-  // Credit for the reissue queue: every load in P to D, the one on the port now and the next one may all divert
+  // Credit for the reissue queue, counted after the coming edge: every load in P to D, the one on the port now and
+  // the next one may all divert
   logic [2:0]           loads_in_flight;
   logic [QUEUE_PTR_W:0] credit_needed;
   logic                 credit_ok;
@@ -357,7 +358,7 @@ module uniform_pipe
 
   assign loads_in_flight = 3'(p_valid) + 3'(a_valid) + 3'(t_valid) + 3'(d_valid);
   assign credit_needed = (QUEUE_PTR_W + 1)'(loads_in_flight) + (QUEUE_PTR_W + 1)'(2);
-  assign credit_ok = queue_free >= credit_needed;
+  assign credit_ok = queue_free_next >= credit_needed;
   assign ready_next = credit_ok && !slot_claim && !queue_read_claim && !test_hold;
 
   always_ff @(posedge clk) begin
