@@ -442,9 +442,10 @@ A run goes like this:
 3. The sequencer takes the macros, clears its fail flags and runs the test. ``req_ready`` stays low.
 4. At the end it clears every cache valid bit, since the test overwrote the cache, raises done and releases the load
    port. The predictor and the reissue queue keep their state (the queue is empty).
-5. Done crosses to ``hclk`` through a two-flop synchronizer. At an ``hclk`` edge where the synchronized done is 1, was 0
-   at the edge before, and CTRL.RUN is 1, STATUS.DONE is set and FAIL is loaded from the core's fail flags. The copy is
-   readable within four ``hclk`` cycles after done rises. The fail flags stay unchanged while done is high.
+5. Done crosses to ``hclk`` through a two-flop synchronizer. When the synchronized done rises while CTRL.RUN is 1,
+   STATUS.DONE is set and FAIL is loaded from the core's fail flags, at most five ``hclk`` cycles after the core's done
+   rises. The fail flags stay unchanged while done is high. A done that falls again during the crossing, because of a
+   core reset, may leave the copy unloaded.
 6. Software reads STATUS and FAIL, then writes RUN = 0. The core sees RUN low, clears done and returns to idle. The
    copy keeps its value until the next 0-to-1 write of RUN or ``hresetn``.
 
