@@ -1,0 +1,528 @@
+Jacksmelt-CFU specification
+===========================
+
+Jacksmelt-CFU is the scalar constant-fetch unit of a GPU compute unit. It takes one vector load per clock from the issue
+stage and guesses whether all active lanes read the same dword. When they do, it serves the load from a 16 KB scalar
+cache as one 128-bit scalar result, five clocks after the request. A load whose lanes differ, or that cannot be served
+on this fast path, is squashed into a reissue queue and served later by the divergent path. That path reads one
+distinct line per clock and steers its dwords to the lanes. The GPU carries 96 copies, one per compute unit.
+
+We implement the block as one flat level, ``jacksmelt_cfu``, on the ASAP7 PDK and sign it off at 1.4 GHz in the SS
+corner (0.63 V, 100 C). What the ports and registers show, cycle by cycle, is in the Jacksmelt-CFU interface document;
+this document covers how the block is built and why it fits.
+
+The design
+----------
+
+The unit has two paths that share one cache. The uniform pipeline handles every request in five fixed stages and never
+stalls. The divergent path takes what the pipeline diverts, one load at a time, in request order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Job
+   * - uniform pipeline
+     - ``uniform_pipe``
+     - Predictor lookup, leader select, address, tag and data access, the deliver-or-divert decision
+   * - predictor
+     - ``uniform_predictor``
+     - 256 entries of a 2-bit counter and a 5-bit leader lane, in flops
+   * - verdict tree
+     - ``verdict_tree``
+     - Compares every active offset with the leader's, with the leader offset replicated to cut fan-out
+   * - cache arrays
+     - ``tag_array``, ``data_array``
+     - Tag macro with valid bits and pseudo-LRU state in flops, eight data banks
+   * - slot arbiter
+     - ``slot_arbiter``
+     - Grants free cache slots to fills and the engine, and makes claims
+   * - miss unit
+     - ``miss_unit``
+     - Four miss slots with line buffers, miss requests, fills and the tag read-modify-write
+   * - reissue queue
+     - ``reissue_queue``
+     - 64-entry FIFO in eight macros, and a pending-load count per wave
+   * - divergent engine
+     - ``divergent_engine``, ``walk_block``
+     - Reads the queue head, forms lane addresses, walks distinct lines, collects the vector result
+   * - line crossbar
+     - ``line_crossbar``
+     - Steers the 16 dwords of a line to ``VLANES`` lanes
+   * - memory test
+     - ``mbist_sequencer``
+     - March C- on all 17 macros at speed, one fail flag per macro
+   * - register port
+     - ``ahb_regs``
+     - AHB-Lite slave on ``hclk``: control, status and the fail map
+   * - wrappers
+     - ``sram_64x256``, ``sram_256x64``, ``sram_64x28``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - Macros with their test multiplexer, clock gates, synchronizers
+
+The 17 macros are one ``fakeram7_64x256`` for tags, eight ``fakeram_256x64`` data banks, four ``fakeram7_64x256`` for
+reissue offsets and four ``fakeram7_64x28`` for the rest of each reissue entry. None has a bit-write mask. Each sits
+behind a wrapper with the memory-test multiplexer and compare, and the macro instance inside every wrapper is named
+``u_macro``.
+
+``VLANES``, the number of lanes the divergent path resolves per clock, is 32. The requirements accept 4 to 32, and 16 is
+our fallback if the walk loop does not close timing (DR-11).
+
+Uniform pipeline
+----------------
+
+Edge 0 is the ``clk`` edge at which a load is accepted. Every stage advances on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Between edges
+     - Work
+   * - P
+     - 0 and 1
+     - Request in the input flops. Predictor read by ``req_pc_hash``. Leader = predicted lane if active, else the lowest
+       active lane. Each lane's set index from ``base[11:0]`` plus its offset (DR-12).
+   * - A
+     - 1 and 2
+     - Leader's set index and offset selected. Tag macro address. Full 48-bit address. The leader offset is registered
+       in four copies, each feeding eight lane comparators.
+   * - T
+     - 2 and 3
+     - Tag read, four-way compare, miss-slot match. Bank address ``{set, way}`` to the two banks of the quad. Each
+       lane's 32-bit offset compare against the leader copy, registered.
+   * - D
+     - 3 and 4
+     - Bank read and quad select into the result flops. Verdict from the 32 lane matches. Decision, divert into the
+       reissue queue, predictor update, miss request.
+   * - out
+     - 4 and 5
+     - ``sres_*`` or ``squash_*`` on the ports, sampled by the compute unit at edge 5.
+
+A uniform hit returns after 5 clocks, against the limit of 7, and its verdict after 5, against the limit of 5. The
+verdict therefore has no spare clock, and paths on it are fixed in logic rather than by moving work into another stage.
+
+In stage D a load is delivered only if it was predicted uniform, every active offset equals the leader's, the tag hit,
+and its wave has no load in the reissue queue or the divergent engine. Otherwise it is diverted: it is written into the
+queue tail at edge 4 and its wave's pending count rises. A diverted load that was predicted uniform raises
+``squash_valid`` in the out cycle, so the compute unit stops waiting for the fast return. A load predicted divergent is
+diverted without a squash and makes no cache access. All decisions are made in stage D in request order, so a younger
+load of a wave can never pass an older one. The pending count falls when the engine drives the load's vector result,
+one clock before any younger load of the wave can reach the scalar port.
+
+The predictor is read in stage P and written in stage D for every load. A read in stage P that meets an update of the
+same entry in the same clock sees the old value, because the write lands at the closing edge. The exact update rule is in
+the interface document, so that the reference model matches the predictor cycle for cycle.
+
+``req_ready`` is registered. It is low in a cycle when the reissue queue, counted for the next clock, has fewer free
+entries than the loads in P to D plus two (DR-1), when a slot or queue read claim was made in the cycle before, while the
+memory test holds the port, and in reset. Its flop is followed by an AND with the raw ``rst_n``, so no transfer completes
+once a reset has begun (DR-8).
+
+Cache slots and claims
+----------------------
+
+The tag macro and the data banks are single-ported and have four users: the uniform pipeline, the divergent engine, the
+fill writer and, in memory test, the sequencer. A slot is one tag access, sampled at the end of the slot's stage A
+cycle, and one bank access one edge later, so consecutive slots never collide. We name a slot by its A cycle *s*: the
+tag address is driven in cycle *s*, tag data and the bank address in cycle *s*\ +1, and bank data in cycle *s*\ +2.
+
+A slot whose stage A holds no load, or a load predicted divergent, is free, and the engine or a fill takes it. This is
+known from flops at the start of the cycle, so the grant is an early signal. Otherwise the uniform pipeline owns the
+slot. A user that has waited and finds no free slot claims one in cycle *c*: ``req_ready`` is low from edge *c*\ +1, no
+load is accepted at edge *c*\ +2, and slot *c*\ +3 reaches stage A empty (DR-2). When fills and the engine both wait,
+they alternate, so neither starves. The memory test does not use slots; it takes the macros through their wrappers'
+test multiplexers once the core is empty.
+
+Misses and fills
+----------------
+
+A miss in stage T diverts the load. If no miss slot holds the line and one of slots 0 to 2 is free, the miss unit
+allocates it in stage D and queues the request, which waits while ``miss_ready`` is low. At most one slot is allocated
+per clock, and each allocation compares its line with every slot in use and with the slot being allocated in the same
+clock. Two loads of one line on consecutive clocks therefore share one slot (DR-3). Slot 3 is reserved for the engine, so
+the queue head always makes progress.
+
+The fabric returns each fill with its ``miss_id``, and the fill goes into that slot's line buffer on arrival, so fills
+need no ready. The fill writer then updates the cache with a read-modify-write over two claimed slots, because the tag
+macro has no write mask. In the read slot it reads the set, picks the victim (the lowest invalid way, else the pseudo-LRU
+way) and clears the victim's valid bit at the end of the slot's T cycle, before any bank is written. In the write slot it
+writes the tag word with the new tag and all eight banks, and sets the valid bit at the end of that slot's T cycle. If
+the read slot finds the line already valid in the set, the fill writes nothing and only hands over, which keeps one copy
+of a line per set. Fills are written one at a time, so two fills to one set cannot overwrite each other's tags.
+
+When the engine finds its line in a miss slot, it registers as the slot's waiter in the same clock. A slot with a waiter
+is freed only after both the cache write and the hand-over of the line buffer to the engine. This keeps a load from
+losing its line to a later eviction, which would otherwise allow livelock. A reissue entry records no miss slot, because
+a slot may be freed and reused while the entry waits (DR-4).
+
+Divergent path
+--------------
+
+The reissue queue is a FIFO of 64 entries. Offset macro *k* holds lanes 8\ *k* to 8\ *k*\ +7 (256 bits). The four 28-bit
+macros hold the other 103 bits: wave (6), destination (8), PC hash (8), base (48), active mask (32) and a
+predicted-uniform flag (1), which leaves 9 bits spare. A diverted load goes straight into the engine's next-head
+register when the queue is empty and that register is free, and into the queue otherwise (DR-6, DR-13). A write at the
+tail has priority over a read of the head. The engine reads the head in a cycle whose stage D holds no load, or claims
+one through the pipeline the same way it claims a cache slot.
+
+The engine takes the next head, adds the base to each lane offset, and registers each lane's line address and dword
+index. Since the base is common, lanes can differ only in sum bits 31:6 and the carry out of bit 31. The walk block, a
+compact block of about 35 um square, compares only those 27 bits. For each group of ``VLANES`` lanes it repeats, one
+clock per distinct line:
+
+1. take the lowest active lane not yet walked,
+2. compare its line with every lane of the group,
+3. send the line with its lane mask into a cache slot.
+
+This recurrence is one clock long and is the engine's critical loop (DR-11). On a hit the line is read from all eight
+banks, and the crossbar writes each masked lane's dword into the 1,024-bit collection register. A lane counts as done
+only when its dword is written (DR-5). On a tag miss the lanes of that line return to not walked. The engine requests
+the line on slot 3, or waits on the slot that holds it, goes on walking the other lines, and writes the waiting lanes
+from the line buffer at hand-over. A second missing line while the engine waits is walked again after the hand-over.
+When the written mask equals the active mask, the load returns once on ``vres_*``. The next head is read and its
+addresses formed while the current one walks, so a steady stream of divergent hits costs one clock per distinct line.
+
+For example, a load whose 32 active lanes read four different lines, all cached, takes four clocks of walk. Lanes 0 to 7
+on line X go first, lanes 8 to 15 on line Y next, and so on; the vector result follows the last line's crossbar write.
+
+Memory test and register port
+-----------------------------
+
+The sequencer runs March C- with solid backgrounds on every macro at speed on ``clk``, one macro after another in
+fail-map order, one operation per clock. Each read is compared in the wrapper in the cycle after it, and the sequencer
+registers a sticky fail flag per macro. The operations take 26,240 clocks, 18.7 us.
+
+The register port's CTRL.RUN is a level that crosses to ``clk`` through ``sync_2ff``. Done returns the same way. The
+fail map crosses as qualified data: it is stable whenever done is high, and the fabric side keeps a copy of done and the
+fail map, loaded when the synchronized done rises while RUN is 1. Reads are served only from that copy, and only a new
+run request or ``hresetn`` clears it, so a core reset cannot turn a failing result into a pass (DR-9). The core's fail
+flags have no reset. They are cleared when a test takes the macros, which happens at least 16 clocks after a core reset
+ends, so a done that is crossing when a core reset begins can only load the finished test's map (DR-14). An AHB
+transfer never waits on the core domain, so a core reset cannot hang the bus.
+
+When the run request rises, the sequencer holds ``req_ready`` low and waits until stages P to D, the reissue queue, the
+engine and the miss slots are empty, then takes the macros. At the end it clears every valid bit, because the test
+overwrote the cache, raises done and releases the load port. Each reset's effect on a test in progress is given in the
+interface document.
+
+The behavioural models of the three macros are our own, because the PDK ships none for the 64x256 and 64x28 parts and
+its 256x64 model ORs new data into the old on a write. Ours write correctly, read in one cycle, and hold the last read
+value while the macro is not enabled. The design relies on neither that nor the PDK's undefined output.
+
+Protocol models
+---------------
+
+The load protocol and the pipeline that reads and writes its state were model-checked before the RTL, with two small
+Murphi models in model/ (``make model``). The message model covers loads, squashes, reissue, misses, fills and both
+kinds of return between the issue stage, the unit and the fabric, and treats any unexpected message as an error. The
+pipeline model follows stages P to D cycle by cycle with the pending counts, a small reissue queue, miss slots with
+waiters and the reserved slot, a tiny cache, the engine's walked and done masks and the credit rule. Both check
+ownership, data, per-wave order and freedom from deadlock at the smallest size at which requests collide.
+
+Results of the model runs (state counts, run times) and what each model leaves out: see model/ and the run records in
+runs/.
+
+Clocks, resets and test
+-----------------------
+
+Both clocks enter on the north edge. ``clk`` is 714 ps in the ``func`` and ``mbist`` modes and 10 ns in ``shift``.
+``hclk`` is 2.5 ns in ``func`` and ``mbist``, asynchronous to ``clk``, and 10 ns in ``shift``. The only crossings are the
+run request, done and the qualified fail map, each with a maximum delay of one core period (714 ps) and no hold check,
+and ``rst_n`` into ``reset_sync``.
+
+Core flops use a synchronous reset from ``reset_sync``, which asserts asynchronously and releases after two ``clk``
+edges, because the PDK's scan flops have no asynchronous reset. Only control state is reset: valid bits, counters,
+pointers, the predictor and the sequencer. Datapath registers are not. A flop with a reset that sits behind a clock gate
+must have the gate enabled while reset is asserted, or the reset never reaches it. Fabric flops use ``hresetn`` directly
+as a synchronous reset. The AHB system already releases it synchronously to ``hclk``, and it is timed as an AHB input; a
+synchronizer would hold the slave in reset for an address phase that AHB-Lite gives it no way to refuse (DR-7). The
+miss and fill interface resets with ``rst_n``, and the fabric port facing the unit resets with it too, because a fill for
+a slot issued before the reset would otherwise be taken for a new one. The minimum lengths are 4 ``clk`` cycles (2.86
+ns) for ``rst_n`` and 2 ``hclk`` cycles (5.0 ns) for ``hresetn``; the interface document derives them.
+
+Clock gates (``ICGx*`` cells, with the test enable on ``scan_en``) sit on pipeline stage registers that carry no load,
+on the engine and collection registers when idle, on the predictor entries and counters when not written, and on the
+sequencer outside memory test. Flops and clock buffers are LVT.
+
+Every flop outside the synchronizers' first stages is a scan flop (``SDFH*``, inverting output). The flops are stitched
+by location after the first global placement into chains of about 500 flops, and no chain mixes the two clock domains.
+``scan_en`` is distributed on a buffer tree. The port has 24 chains (``SCAN_CHAINS``), enough for 12,000 flops; the
+count is set from the first synthesis. A shift at 100 MHz loads a 500-flop chain in 5 us.
+
+The ``mbist`` timing mode holds the memory-test select register at 1 by case analysis and ``func`` holds it at 0, so every
+macro path is timed in one of the two. ``shift`` holds ``scan_en`` at 1, and the other modes hold it at 0.
+
+SLVT cells are used only where timing needs it and stay under 35% of cells, which our own script counts. Stage T, the
+crossbar stage after a bank read and the walk block are expected to need SLVT, so that share is budgeted from the first
+placement.
+
+Timing budgets
+--------------
+
+Every register-to-register path has the 714 ps period less 20 ps of setup uncertainty. Cells and wires are derated by 5%
+late, and the macros, which have a typical view only, by 10%. From the PDK's SS Liberty we take about 80 ps
+clock-to-output and 40 ps setup for an LVT scan flop at 10 ps clock slew and a few fF of load. The macros' 218 ps
+clock-to-output and 50 ps setup come from their Liberty, which is typical-only, so every figure resting on them is an
+estimate. That leaves this much logic and wire delay, before derate, for each kind of path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Path
+     - Sum
+     - Logic and wire
+   * - flop to flop
+     - (694 - 40) / 1.05 - 80
+     - 543 ps
+   * - flop to macro input
+     - (694 - 50) / 1.05 - 80
+     - 533 ps
+   * - macro output to flop
+     - (694 - 40 - 218 x 1.10) / 1.05
+     - 394 ps
+   * - macro output to macro input
+     - (694 - 50 - 218 x 1.10) / 1.05
+     - 385 ps
+
+With LVT gates at 15 to 25 ps each, that is about 20 gates for a flop-to-flop stage and 15 after a macro read. Each stage
+fits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 18 18
+
+   * - Stage
+     - Longest path
+     - Kind
+     - Budget
+   * - P
+     - predictor 256:1 read, leader pick, per-lane 12-bit set-index add
+     - flop to flop
+     - 543 ps
+   * - A
+     - 32:1 select of the leader's 6-bit set index, test multiplexer, tag macro address
+     - flop to macro
+     - 533 ps
+   * - T
+     - tag read, four 36-bit compares, hit way, bank address ``{set, way}``
+     - macro to macro
+     - 385 ps
+   * - T
+     - leader copy to 8 lanes, 32-bit offset compare, registered match
+     - flop to flop
+     - 543 ps
+   * - D
+     - bank read, 4:1 quad select, wire to the result flops
+     - macro to flop
+     - 394 ps
+   * - D
+     - 32-input match AND, decision, queue write enable and data to the macros
+     - flop to macro
+     - 533 ps
+   * - walk
+     - pick lowest lane, 32:1 select of 27 bits, broadcast, compare, update
+     - flop to flop
+     - 543 ps
+   * - crossbar
+     - bank read, 16:1 dword select per lane across the lane slices
+     - macro to flop
+     - 394 ps
+
+The port budgets leave the following inside the block, from the port to the first flop's setup or from the clock edge
+to the port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Ports
+     - External
+     - Left inside the block
+   * - ``req_*`` in
+     - 285 ps
+     - (694 - 285 - 40) / 1.05 = 351 ps to the input flops
+   * - ``fill_*``, ``miss_ready`` in
+     - 360 ps
+     - (694 - 360 - 40) / 1.05 = 280 ps to the line buffers and request queue
+   * - ``sres_*``, ``vres_*`` out
+     - 320 ps
+     - 694 - 320 = 374 ps for clock insertion, clock-to-output and wire
+   * - ``miss_*``, ``squash_*``, ``req_ready`` out
+     - 360 ps
+     - 694 - 360 = 334 ps, including the ``rst_n`` gate on ``req_ready`` and ``miss_valid``
+   * - AHB-Lite in and out
+     - 1.1 ns
+     - 2,500 - 20 - 1,100 = 1,380 ps on ``hclk``
+   * - scan ports
+     - 20% of the period
+     - 8 ns in ``shift``
+
+So every south-edge port flop must sit directly above its pin. Measured figures: first placed timing per mode, see
+runs/.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 12 18 20
+
+   * - Item
+     - Size (um)
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - ``fakeram7_64x256`` (tag and offsets)
+     - 33.25 x 46.80
+     - 5
+     - 1,556.10
+     - 7,780.50
+   * - ``fakeram_256x64`` (data banks)
+     - 16.72 x 42.00
+     - 8
+     - 702.24
+     - 5,617.92
+   * - ``fakeram7_64x28`` (entries)
+     - 14.63 x 6.00
+     - 4
+     - 87.78
+     - 351.12
+   * - macros together
+     -
+     - 17
+     -
+     - 13,749.54
+   * - standard cells, planned
+     -
+     - about 78,000
+     -
+     - about 10,500
+
+The cell area assumes about 0.135 um2 per cell on average. Measured figures: first synthesis cell count and area, see
+runs/.
+
+For 56% utilization, counted as cell area over core area less macros, the core area is 10,500 / 0.56 + 13,750 = 32,500
+um2. At 2.5 to 1 that gives 285 by 114 um as a first estimate (32,490 um2, of which 18,740 um2 is left beside the
+macros). The outline is fixed at RTL freeze from the trial layout's cell area, snapped to the 0.27 um rows and the
+0.054 um sites. The long side faces south, toward the compute unit.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The datapath is sliced by lane. Each lane's input flops, offset compare, address adder, crossbar column and result flops
+are placed above its own pins, and the 512-bit line bus runs east to west above the lane slices. The macros stand in one
+band along the north edge, with the offset macros at the two ends.
+
+* The data banks and the tag macro stand along the north edge in the middle, as mirrored pairs. PDK macro pins are all
+  on the left edge on M4, so the west macro of a pair is mirrored (MY) and the east one is not, and their pin edges face
+  a shared channel. Neighbouring pairs abut on their pin-free sides. The tag macro stands alone in the middle, with its
+  pin edge facing its own channel.
+* The offset macros stand two high at the west end (lanes 0 to 15) and the east end (lanes 16 to 31), with their pin
+  edges facing inward. Under each stack the two 64x28 macros sit side by side (29.26 um, within the stack's 33.25 um).
+* The walk block, about 35 um square, sits between the lane adders and the banks in the middle.
+* The register port, sequencer control, clocks and scan logic sit under the tag channel, close to the north pins.
+
+Across the north band the macros take 2 x 33.25 + 8 x 16.72 + 33.25 = 233.51 um of the 285 um core. Channels carry
+only wiring, the M4 pin stubs and their climb to M5 and M6, from which the escapes run south over the macros, since the
+macros block M1 to M4 only. The widths are set in the floorplan settings (flow/settings.tcl):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Gap
+     - Width
+     - Reason
+   * - bank pair channel, 4 of them
+     - 5.0 um
+     - 278 pins on two 42 um edges
+   * - tag channel
+     - 6.0 um
+     - 521 pins on one 46.8 um edge
+   * - halo on a pin edge facing rows
+     - 2.16 um
+     - room for hold buffers at the macro pins
+   * - halo on other macro edges
+     - 1.08 um
+     - four rows
+   * - pin-free sides of neighbouring pairs
+     - 0
+     - abutted
+   * - end stack to the first bank, each side
+     - 12.7 um
+     - what is left: (285 - 233.51 - 4 x 5.0 - 6.0) / 2, for 521 pins per offset macro
+
+Vertically, an end stack with its 64x28 pair is 2 x 46.8 + 6.0 = 99.6 um of the 114 um core, which leaves 14.4 um of
+rows under it. The bank pairs are 42.0 um tall and the tag 46.8 um, which leaves 72.0 um and 67.2 um of rows under them
+for the lane slices.
+
+Pins
+~~~~
+
+All wide buses and the squash are on the south edge, in the compute unit's pin order. The team writes that order with a
+script; the flow writes it to the pin order file. Each lane's offset and vector-result bits stand side by side. The
+south pins use the two vertical layers that pass over the macros, M5 (48 nm pitch) and M7 (64 nm pitch), as read from
+the PDK's technology LEF. Pins alternate between them on slots of one M7 pitch, so each layer carries a pin every 128
+nm, twice the M7 track pitch and more than twice the M5 pitch. The 2,952 south pins then need 2,952 x 0.064 = 188.9 um,
+about 190 um with the slots lost to M5 supply straps. That fits between the end stacks, 285 - 2 x 33.25 = 218.5 um,
+with about 14 um to spare on each side, so the pins stay off the stretches under the stacks.
+
+The north edge holds the 139 other signals: both clocks, both resets, the 86 AHB-Lite signals and the 49 scan ports.
+
+Power
+-----
+
+Rails are on M1 and M2, and the main mesh on M8 and M9, which carry no signals. A sparse M5 and M6 pair stays clear of
+the south pin field and joins the macros' M4 supply pins. The block is fed by the GPU's bumps over it, taken as one bump
+per rail every 50 um in each direction, with the sign-off's feed points on the M9 straps under each bump. Strap widths
+and pitches are in the floorplan settings.
+
+A first estimate is 80 mW, of which 43 mW is in macros (13 x 3 mW for the 64x256 and 256x64 parts and 4 x 1 mW for the
+64x28), on 0.0325 mm2. At the TT supply of 0.70 V, which the PDK's TT Liberty gives, that is 114 mA, or 2.5 W/mm2.
+A 50 um bump tile (2,500 um2) then draws about 9 mA from its bump, and a 256x64 bank alone 4.3 mA.
+
+The static drop limit is 3% per rail at TT. The drop is computed at the typical corner, so the budget is 3% of 0.70 V,
+21 mV on VDD and 21 mV on VSS. This 3% is the block's own share; the GPU's grid above the bumps has its own, since the
+drops of the levels add. We plan to split it evenly:
+
+============================================  ==========
+Part of the grid                              Budget
+============================================  ==========
+M8 and M9 mesh, from the bumps                7 mV
+M5 and M6 straps and the via stack to M4      7 mV
+M1 and M2 rails and their vias                7 mV
+============================================  ==========
+
+The macros' current enters through the M5 straps onto their M4 pins, so the M5 and M6 pair is dense enough over the
+macros and the banks in particular. Measured figures: static IR drop per rail, see runs/.
+
+Kit-update ECO
+--------------
+
+Late in the project the foundry releases a kit update after a yield review and back-end recharacterization. Our own
+script applies it to a copy of the installed kit outside the repository:
+
+* every cell whose name carries ``xp25``, ``xp33``, ``xp5`` or ``xp67`` is made dont-use in every Vt; filler cells are
+  not drive cells and stay usable,
+* wire capacitance per unit length rises 12% on M1 to M3 and 8% on M4 to M7, in the layer RC settings and the
+  extraction rules alike.
+
+The ECO runs as a script on the frozen routed database, whose RTL and scripts stay as they are. Each banned instance is
+swapped to the nearest legal cell of the same function and Vt (for example ``NAND2xp5`` to ``NAND2x1``). Its neighbours are
+legalized with the least displacement, timing is repaired by sizing first, and the changed nets are rerouted
+incrementally. No macro or pin moves. An instance counts as changed if its cell, place or connections differ, or if it
+is added or removed. The changed share among all standard cells other than the banned ones, fill and tap cells aside,
+must be at most 8%, and our own script measures it. The ECO database has its own sign-off configuration with the same
+limits, a ``[frozen]`` table and its own targets, and it is the release.
+
+The frozen design is not built around the update. Its placement spreads the 56% utilization evenly so that widened
+cells can legalize in place, and the added capacitance falls hardest on the leader fan-out in stage T and on the
+crossbar, which are the paths to watch. Measured figures: banned instances, changed share and timing after the ECO, see
+runs/.
