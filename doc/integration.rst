@@ -1,0 +1,100 @@
+Jacksmelt-CFU integration notes
+===============================
+
+Jacksmelt-CFU is one hard block, placed 96 times in the GPU, once beside each compute unit's issue stage. It is a flat
+ASAP7 block of about 285 by 114 um (fixed at RTL freeze) with 17 macros inside. Signals use M1 to M7, and M8 and M9
+carry only power. The port behaviour is in the Jacksmelt-CFU interface document and the design in its specification.
+
+Pins and sides
+--------------
+
+The long south edge faces the compute unit. It carries every wide bus and the squash, 2,952 signals on M5 and M7, in
+the compute unit's pin order with each lane's offset and vector-result bits side by side. The span is about 190 um in the
+middle of the edge, off the stretches under the end macro stacks. The flow writes the exact pin positions to the pin
+order file, and the compute unit's pins must follow the same order so that no lane crosses another.
+
+The north edge carries the 139 other signals: ``clk``, ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port and the scan
+ports.
+
+Clocks and resets
+-----------------
+
+=========  =====================  =================  ==========================================
+Clock      Modes                  Period             Notes
+=========  =====================  =================  ==========================================
+``clk``    ``func``, ``mbist``    714 ps (1.4 GHz)   shared with the compute unit's issue stage
+``hclk``   ``func``, ``mbist``    2.5 ns (400 MHz)   asynchronous to ``clk``
+both       ``shift``              10 ns (100 MHz)    scan shift
+=========  =====================  =================  ==========================================
+
+``rst_n`` resets the core domain. It may be asserted asynchronously; the block releases it through its own two-flop
+synchronizer. It must be low for at least 4 ``clk`` cycles (2.86 ns) with ``clk`` running. The compute unit's issue stage
+and the fabric port facing the miss interface must be reset by the same ``rst_n``; the fabric port drops every
+outstanding miss and sends no fill while it is low.
+
+``hresetn`` resets the register port. It is used directly, so the AHB system must release it synchronously to ``hclk``,
+and it is timed like any AHB input (1.1 ns). It must be low for at least 2 ``hclk`` cycles (5.0 ns) with ``hclk``
+running.
+
+Port budgets
+------------
+
+The block assumes the neighbours use these parts of the period, with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF
+on each output:
+
+=======================================================  ===========  ============
+Ports                                                    Input        Output
+=======================================================  ===========  ============
+``req_*`` (``req_ready`` is an output)                   285 ps       360 ps
+``fill_*``, ``miss_ready``                               360 ps
+``sres_*``, ``vres_*``                                                320 ps
+``miss_*``, ``squash_*``                                              360 ps
+AHB-Lite, on ``hclk``                                    1.1 ns       1.1 ns
+``scan_*``, and every port in ``shift``                  20%          20%
+=======================================================  ===========  ============
+
+Every south-edge port is registered inside the block, except that ``req_ready`` and ``miss_valid`` pass through an AND
+with ``rst_n`` after their flops.
+
+Memory test
+-----------
+
+The memory test runs from the register port: write CTRL.RUN = 1, poll STATUS.DONE, read FAIL (one bit per macro, 0 for a
+pass), then write CTRL.RUN = 0. During a test the unit takes no loads for about 19 us, and the fabric must keep
+returning fills for misses already sent. The test clears the cache, so it is run at boot or between kernels. The register
+map is in the interface document.
+
+Power
+-----
+
+The block is fed from the GPU's bumps over it, one per rail every 50 um in each direction, onto its M9 straps. Its own
+static IR-drop share is 3% of the TT supply per rail (21 mV); the GPU's grid above the bumps needs its own share. The
+first power estimate is 80 mW per block at 1.4 GHz, 43 mW of it in the macros.
+
+Hand-off views
+--------------
+
+The Makefile builds each view for both databases: the frozen design on the stock kit, and the kit-update ECO database,
+which is the release.
+
+============  ==============================================================================
+View          Use
+============  ==============================================================================
+GDS           merged layout for chip assembly
+LEF           abstract: outline, pins, and obstructions on M1 to M7 over the whole block
+Liberty       timing model at SS, TT and FF for chip-level timing
+netlist       the routed design's Verilog netlist, with scan chains stitched
+SPEF          parasitics of the routed design for each corner
+SDC           constraints of the ``func``, ``mbist`` and ``shift`` modes
+============  ==============================================================================
+
+The ECO views must be used with the updated kit: they contain no fractional-drive cell, and their SPEF carries the
+raised wire capacitance. The kit-update script that turns the installed kit into the updated one is part of the hand-off.
+The pin order file is handed over with the views, and the GPU's compute unit must be built from the same file.
+
+Scan
+----
+
+The scan ports carry one chain each, 24 chains of about 500 flops, with no chain mixing ``clk`` and ``hclk`` flops.
+``scan_en`` high opens every clock gate. The final chain count and order are set by the flow after placement and are
+recorded with the netlist.
