@@ -215,8 +215,8 @@ value while the macro is not enabled. The design relies on neither that nor the 
 Protocol models
 ---------------
 
-The load protocol and the pipeline that reads and writes its state were model-checked before the RTL, with two small
-Murphi models in model/ (``make model``). The message model covers loads, squashes, reissue, misses, fills and both
+The load protocol, and the pipeline that reads and writes its state, are model-checked with two small Murphi models in
+model/ (``make model``). The message model covers loads, squashes, reissue, misses, fills and both
 kinds of return between the issue stage, the unit and the fabric, and treats any unexpected message as an error. The
 pipeline model follows stages P to D cycle by cycle with the pending counts, a small reissue queue, miss slots with
 waiters and the reserved slot, a tiny cache, the engine's walked and done masks and the credit rule. Both check
