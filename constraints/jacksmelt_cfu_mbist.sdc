@@ -1,0 +1,13 @@
+# Memory-test mode
+create_clock -name clk -period 714 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+# Memory test running: the select register holds 1, so every macro sees the sequencer's test port. The register's
+# cell has only an inverted output, which reads 0.
+set_case_analysis 0 [get_pins {u_mbist.test_select$*/QN}]
+
+# Scan idle
+set_case_analysis 0 [get_ports scan_en]
+
+set scan_shift 0
+source [file join [file dirname [info script]] jacksmelt_cfu_ports.sdc]
