@@ -1,0 +1,1212 @@
+// Self-checking top-level testbench of the constant-fetch unit
+`timescale 1ns/1ps
+
+module cfu_tb;
+
+  import cfu_pkg::*;
+  import cfu_ref_model::*;
+  import cfu_stimulus::*;
+  import cfu_fabric::*;
+
+  // Reset lengths and the release of req_ready, from the specification
+  localparam int CORE_RESET_MIN_CLOCKS = 4;
+  localparam int FABRIC_RESET_MIN_CLOCKS = 2;
+  localparam int READY_AFTER_RESET_CLOCKS = 3;
+
+  // Inputs change this long after an edge, outputs are sampled this long before one
+  localparam real GUARD_NS = 0.02;
+  localparam real HCLK_PERIOD_NS = 2.5;
+
+  // A load not returned after this many clocks means a deadlock
+  localparam int LOAD_TIMEOUT_CLOCKS = 20000;
+
+  real clk_period_ns = 0.714;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // Unit ports
+  logic                   req_valid;
+  logic                   req_ready;
+  logic [WAVE_W-1:0]      req_wave;
+  logic [DEST_W-1:0]      req_dest;
+  logic [PC_HASH_W-1:0]   req_pc_hash;
+  logic [ADDR_W-1:0]      req_base;
+  logic [LANES-1:0]       req_mask;
+  logic [LANES*32-1:0]    req_offset;
+  logic                   sres_valid;
+  logic [WAVE_W-1:0]      sres_wave;
+  logic [DEST_W-1:0]      sres_dest;
+  logic [LANES-1:0]       sres_lanes;
+  logic [1:0]             sres_word;
+  logic [127:0]           sres_data;
+  logic                   vres_valid;
+  logic [WAVE_W-1:0]      vres_wave;
+  logic [DEST_W-1:0]      vres_dest;
+  logic [LANES-1:0]       vres_lanes;
+  logic [LANES*32-1:0]    vres_data;
+  logic                   squash_valid;
+  logic [WAVE_W-1:0]      squash_wave;
+  logic [DEST_W-1:0]      squash_dest;
+  logic                   miss_valid;
+  logic                   miss_ready;
+  logic [MISS_ID_W-1:0]   miss_id;
+  logic [LINE_ADDR_W-1:0] miss_addr;
+  logic                   fill_valid;
+  logic [MISS_ID_W-1:0]   fill_id;
+  logic [LINE_W-1:0]      fill_data;
+  logic                   hsel;
+  logic [11:0]            haddr;
+  logic [1:0]             htrans;
+  logic                   hwrite;
+  logic [2:0]             hsize;
+  logic [31:0]            hwdata;
+  logic                   hready;
+  logic                   hreadyout;
+  logic                   hresp;
+  logic [31:0]            hrdata;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  jacksmelt_cfu dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_wave     (req_wave),
+    .req_dest     (req_dest),
+    .req_pc_hash  (req_pc_hash),
+    .req_base     (req_base),
+    .req_mask     (req_mask),
+    .req_offset   (req_offset),
+    .sres_valid   (sres_valid),
+    .sres_wave    (sres_wave),
+    .sres_dest    (sres_dest),
+    .sres_lanes   (sres_lanes),
+    .sres_word    (sres_word),
+    .sres_data    (sres_data),
+    .vres_valid   (vres_valid),
+    .vres_wave    (vres_wave),
+    .vres_dest    (vres_dest),
+    .vres_lanes   (vres_lanes),
+    .vres_data    (vres_data),
+    .squash_valid (squash_valid),
+    .squash_wave  (squash_wave),
+    .squash_dest  (squash_dest),
+    .miss_valid   (miss_valid),
+    .miss_ready   (miss_ready),
+    .miss_id      (miss_id),
+    .miss_addr    (miss_addr),
+    .fill_valid   (fill_valid),
+    .fill_id      (fill_id),
+    .fill_data    (fill_data),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .hrdata       (hrdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  string test_name;
+  longint unsigned seed;
+  random_source random;
+  load_factory factory;
+  cfu_model model;
+  fabric_model fabric;
+
+  // Clock-domain bookkeeping
+  longint edge_number = 0;
+  longint hclk_edge_number = 0;
+  bit checking = 0;
+  int core_reset_samples = 0;
+  longint core_release_edge = -1;
+  bit run_may_hold = 0;
+  bit ready_before = 0;
+  longint ready_rise_edge = -1;
+  longint ready_fall_edge = -1;
+  int offered_in_reset = 0;
+
+  // Issue stage
+  cfu_load issue_queue [$];
+  cfu_load presented;
+  int bubble_percent = 0;
+  int bench_errors = 0;
+
+  // Measurement windows
+  bit measure_uniform = 0;
+  longint uniform_first_edge = -1;
+  longint uniform_last_edge = -1;
+  int uniform_count = 0;
+  int divergent_phase_tag = 0;
+  longint divergent_first_edge = -1;
+  longint divergent_last_edge = -1;
+  int divergent_lines = 0;
+  int divergent_loads = 0;
+  int burst_tag = 0;
+  longint burst_first_latency = -1;
+  int ready_low_clocks = 0;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 20) $display("ERROR %0t: %s", $realtime, text);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors + u_ahb.errors;
+  endfunction
+
+  // Core clock: outputs sampled before each edge, inputs driven after it
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(clk_period_ns / 2.0 - GUARD_NS);
+      edge_number++;
+      clk_sample();
+      #(GUARD_NS);
+      clk = 1'b1;
+      #(GUARD_NS);
+      clk_drive();
+      #(clk_period_ns / 2.0 - GUARD_NS);
+      clk = 1'b0;
+    end
+  end
+
+  // Fabric clock, with a phase against clk that the seed chooses
+  initial begin
+    hclk = 1'b0;
+    #0.001;
+    #(0.001 * real'(seed % 2500));
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0 - GUARD_NS);
+      hclk_edge_number++;
+      u_ahb.sample();
+      #(GUARD_NS);
+      hclk = 1'b1;
+      #(GUARD_NS);
+      u_ahb.drive();
+      #(HCLK_PERIOD_NS / 2.0 - GUARD_NS);
+      hclk = 1'b0;
+    end
+  end
+
+  function automatic void clk_sample();
+    if (!checking) return;
+
+    if (!rst_n) begin
+      core_reset_samples++;
+      if (req_ready !== 1'b0) fail("req_ready high while rst_n is low");
+      if (miss_valid !== 1'b0) fail("miss_valid high while rst_n is low");
+      if (core_reset_samples == 1) begin
+        model.reset_core();
+        fabric.reset();
+      end else if (core_reset_samples > 2 && (sres_valid !== 1'b0 || vres_valid !== 1'b0 || squash_valid !== 1'b0)) begin
+        fail($sformatf("result valid in reset: sres %b vres %b squash %b", sres_valid, vres_valid, squash_valid));
+      end
+      if (req_valid === 1'b1) offered_in_reset++;
+      return;
+    end
+    if (core_reset_samples != 0) begin
+      core_reset_samples = 0;
+      core_release_edge = edge_number;
+    end
+
+    // req_ready is low through edge r+1 and high from edge r+2, so it is first sampled high at r+3
+    if (core_release_edge >= 0 && edge_number - core_release_edge <= 3) begin
+      if (edge_number - core_release_edge < 3 && req_ready !== 1'b0)
+        fail($sformatf("req_ready high %0d edges after the first edge that sampled rst_n high",
+                       edge_number - core_release_edge));
+      if (edge_number - core_release_edge == 3 && req_ready !== 1'b1 && !run_may_hold)
+        fail("req_ready not high at the third edge after the first edge that sampled rst_n high");
+    end
+
+    if (req_ready === 1'b1 && !ready_before) ready_rise_edge = edge_number;
+    if (req_ready !== 1'b1 && ready_before) ready_fall_edge = edge_number;
+    ready_before = req_ready === 1'b1;
+
+    model.decide(edge_number, sres_valid, sres_wave, sres_dest, sres_lanes, sres_word, sres_data,
+                 squash_valid, squash_wave, squash_dest);
+    if (sres_valid && measure_uniform) begin
+      if (uniform_first_edge < 0) uniform_first_edge = edge_number;
+      uniform_last_edge = edge_number;
+      uniform_count++;
+    end
+
+    if (vres_valid) begin
+      cfu_load returned;
+      returned = model.vector_result(edge_number, vres_wave, vres_dest, vres_lanes, vres_data);
+      if (returned != null) note_vector_result(returned);
+    end else begin
+      if (vres_valid !== 1'b0) fail("vres_valid unknown");
+    end
+    if (sres_valid !== 1'b1 && sres_valid !== 1'b0) fail("sres_valid unknown");
+    if (squash_valid !== 1'b1 && squash_valid !== 1'b0) fail("squash_valid unknown");
+
+    if (req_valid && req_ready) begin
+      model.accept(presented, edge_number);
+      presented = null;
+    end
+    if (req_ready !== 1'b1) ready_low_clocks++;
+
+    fabric.sample(edge_number, miss_valid, miss_id, miss_addr);
+
+    if (model.oldest_age(edge_number) > LOAD_TIMEOUT_CLOCKS) begin
+      fail($sformatf("a load has waited %0d clocks for its result", model.oldest_age(edge_number)));
+      end_test();
+    end
+    if (total_errors() > 20) end_test();
+  endfunction
+
+  function automatic void note_vector_result(cfu_load returned);
+    if (divergent_phase_tag != 0 && returned.tag == divergent_phase_tag) begin
+      if (divergent_first_edge < 0) begin
+        divergent_first_edge = edge_number;
+      end else begin
+        divergent_lines += returned.distinct_lines(VLANES);
+        divergent_loads++;
+      end
+      divergent_last_edge = edge_number;
+    end
+    if (burst_tag != 0 && returned.tag == burst_tag && burst_first_latency < 0)
+      burst_first_latency = edge_number - returned.accept_edge;
+  endfunction
+
+  function automatic void clk_drive();
+    bit in_reset;
+    in_reset = !rst_n;
+    if (presented == null && issue_queue.size() != 0 && !random.chance(bubble_percent))
+      presented = issue_queue.pop_front();
+    if (presented != null) begin
+      req_valid = 1'b1;
+      req_wave = presented.wave;
+      req_dest = presented.dest;
+      req_pc_hash = presented.pc_hash;
+      req_base = presented.base;
+      req_mask = presented.mask;
+      req_offset = presented.offset_bus();
+    end else begin
+      req_valid = 1'b0;
+      req_wave = WAVE_W'(random.next32());
+      req_dest = DEST_W'(random.next32());
+      req_pc_hash = PC_HASH_W'(random.next32());
+      req_base = ADDR_W'(random.next64());
+      req_mask = random.next32();
+      for (int i = 0; i < LANES; i++) req_offset[32*i +: 32] = random.next32();
+    end
+    fabric.drive(edge_number, in_reset);
+    miss_ready = fabric.miss_ready;
+    fill_valid = fabric.fill_valid;
+    fill_id = fabric.fill_id;
+    fill_data = fabric.fill_data;
+  endfunction
+
+  // Helpers for the tests
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic hclocks(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  function automatic void issue(cfu_load load);
+    issue_queue.push_back(load);
+  endfunction
+
+  function automatic bit drained();
+    return issue_queue.size() == 0 && presented == null && model.in_flight() == 0 &&
+           fabric.outstanding() == 0 && !fabric.request_open;
+  endfunction
+
+  task automatic wait_issued();
+    while (issue_queue.size() != 0 || presented != null) @(posedge clk);
+  endtask
+
+  task automatic wait_drained(int limit = 50000);
+    int waited;
+    waited = 0;
+    while (!drained()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not drained after %0d clocks: %0d loads in flight, %0d fills outstanding, %0d to issue",
+                       limit, model.in_flight(), fabric.outstanding(), issue_queue.size()));
+        end_test();
+      end
+    end
+    clocks(8);
+  endtask
+
+  task automatic wait_ready(int limit = 200);
+    int waited;
+    waited = 0;
+    while (req_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("req_ready low for %0d clocks", limit));
+        end_test();
+      end
+    end
+  endtask
+
+  // A point in a clk cycle at least 100 ps away from either edge
+  task automatic random_phase();
+    @(posedge clk);
+    #(0.12 - GUARD_NS + real'(random.below(1000)) / 1000.0 * (clk_period_ns - 0.24));
+  endtask
+
+  // rst_n alone, low for the given number of clk periods from a random phase
+  task automatic core_reset(int length_clocks);
+    random_phase();
+    rst_n = 1'b0;
+    #(clk_period_ns * real'(length_clocks));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(clk_period_ns * 10.0);
+    checking = 1;
+    fabric_reset_release();
+    random_phase();
+    rst_n = 1'b1;
+    wait_ready(10);
+  endtask
+
+  task automatic fabric_reset_release();
+    hclocks(4);
+    #(GUARD_NS * 2.0);
+    hresetn = 1'b1;
+  endtask
+
+  function automatic void print_figure(string name, real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endfunction
+
+  function automatic void end_test();
+    int errors;
+    errors = total_errors();
+    $display("loads %0d, delivered %0d, squashed %0d, vector results %0d, miss requests %0d, fills %0d, AHB reads checked %0d",
+             model.accepted, model.delivered, model.squashes, model.divergent_returns, model.miss_requests,
+             model.fills, u_ahb.checked_reads);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  // Line pools
+  line_pool hot_pool;
+  line_pool cold_pool;
+  line_pool carry_pool;
+  line_pool wrap_pool;
+  int unsigned pool_serial = 0;
+
+  // A fresh region of lines that no earlier load used
+  function automatic line_pool fresh_pool(int lines);
+    line_pool pool;
+    pool_serial++;
+    pool = new(48'h0200_0000_0000 + ADDR_W'(pool_serial) * 48'h0000_0100_0000 +
+               ADDR_W'(random.below(1024)) * 64, lines);
+    return pool;
+  endfunction
+
+  // Waves are drawn from a window so that some tests keep many loads of one wave in flight
+  function automatic cfu_load random_load(line_pool pool, int wave_low, int wave_high, int pc_low, int pc_high);
+    cfu_load load;
+    int wave;
+    int pc;
+    int indices [$];
+    wave = random.range(wave_low, wave_high);
+    pc = random.range(pc_low, pc_high);
+    case (random.below(20))
+      0: load = factory.empty(wave, pc, pool);
+      1, 2, 3, 4, 5, 6, 7, 8, 9: load = factory.uniform(wave, pc, pool, random.below(pool.lines), factory.pick_mask());
+      default: begin
+        factory.pick_indices(pool, random.range(1, 6), indices);
+        load = factory.divergent(wave, pc, pool, indices, factory.pick_mask());
+      end
+    endcase
+    return load;
+  endfunction
+
+  // Counters of these entries go to zero, so their loads are predicted divergent
+  task automatic train_divergent(int pc_low, int pc_high, line_pool pool);
+    int indices [$];
+    for (int pc = pc_low; pc <= pc_high; pc++) begin
+      repeat (3) begin
+        factory.pick_indices(pool, 2, indices);
+        issue(factory.divergent(random.below(WAVES), pc, pool, indices, '1));
+      end
+    end
+    wait_drained();
+    for (int pc = pc_low; pc <= pc_high; pc++) begin
+      if (model.predictor.counter[pc] >= 2) fail($sformatf("predictor entry %0d not trained divergent", pc));
+    end
+  endtask
+
+  // Bring a pool's lines into the cache with uniform loads
+  task automatic warm(line_pool pool);
+    for (int i = 0; i < pool.lines; i++) begin
+      issue(factory.uniform(i % WAVES, 200 + i % 8, pool, i, '1));
+    end
+    wait_drained();
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    int indices [$];
+    hot_pool = new(48'h0000_1234_5000, 64);
+    fabric.latency_min = 8;
+    fabric.latency_max = 40;
+    warm(hot_pool);
+    clocks(FILL_SETTLE_CLOCKS);
+
+    // Sustained uniform hits from every wave
+    measure_uniform = 1;
+    for (int i = 0; i < 640; i++) begin
+      issue(factory.uniform(i % WAVES, 200 + random.below(8), hot_pool, random.below(hot_pool.lines),
+                            factory.pick_mask()));
+    end
+    wait_drained();
+    measure_uniform = 0;
+    if (uniform_count != 640) fail($sformatf("only %0d of 640 uniform hits were delivered", uniform_count));
+    print_figure("uniform_loads_per_clock", real'(uniform_count) / real'(uniform_last_edge - uniform_first_edge + 1));
+
+    // Divergent stream over cached lines
+    train_divergent(16, 23, hot_pool);
+    divergent_phase_tag = 1;
+    for (int i = 0; i < 240; i++) begin
+      cfu_load load;
+      factory.pick_indices(hot_pool, random.range(2, 6), indices);
+      load = factory.divergent(random.below(WAVES), random.range(16, 23), hot_pool, indices, '1);
+      load.tag = 1;
+      issue(load);
+    end
+    wait_drained();
+    divergent_phase_tag = 0;
+    print_figure("divergent_clocks_per_line",
+                 real'(divergent_last_edge - divergent_first_edge) / real'(divergent_lines));
+
+    // Mixed traffic with misses
+    cold_pool = fresh_pool(512);
+    fabric.ready_percent = 80;
+    bubble_percent = 20;
+    for (int i = 0; i < 400; i++) begin
+      issue(random_load(random.chance(50) ? hot_pool : cold_pool, 0, WAVES - 1, 0, 40));
+    end
+    wait_drained();
+    print_figure("uniform_hit_clocks", real'(model.max_hit_clocks));
+    print_figure("verdict_clocks", real'(model.max_verdict_clocks));
+  endtask
+
+  task automatic test_misses();
+    carry_pool = new(48'h0012_ffff_f000, 512);
+    wrap_pool = new(48'hffff_ffff_e000, 256);
+    cold_pool = fresh_pool(1024);
+    fabric.latency_min = 1;
+    fabric.latency_max = 120;
+    fabric.ready_percent = 60;
+    bubble_percent = 10;
+    for (int i = 0; i < 900; i++) begin
+      line_pool pool;
+      case (random.below(4))
+        0: pool = carry_pool;
+        1: pool = wrap_pool;
+        default: pool = cold_pool;
+      endcase
+      issue(random_load(pool, 0, WAVES - 1, 0, 255));
+      if (i % 300 == 299) begin
+        fabric.ready_percent = random.range(20, 100);
+        fabric.latency_max = random.range(2, 300);
+      end
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_order();
+    hot_pool = new(48'h0000_0004_0000, 64);
+    cold_pool = fresh_pool(256);
+    fabric.latency_min = 2;
+    fabric.latency_max = 30;
+    fabric.ready_percent = 90;
+    warm(hot_pool);
+    clocks(FILL_SETTLE_CLOCKS);
+    for (int round = 0; round < 6; round++) begin
+      bubble_percent = random.range(0, 60);
+      for (int i = 0; i < 150; i++) begin
+        // A few waves and a few predictor entries, so that order and same-entry updates matter
+        issue(random_load(random.chance(70) ? hot_pool : cold_pool, 0, 3, 0, 3));
+      end
+      wait_issued();
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_queue_full();
+    line_pool pool;
+    int indices [$];
+    hot_pool = new(48'h0000_0008_0000, 64);
+    warm(hot_pool);
+    train_divergent(30, 37, hot_pool);
+    pool = fresh_pool(2048);
+    fabric.latency_min = 20;
+    fabric.latency_max = 80;
+    fabric.ready_percent = 70;
+    bubble_percent = 0;
+    for (int i = 0; i < 260; i++) begin
+      cfu_load load;
+      if (i % 5 == 4) begin
+        // Predicted uniform and squashed, through the same queue
+        factory.pick_indices(hot_pool, 2, indices);
+        load = factory.divergent(random.below(WAVES), 200 + random.below(8), hot_pool, indices, '1);
+      end else begin
+        factory.pick_indices(pool, random.range(8, 24), indices);
+        load = factory.divergent(random.below(WAVES), random.range(30, 37), pool, indices, '1);
+      end
+      issue(load);
+    end
+    wait_drained(200000);
+    print_figure("queue_peak_loads", real'(model.max_outstanding_diverted));
+    if (model.max_outstanding_diverted < QUEUE_DEPTH)
+      fail($sformatf("only %0d diverted loads were outstanding at once, so the queue never filled",
+                     model.max_outstanding_diverted));
+    if (model.max_outstanding_diverted > QUEUE_DEPTH + 2)
+      fail($sformatf("%0d diverted loads outstanding, more than the queue and the engine hold",
+                     model.max_outstanding_diverted));
+  endtask
+
+  // Many waves fetch one cold line on back-to-back clocks
+  task automatic same_line_burst(int gap, int lines);
+    line_pool pool;
+    pool = fresh_pool(lines);
+    fabric.latency_min = 60;
+    fabric.latency_max = 90;
+    for (int i = 0; i < 16; i++) begin
+      issue(factory.uniform(i, 100 + i, pool, i % lines, '1));
+      for (int g = 0; g < gap; g++) issue(null);
+    end
+    wait_drained();
+    for (int k = 0; k < lines; k++) begin
+      if (!fabric.requests_per_line.exists(pool.line(k)) || fabric.requests_per_line[pool.line(k)] != 1)
+        fail($sformatf("line %h of a same-line burst (gap %0d) was requested %0d times", pool.line(k), gap,
+                       fabric.requests_per_line.exists(pool.line(k)) ? fabric.requests_per_line[pool.line(k)] : 0));
+    end
+  endtask
+
+  task automatic test_same_line();
+    line_pool busy_pool;
+    line_pool reuse_pool;
+    line_pool slow_pool;
+    int indices [$];
+    hot_pool = new(48'h0000_000c_0000, 64);
+    warm(hot_pool);
+    train_divergent(40, 47, hot_pool);
+    bubble_percent = 0;
+    fabric.ready_percent = 100;
+
+    // One miss slot and one fill per line
+    for (int gap = 0; gap < 4; gap++) same_line_burst(gap, 1);
+    same_line_burst(0, 2);
+    same_line_burst(1, 3);
+
+    // A slot reused for another line before a queued load that matched it reaches the head
+    busy_pool = fresh_pool(64);
+    reuse_pool = fresh_pool(8);
+    fabric.latency_min = 90;
+    fabric.latency_max = 110;
+    for (int i = 0; i < 6; i++) begin
+      factory.pick_indices(busy_pool, 3, indices);
+      issue(factory.divergent(50 + i, 40 + i, busy_pool, indices, '1));
+    end
+    fabric.line_latency[reuse_pool.line(0)] = 4;
+    issue(factory.uniform(10, 120, reuse_pool, 0, '1));
+    issue(null);
+    issue(null);
+    issue(factory.uniform(11, 121, reuse_pool, 0, '1));
+    wait_issued();
+    clocks(40);
+    for (int k = 1; k < 4; k++) begin
+      fabric.line_latency[reuse_pool.line(k)] = 400;
+      issue(factory.uniform(12 + k, 122 + k, reuse_pool, k, '1));
+    end
+    wait_drained();
+
+    // The same with the matched line evicted before the queued load reaches the head
+    busy_pool = fresh_pool(64);
+    reuse_pool = fresh_pool(8);
+    for (int i = 0; i < 6; i++) begin
+      factory.pick_indices(busy_pool, 3, indices);
+      issue(factory.divergent(50 + i, 40 + i, busy_pool, indices, '1));
+    end
+    fabric.line_latency[reuse_pool.line(0)] = 4;
+    issue(factory.uniform(10, 120, reuse_pool, 0, '1));
+    issue(null);
+    issue(factory.uniform(11, 121, reuse_pool, 0, '1));
+    wait_issued();
+    clocks(40);
+    for (int k = 1; k <= 5; k++) begin
+      // Lines 64 apart share the set of line 0
+      line_pool evicting;
+      evicting = new(reuse_pool.start + ADDR_W'(k) * 48'h1000, 1);
+      fabric.line_latency[evicting.line(0)] = 6;
+      issue(factory.uniform(20 + k, 130 + k, evicting, 0, '1));
+    end
+    wait_drained();
+
+    // A head load with several missing lines while the pipeline's slots are held by loads behind it
+    for (int round = 0; round < 3; round++) begin
+      slow_pool = fresh_pool(16);
+      busy_pool = fresh_pool(16);
+      fabric.ready_percent = 50;
+      for (int k = 0; k < 4; k++) fabric.line_latency[busy_pool.line(k)] = 80 + 20 * k;
+      for (int k = 0; k < 3; k++) fabric.line_latency[slow_pool.line(k)] = 600;
+      issue(factory.divergent(20, 40, busy_pool, '{0, 1, 2, 3}, '1));
+      for (int k = 0; k < 3; k++) issue(factory.uniform(21 + k, 140 + k, slow_pool, k, '1));
+      issue(factory.divergent(24, 41, busy_pool, '{1, 2, 3, 0}, '1));
+      wait_drained();
+    end
+  endtask
+
+  task automatic test_claims();
+    line_pool pool;
+    int indices [$];
+    hot_pool = new(48'h0000_0010_0000, 64);
+    warm(hot_pool);
+    train_divergent(50, 57, hot_pool);
+    clocks(FILL_SETTLE_CLOCKS);
+
+    // Fills and engine claims land in a sustained uniform stream
+    pool = fresh_pool(64);
+    fabric.latency_min = 20;
+    fabric.latency_max = 200;
+    bubble_percent = 0;
+    for (int i = 0; i < 12; i++) begin
+      issue(factory.divergent(40 + i, random.range(50, 57), hot_pool, '{random.below(64), random.below(64)}, '1));
+      issue(factory.uniform(52 + i % 8, 150 + i, pool, 8 + i, '1));
+      factory.pick_indices(pool, 3, indices);
+      issue(factory.divergent(40 + i, random.range(50, 57), pool, indices, '1));
+    end
+    ready_low_clocks = 0;
+    for (int i = 0; i < 800; i++) begin
+      issue(factory.uniform(i % 40, 200 + random.below(8), hot_pool, random.below(hot_pool.lines),
+                            factory.pick_mask()));
+    end
+    wait_drained();
+    print_figure("claim_stall_clocks", real'(ready_low_clocks));
+    print_figure("uniform_hit_clocks", real'(model.max_hit_clocks));
+
+    // A burst of diverted loads reaches an idle engine at once
+    burst_tag = 2;
+    for (int i = 0; i < 48; i++) begin
+      cfu_load load;
+      load = factory.divergent(i % WAVES, random.range(50, 57), hot_pool, '{random.below(64), random.below(64)}, '1);
+      load.tag = 2;
+      issue(load);
+    end
+    wait_drained();
+    print_figure("divert_first_clocks", real'(burst_first_latency));
+    if (burst_first_latency < 0 || burst_first_latency > 24)
+      fail($sformatf("the first load of a diverted burst took %0d clocks", burst_first_latency));
+    print_figure("verdict_clocks", real'(model.max_verdict_clocks));
+  endtask
+
+  task automatic test_random();
+    line_pool pools [4];
+    pools[0] = new(48'h0000_0020_0000, 64);
+    pools[1] = fresh_pool(700);
+    pools[2] = new(48'h0033_ffff_ff00, 128);
+    pools[3] = new(48'hffff_ffff_fc00, 64);
+    for (int round = 0; round < 8; round++) begin
+      fabric.latency_min = random.range(1, 20);
+      fabric.latency_max = fabric.latency_min + random.range(0, 200);
+      fabric.ready_percent = random.range(10, 100);
+      bubble_percent = random.range(0, 70);
+      u_ahb.other_ready_percent = random.range(30, 100);
+      u_ahb.post_random(40);
+      for (int i = 0; i < 200; i++) begin
+        issue(random_load(pools[random.below(4)], 0, random.range(0, WAVES - 1), 0, random.range(0, 255)));
+      end
+      wait_issued();
+    end
+    wait_drained();
+    u_ahb.drain();
+  endtask
+
+  task automatic test_reset_core();
+    line_pool pools [2];
+    pools[0] = new(48'h0000_0030_0000, 64);
+    pools[1] = fresh_pool(512);
+    fabric.latency_min = 2;
+    fabric.latency_max = 100;
+    fabric.ready_percent = 70;
+    for (int round = 0; round < 8; round++) begin
+      bubble_percent = random.range(0, 40);
+      u_ahb.post_random(30);
+      for (int i = 0; i < 150; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
+      clocks(random.range(20, 300));
+
+      // Loads keep coming through the reset, so the first cycle after it offers one
+      core_reset(CORE_RESET_MIN_CLOCKS + random.below(12));
+      wait_ready(10);
+    end
+    wait_drained();
+    u_ahb.drain();
+  endtask
+
+  // Memory test: words and clocks of each macro in fail-map order
+  localparam int MARCH_OPERATIONS = 10;
+  localparam int TEST_SLACK_CLOCKS = 64;
+
+  function automatic int macro_words(int macro);
+    return (macro >= MACRO_BANK0 && macro < MACRO_OFFSET0) ? 256 : 64;
+  endfunction
+
+  function automatic int macro_width(int macro);
+    if (macro >= MACRO_ENTRY0) return 28;
+    if (macro >= MACRO_OFFSET0 || macro == MACRO_TAG) return 256;
+    return 64;
+  endfunction
+
+  function automatic string macro_token(int macro);
+    if (macro == MACRO_TAG) return "u_tag_ram";
+    if (macro < MACRO_OFFSET0) return $sformatf("g_bank[%0d]", macro - MACRO_BANK0);
+    if (macro < MACRO_ENTRY0) return $sformatf("g_offset[%0d]", macro - MACRO_OFFSET0);
+    return $sformatf("g_entry[%0d]", macro - MACRO_ENTRY0);
+  endfunction
+
+  function automatic int test_clocks();
+    int total;
+    total = 0;
+    for (int m = 0; m < MACROS; m++) total += MARCH_OPERATIONS * macro_words(m);
+    return total;
+  endfunction
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    u_ahb.write(address, data);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    u_ahb.read(address, data);
+  endtask
+
+  task automatic wait_ready_low(int limit);
+    int waited;
+    waited = 0;
+    while (req_ready === 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("the memory test did not hold req_ready within %0d clocks", limit));
+        end_test();
+      end
+    end
+  endtask
+
+  // Poll STATUS until DONE, then read the fail map
+  task automatic wait_done(output logic [16:0] map);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    data = '0;
+    while (data[0] !== 1'b1) begin
+      hclocks(16);
+      ahb_read(12'h004, data);
+      polls++;
+      if (polls * 16 * HCLK_PERIOD_NS > (test_clocks() + 2000) * clk_period_ns) begin
+        fail("memory test DONE never set");
+        end_test();
+      end
+    end
+    ahb_read(12'h008, data);
+    map = data[16:0];
+  endtask
+
+  // Start a test from an idle core; faults go into the macros of the given set, each during its own turn
+  task automatic start_test(logic [16:0] faulty, bit fault_value_one);
+    logic [31:0] data;
+    int start;
+    wait_drained();
+    ahb_read(12'h000, data);
+    if (data[0]) ahb_write(12'h000, 0);
+    run_may_hold = 1;
+    ahb_write(12'h000, 1);
+    wait_ready_low(40);
+    start = 0;
+    sram_fault_pkg::fault_on = 1;
+    sram_fault_pkg::fault_value = fault_value_one;
+    sram_fault_pkg::fault_instance = "";
+    // The sequencer takes the macros a few clocks after it holds the port; each token is set well inside its turn
+    for (int m = 0; m < MACROS; m++) begin
+      int words;
+      words = macro_words(m);
+      sram_fault_pkg::fault_instance = faulty[m] ? macro_token(m) : "";
+      sram_fault_pkg::fault_addr = words / 4 + random.below(words / 2);
+      sram_fault_pkg::fault_bit = random.below(macro_width(m));
+      clocks(MARCH_OPERATIONS * words);
+    end
+    sram_fault_pkg::fault_instance = "";
+    sram_fault_pkg::fault_on = 0;
+  endtask
+
+  task automatic finish_test();
+    ahb_write(12'h000, 0);
+    model.invalidate_cache();
+    wait_ready(200);
+    run_may_hold = 0;
+  endtask
+
+  task automatic memory_test(logic [16:0] faulty);
+    logic [16:0] map;
+    u_ahb.expected_fail = faulty;
+    u_ahb.expected_fail_known = 1;
+    start_test(faulty, random.chance(50));
+    wait_done(map);
+    if (map !== faulty) fail($sformatf("fail map %h, expected %h", map, faulty));
+  endtask
+
+  // Each macro's flag is set in a unique set of five tests, so a swapped or stuck flag shows
+  task automatic test_mbist();
+    logic [16:0] faulty;
+    line_pool pool;
+    pool = new(48'h0000_0040_0000, 64);
+    for (int code = 0; code < 5; code++) begin
+      faulty = '0;
+      for (int m = 0; m < MACROS; m++) faulty[m] = ((m + 1) >> code) & 1;
+      memory_test(faulty);
+      if (code < 4) begin
+        finish_test();
+        for (int i = 0; i < 100; i++) issue(random_load(pool, 0, WAVES - 1, 0, 255));
+        wait_drained();
+      end
+    end
+
+    // A core reset after done, with status reads in every hclk cycle around it
+    u_ahb.post_status_reads(400);
+    hclocks(20);
+    core_reset(CORE_RESET_MIN_CLOCKS);
+    hclocks(30);
+    // RUN is still high, so the test restarts; RUN falls during it, and a second reset ends it
+    ahb_write(12'h000, 0);
+    hclocks(60);
+    core_reset(CORE_RESET_MIN_CLOCKS + 2);
+    u_ahb.drain();
+    if (u_ahb.observed_done != 1 || u_ahb.observed_fail !== faulty)
+      fail($sformatf("after the core reset STATUS.DONE %0d FAIL %h, expected 1 and %h", u_ahb.observed_done,
+                     u_ahb.observed_fail, faulty));
+    wait_ready(200);
+    run_may_hold = 0;
+    u_ahb.expected_fail_known = 0;
+    for (int i = 0; i < 100; i++) issue(random_load(pool, 0, WAVES - 1, 0, 255));
+    wait_drained();
+  endtask
+
+  // hresetn alone, synchronous to hclk, at least the minimum length
+  task automatic fabric_reset_pulse(int length_clocks);
+    @(posedge hclk);
+    #(GUARD_NS * 2.0);
+    hresetn = 1'b0;
+    hclocks(length_clocks);
+    #(GUARD_NS * 2.0);
+    hresetn = 1'b1;
+  endtask
+
+  // hresetn alone, then a write and a read in the first cycle after it
+  task automatic fabric_reset_then_access(int length_clocks, logic [31:0] control, output int unsigned read_tag);
+    @(posedge hclk);
+    #(GUARD_NS * 2.0);
+    hresetn = 1'b0;
+    u_ahb.pending.delete();
+    hclocks(length_clocks);
+    void'(u_ahb.post(1, 1, 12'h000, 3'b010, control));
+    read_tag = u_ahb.post(1, 0, 12'h000, 3'b010, '0);
+    #(GUARD_NS * 2.0);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic test_reset_fabric();
+    line_pool pools [2];
+    int unsigned tag;
+    logic [16:0] map;
+    logic [31:0] data;
+    pools[0] = new(48'h0000_0050_0000, 64);
+    pools[1] = fresh_pool(512);
+    fabric.latency_max = 80;
+    fabric.ready_percent = 70;
+
+    // Mid-traffic, with a write of STATUS (ignored) and a read of CTRL in the first cycle after
+    for (int round = 0; round < 4; round++) begin
+      bubble_percent = random.range(0, 40);
+      u_ahb.other_ready_percent = random.range(40, 100);
+      for (int i = 0; i < 120; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
+      u_ahb.post_random(60);
+      clocks(random.range(30, 200));
+      fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS + random.below(4));
+      u_ahb.pending.delete();
+      u_ahb.post_random(20);
+      wait_issued();
+    end
+    wait_drained();
+    u_ahb.drain();
+    u_ahb.other_ready_percent = 100;
+
+    // RUN written and read back in the first cycle after the reset, with loads still in flight
+    for (int i = 0; i < 60; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
+    wait_issued();
+    run_may_hold = 1;
+    fabric_reset_then_access(FABRIC_RESET_MIN_CLOCKS, 1, tag);
+    u_ahb.await(tag);
+    if (u_ahb.result_dropped.exists(tag) || u_ahb.result_data[tag] !== 32'd1)
+      fail("the write of RUN in the first cycle after hresetn was lost");
+    u_ahb.expected_fail = '0;
+    u_ahb.expected_fail_known = 1;
+    wait_done(map);
+    if (map !== '0) fail($sformatf("fail map %h after a test with no fault", map));
+    finish_test();
+
+    // hresetn in a running test: the test ends unrecorded
+    start_test_async();
+    clocks(3000);
+    fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
+    u_ahb.post_status_reads(40);
+    void'(u_ahb.post(1, 0, 12'h000, 3'b010, '0));
+    u_ahb.drain();
+    if (u_ahb.observed_done != 0 || u_ahb.observed_fail !== '0) fail("STATUS or FAIL set after hresetn");
+    wait_ready(test_clocks() + 200);
+    hclocks(8);
+    ahb_read(12'h004, data);
+    if (data !== '0) fail($sformatf("STATUS %h after a test whose RUN was reset", data));
+    run_may_hold = 0;
+    model.invalidate_cache();
+    for (int i = 0; i < 60; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
+    wait_drained();
+
+    // hresetn in a running test, then RUN written again: the running test's done loads the copy
+    sram_fault_pkg::fault_on = 1;
+    sram_fault_pkg::fault_value = 1;
+    sram_fault_pkg::fault_instance = "g_offset[2]";
+    sram_fault_pkg::fault_addr = 17;
+    sram_fault_pkg::fault_bit = 200;
+    start_test_async();
+    clocks(1000);
+    fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS + 1);
+    hclocks(3);
+    ahb_write(12'h000, 1);
+    u_ahb.expected_fail = 17'(1) << (MACRO_OFFSET0 + 2);
+    u_ahb.expected_fail_known = 1;
+    wait_done(map);
+    if (map !== u_ahb.expected_fail) fail($sformatf("fail map %h, expected %h", map, u_ahb.expected_fail));
+    sram_fault_pkg::fault_on = 0;
+    finish_test();
+    u_ahb.expected_fail_known = 0;
+    for (int i = 0; i < 60; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
+    wait_drained();
+  endtask
+
+  // RUN written from an idle core, returning once the port is held
+  task automatic start_test_async();
+    wait_drained();
+    run_may_hold = 1;
+    ahb_write(12'h000, 1);
+    wait_ready_low(40);
+  endtask
+
+  // Resets at their minimum lengths from random states and across the RUN and done crossings
+  task automatic test_reset_min();
+    line_pool pools [2];
+    logic [31:0] data;
+    logic [16:0] map;
+    int unsigned tag;
+    pools[0] = new(48'h0000_0060_0000, 64);
+    pools[1] = fresh_pool(512);
+    fabric.latency_max = 60;
+    fabric.ready_percent = 70;
+
+    // Each reset alone and both together, from random traffic
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 80; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
+      u_ahb.post_random(30);
+      clocks(random.range(20, 150));
+      case (round % 3)
+        0: core_reset(CORE_RESET_MIN_CLOCKS);
+        1: begin
+          fabric_reset_then_access(FABRIC_RESET_MIN_CLOCKS, 0, tag);
+          u_ahb.await(tag);
+          if (u_ahb.result_dropped.exists(tag) || u_ahb.result_data[tag] !== '0) fail("CTRL read after hresetn");
+        end
+        default: fork
+          core_reset(CORE_RESET_MIN_CLOCKS);
+          fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
+        join
+      endcase
+      wait_issued();
+      u_ahb.pending.delete();
+    end
+    wait_drained();
+    u_ahb.drain();
+
+    // RUN high for one hclk cycle, with a reset in each clk cycle of its crossing
+    for (int step = 0; step < 12; step++) begin
+      int unsigned first;
+      wait_drained();
+      run_may_hold = 1;
+      while (!u_ahb.idle()) @(posedge hclk);
+      first = u_ahb.post(1, 1, 12'h000, 3'b010, 1);
+      void'(u_ahb.post(1, 1, 12'h000, 3'b010, 0));
+      u_ahb.await(first);
+      if (step < 8) begin
+        clocks(step);
+        core_reset(CORE_RESET_MIN_CLOCKS);
+      end else if (step < 10) begin
+        hclocks(step - 8);
+        fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
+      end else begin
+        hclocks(step - 10);
+        fork
+          core_reset(CORE_RESET_MIN_CLOCKS);
+          fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
+        join
+      end
+      clocks(20);
+      // A test that began and was not reset runs unrecorded; a core reset ends it
+      if (req_ready !== 1'b1) core_reset(CORE_RESET_MIN_CLOCKS);
+      wait_ready(20);
+      run_may_hold = 0;
+      ahb_read(12'h004, data);
+      if (data !== '0) fail($sformatf("STATUS %h after a reset in the RUN crossing", data));
+      for (int i = 0; i < 20; i++) issue(random_load(pools[0], 0, WAVES - 1, 0, 64));
+    end
+    wait_drained();
+
+    // A finished test's done crossing to hclk, with a reset in each cycle of it
+    for (int step = 0; step < 10; step++) begin
+      logic [16:0] faulty;
+      faulty = 17'(1) << random.below(MACROS);
+      u_ahb.expected_fail = faulty;
+      u_ahb.expected_fail_known = 1;
+      start_test(faulty, 1);
+      wait_ready(TEST_SLACK_CLOCKS + 100);
+      u_ahb.post_status_reads(60);
+      if (step < 6) begin
+        clocks(2 * step);
+        core_reset(CORE_RESET_MIN_CLOCKS);
+      end else if (step < 9) begin
+        hclocks(step - 6);
+        fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
+      end else begin
+        fork
+          core_reset(CORE_RESET_MIN_CLOCKS);
+          fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
+        join
+      end
+      u_ahb.drain();
+      if (step < 6) begin
+        // The copy holds the finished test's map, or the done was not seen and the restarted test will load it
+        if (u_ahb.observed_done == 1 && u_ahb.observed_fail !== faulty)
+          fail($sformatf("FAIL %h after a core reset in the done crossing, expected %h", u_ahb.observed_fail, faulty));
+        ahb_write(12'h000, 0);
+        clocks(20);
+        if (req_ready !== 1'b1) core_reset(CORE_RESET_MIN_CLOCKS);
+      end else begin
+        if (u_ahb.observed_done != 0 || u_ahb.observed_fail !== '0)
+          fail($sformatf("STATUS %0d FAIL %h after hresetn in the done crossing", u_ahb.observed_done,
+                         u_ahb.observed_fail));
+        ahb_write(12'h000, 0);
+      end
+      wait_ready(100);
+      run_may_hold = 0;
+      model.invalidate_cache();
+      u_ahb.expected_fail_known = 0;
+      for (int i = 0; i < 20; i++) issue(random_load(pools[0], 0, WAVES - 1, 0, 64));
+    end
+    wait_drained();
+  endtask
+
+  string period_text;
+
+  function automatic longint unsigned name_hash(string text);
+    longint unsigned hash;
+    hash = 64'd1469598103934665603;
+    for (int i = 0; i < text.len(); i++) hash = (hash ^ 64'(text[i])) * 64'd1099511628211;
+    return hash;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%s", period_text)) clk_period_ns = period_text.atoreal();
+    random = new(seed * 64'd1000003 + name_hash(test_name));
+    factory = new(random);
+    model = new();
+    fabric = new(random, model);
+    presented = null;
+    req_valid = 1'b0;
+    req_wave = '0;
+    req_dest = '0;
+    req_pc_hash = '0;
+    req_base = '0;
+    req_mask = '0;
+    req_offset = '0;
+    miss_ready = 1'b0;
+    fill_valid = 1'b0;
+    fill_id = '0;
+    fill_data = '0;
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "misses": test_misses();
+      "order": test_order();
+      "queue_full": test_queue_full();
+      "mbist": test_mbist();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_min": test_reset_min();
+      "same_line": test_same_line();
+      "claims": test_claims();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    end_test();
+  end
+
+  // Watchdog
+  initial begin
+    #2_000_000;
+    fail("watchdog: the run did not end");
+    end_test();
+  end
+
+endmodule
