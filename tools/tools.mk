@@ -1,0 +1,92 @@
+# Tools, kit views, synthesis and equivalence
+
+GATESYN ?= gatesyn
+PNR ?= laypnr
+SIMULATOR ?= poppy
+EQCHECK ?= eqcheck
+TOP := jacksmelt_cfu
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+MACROS := fakeram7_64x256 fakeram_256x64 fakeram7_64x28
+
+# Liberty of one corner: flops and clock gates in LVT only, logic in LVT, RVT and SLVT, and the macros last. The
+# first file sets the units (ps, fF).
+corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+  $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(foreach kind,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LIB_SS := $(call corner_libs,SS)
+LIB_TT := $(call corner_libs,TT)
+LIB_FF := $(call corner_libs,FF)
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# Content stamps: a stamp holds the hash of its inputs and is rewritten only when that hash changes, so a target
+# that depends on it is rebuilt after an edit, never after a touch or a fresh checkout.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+FLOW_SDC := constraints/$(TOP)_flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Flops with a scan twin only (DFFHQN, DFFLQN); no scan flops, latches or fractional drives from mapping
+SYNTH_DONT_USE := *xp*_ASAP7* *x1p*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL*
+SYNTH_SETTINGS := $(shell $(GATESYN) --version 2>/dev/null) $(LIB_SS) $(LEF_FILES) $(SYNTH_DONT_USE)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl scripts/cell_counts.tcl,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	rm -rf $(SYNTH_DIR)/stages $@
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	  SYNTH_LIBS="$(LIB_SS)" SYNTH_LEFS="$(LEF_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	echo "source $(abspath $(FLOW_SDC))" > $(SYNTH_SDC)
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	tclsh scripts/cell_counts.tcl $@ > $(SYNTH_DIR)/cells.txt
+	cat $(SYNTH_DIR)/cells.txt
+
+# Equivalence of the synthesized netlist with the RTL, in functional mode: scan_en held at 0 and scan_out, which
+# the RTL ties low and the layout stitches, taken off both designs. The checker refuses paths through the build
+# link, so it runs in the real folder with its inputs one folder below.
+EQ_DIR := $(BUILD)/eqcheck
+EQ_WALL ?= 3600
+comma := ,
+space := $(subst x,,x x)
+EQ_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(LIB_SS),'$(lib)'))
+
+.PHONY: eqcheck
+eqcheck: $(EQ_DIR)/pass
+
+$(EQ_DIR)/pass: $(SYNTH_NETLIST) tools/eqcheck_synth.yaml
+	rm -rf $(EQ_DIR) $(SYNTH_DIR)/eqcheck && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_SS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
+	sed -e 's/, scan_out);$$/);/' -e 's/^  output \(\[[0-9]*:0\] scan_out;\)/  wire \1/' \
+	  $(SYNTH_NETLIST) > $(EQ_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL)|' \
+	  tools/eqcheck_synth.yaml > $(EQ_DIR)/job.yaml
+	cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; [ $$status -eq 0 ]
+	touch $@
