@@ -1,7 +1,7 @@
 # Tools, kit views, synthesis and equivalence
 
 GATESYN ?= gatesyn
-PNR ?= laypnr
+PNR ?= laypnr -threads $(THREADS) -exit
 SIMULATOR ?= poppy
 EQCHECK ?= eqcheck
 TOP := jacksmelt_cfu
@@ -9,21 +9,23 @@ TOP := jacksmelt_cfu
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-LEF_DIR := $(PLATFORM_DIR)/lef
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
 MACROS := fakeram7_64x256 fakeram_256x64 fakeram7_64x28
 
-# Liberty of one corner: flops and clock gates in LVT only, logic in LVT, RVT and SLVT, and the macros last. The
-# first file sets the units (ps, fF).
+# Liberty of one corner: flops and clock gates in LVT only, logic in the thresholds of VT_LIST, and the macros
+# last. The first file sets the units (ps, fF).
+VT_LIST := LVT RVT SLVT
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
-  $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     $(foreach kind,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz)) \
-  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-LIB_SS := $(call corner_libs,SS)
-LIB_TT := $(call corner_libs,TT)
-LIB_FF := $(call corner_libs,FF)
-LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(MACRO_LIBS)
+LIB_SS = $(call corner_libs,SS)
+LIB_TT = $(call corner_libs,TT)
+LIB_FF = $(call corner_libs,FF)
+LEF_FILES = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 # Content stamps: a stamp holds the hash of its inputs and is rewritten only when that hash changes, so a target
@@ -90,3 +92,22 @@ $(EQ_DIR)/pass: $(SYNTH_NETLIST) tools/eqcheck_synth.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; [ $$status -eq 0 ]
 	touch $@
+
+# Scan shift through every chain of the stitched netlist, in four states with the kit's cell models. The kit models
+# only RVT, so the LVT and SLVT models are copies renamed.
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
+SCAN_CHAIN_LIST ?= $(BUILD)/place/scan_chains.txt
+KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS := tb/models/sram_fault_pkg.sv $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+
+.PHONY: scan-sim
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) scripts/scan_shift_bench.tcl
+	mkdir -p $(SCAN_DIR)
+	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS) > $(SCAN_DIR)/cells_$$vt.v; done
+	tclsh scripts/scan_shift_bench.tcl $(SCAN_CHAIN_LIST) $(SCAN_DIR)/scan_shift_tb.sv
+	printf '%s\n' $(SCAN_DIR)/scan_shift_tb.sv $(SCAN_NETLIST) $(MACRO_MODELS) > $(SCAN_DIR)/files.f
+	printf -- '-v\n%s\n' $(KIT_MODELS) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v >> $(SCAN_DIR)/files.f
+	$(SIMULATOR) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb --seed 1 --timescale 1ns/1ps -nospecify \
+	  > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; tail -n 3 $(SCAN_DIR)/scan_shift.log; \
+	  test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log
