@@ -1,0 +1,39 @@
+// Model of the fakeram_256x64 macro: whole-word write, one-cycle read, output held while idle
+module fakeram_256x64 (
+  output logic [63:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] mem [0:255];
+
+  // Instance path for fault selection
+  string path;
+
+  initial begin
+    path = sram_fault_pkg::normalise($sformatf("%m"));
+  end
+
+  function automatic logic [63:0] read_word(logic [7:0] address);
+    logic [63:0] word;
+    word = mem[address];
+    if (sram_fault_pkg::hits(path, int'(address), 64)) begin
+      word[sram_fault_pkg::fault_bit] = sram_fault_pkg::fault_value;
+    end
+    return word;
+  endfunction
+
+  // A write cycle returns the word as it was before the write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= read_word(addr_in);
+    end
+  end
+
+endmodule
