@@ -129,24 +129,38 @@ module uniform_pipe
     .update_lowest_lane (d_lowest_lane)
   );
 
-  // Leader lane, one-hot: the predicted lane if active, else the lowest active lane
-  logic [LANES-1:0] predicted_onehot;
-  logic [LANES-1:0] lowest_onehot;
-  logic [LANES-1:0] p_leader_onehot;
-  logic             predicted_active;
-  logic             p_any_active;
-
-  assign predicted_onehot = LANES'(1) << predicted_leader;
-  assign lowest_onehot = p_mask & (~p_mask + LANES'(1));
-  assign predicted_active = |(predicted_onehot & p_mask);
-  assign p_any_active = |p_mask;
-  assign p_leader_onehot = predicted_active ? predicted_onehot : lowest_onehot;
-
   // Per-lane set index from the low 12 address bits
   logic [SET_W-1:0] p_set_index [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_p_set
     assign p_set_index[lane] = SET_W'((p_base[11:0] + p_offset[32*lane +: 12]) >> 6);
+  end
+
+  // Leader candidates: the predicted lane and the lowest active lane. Both are gathered here and stage A only picks
+  // one, which keeps the 32-lane gather out of stage A's path to the tag compare.
+  logic [LANES-1:0]    lowest_onehot;
+  logic                predicted_active;
+  logic                p_any_active;
+  logic [OFFSET_W-1:0] predicted_offset;
+  logic [SET_W-1:0]    predicted_set;
+  logic [OFFSET_W-1:0] lowest_offset;
+  logic [SET_W-1:0]    lowest_set;
+
+  assign predicted_active = p_mask[predicted_leader];
+  assign p_any_active = |p_mask;
+  assign predicted_offset = p_offset[32*predicted_leader +: 32];
+  assign predicted_set = p_set_index[predicted_leader];
+  assign lowest_onehot = p_mask & (~p_mask + LANES'(1));
+
+  always_comb begin
+    lowest_offset = '0;
+    lowest_set = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lowest_onehot[lane]) begin
+        lowest_offset = lowest_offset | p_offset[32*lane +: 32];
+        lowest_set = lowest_set | p_set_index[lane];
+      end
+    end
   end
 
   // ---------------------------------------------------------------- stage A
@@ -158,8 +172,11 @@ module uniform_pipe
   logic [ADDR_W-1:0]    a_base;
   logic [LANES-1:0]     a_mask;
   logic [LANES*32-1:0]  a_offset;
-  logic [LANES-1:0]     a_leader_onehot;
-  logic [SET_W-1:0]     a_set_index [LANES];
+  logic                 a_use_predicted;
+  logic [OFFSET_W-1:0]  a_predicted_offset;
+  logic [SET_W-1:0]     a_predicted_set;
+  logic [OFFSET_W-1:0]  a_lowest_offset;
+  logic [SET_W-1:0]     a_lowest_set;
   logic                 a_predicted_uniform;
 
   clock_gate u_a_gate (
@@ -176,25 +193,20 @@ module uniform_pipe
     a_base <= p_base;
     a_mask <= p_mask;
     a_offset <= p_offset;
-    a_leader_onehot <= p_leader_onehot;
-    a_set_index <= p_set_index;
+    a_use_predicted <= predicted_active;
+    a_predicted_offset <= predicted_offset;
+    a_predicted_set <= predicted_set;
+    a_lowest_offset <= lowest_offset;
+    a_lowest_set <= lowest_set;
     a_predicted_uniform <= predicted_uniform;
   end
 
-  // Leader select, AND-OR over the lanes
+  // Leader select: the predicted lane if active, else the lowest active lane
   logic [SET_W-1:0]    leader_set;
   logic [OFFSET_W-1:0] leader_offset;
 
-  always_comb begin
-    leader_set = '0;
-    leader_offset = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (a_leader_onehot[lane]) begin
-        leader_set = leader_set | a_set_index[lane];
-        leader_offset = leader_offset | a_offset[32*lane +: 32];
-      end
-    end
-  end
+  assign leader_set = a_use_predicted ? a_predicted_set : a_lowest_set;
+  assign leader_offset = a_use_predicted ? a_predicted_offset : a_lowest_offset;
 
   // Dword address; the low two bits only carry into it
   logic [ADDR_W-1:2] a_address;
