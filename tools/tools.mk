@@ -68,30 +68,30 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	tclsh scripts/cell_counts.tcl $@ > $(SYNTH_DIR)/cells.txt
 	cat $(SYNTH_DIR)/cells.txt
 
-# Equivalence of the synthesized netlist with the RTL, in functional mode: scan_en held at 0 and scan_out, which
-# the RTL ties low and the layout stitches, taken off both designs. The checker refuses paths through the build
-# link, so it runs in the real folder with its inputs one folder below.
+# Equivalence with the RTL, in functional mode: scan_en held at 0 and scan_out, which the RTL ties low and the
+# layout stitches, taken off both designs. The synthesized netlist is proved with the stages that synthesis wrote;
+# a layout netlist (EQ_NETLIST=...) is proved without them. The checker refuses paths through the build link, so it
+# runs in the real folder with its inputs one folder below.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR := $(BUILD)/eqcheck
 EQ_WALL ?= 3600
 comma := ,
 space := $(subst x,,x x)
-EQ_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(LIB_SS),'$(lib)'))
+EQ_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(LIB_SS),'$(lib)'))
+EQ_HINTS = $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),'in/stages')
 
 .PHONY: eqcheck
-eqcheck: $(EQ_DIR)/pass
-
-$(EQ_DIR)/pass: $(SYNTH_NETLIST) tools/eqcheck_synth.yaml
-	rm -rf $(EQ_DIR) $(SYNTH_DIR)/eqcheck && mkdir -p $(EQ_DIR)/in
+eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_SS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
-	sed -e 's/, scan_out);$$/);/' -e 's/^  output \(\[[0-9]*:0\] scan_out;\)/  wire \1/' \
-	  $(SYNTH_NETLIST) > $(EQ_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL)|' \
-	  tools/eqcheck_synth.yaml > $(EQ_DIR)/job.yaml
+	perl -0pe 's/,\s*scan_out(\s*[,)])/$$1/; s/\boutput(\s*\[\d+:0\]\s*scan_out;)/wire$$1/' $(EQ_NETLIST) \
+	  > $(EQ_DIR)/in/netlist.v
+	$(if $(EQ_HINTS),cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages)
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@HINTS@|$(EQ_HINTS)|" -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL)|' \
+	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; [ $$status -eq 0 ]
-	touch $@
+	  status=$$?; tail -n 2 eqcheck.log; [ $$status -eq 0 ]
 
 # Scan shift through every chain of the stitched netlist, in four states with the kit's cell models. The kit models
 # only RVT, so the LVT and SLVT models are copies renamed.
