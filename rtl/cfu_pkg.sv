@@ -49,6 +49,12 @@ package cfu_pkg;
   localparam int ENGINE_CONTEXTS = 4;
   localparam int CONTEXT_W = 2;
 
+  // Lane groups of the walk, up to eight at VLANES of 4
+  localparam int LANE_GROUP_W = 3;
+
+  // Line bits that differ between lanes of one load: the carry out of bit 31 and sum bits 31:6
+  localparam int COMPACT_LINE_W = 27;
+
   // Memory-test bus shared by every macro wrapper
   typedef struct packed {
     logic       sel;

@@ -1,0 +1,673 @@
+// Divergent engine: serves the loads of the reissue queue one distinct line at a time.
+// The next head is registered, every lane's address is formed and registered, and the load enters the walk block,
+// which sends one line per clock through a send register into a cache slot. Hits come back two clocks later and the
+// crossbar writes their lanes into the collection register, which drives vres_data; a missing line is fetched through
+// the miss unit and its lanes are written at the hand-over. Up to four loads are in flight, so the walk of the next load
+// starts in the clock after the last line of the one before, and lines of a younger load are sent again when an older
+// line misses, so that the collection register is always written for the oldest load.
+module divergent_engine
+  import cfu_pkg::*;
+#(
+  parameter int LANES_PER_CLOCK = VLANES
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // Next head from the reissue queue
+  input  logic                     head_load,
+  input  logic [WAVE_W-1:0]        head_wave,
+  input  logic [DEST_W-1:0]        head_dest,
+  input  logic [ADDR_W-1:0]        head_base,
+  input  logic [LANES-1:0]         head_mask,
+  input  logic [LANES*32-1:0]      head_offset,
+  output logic                     head_space,
+  output logic                     head_space_ahead,
+
+  // Cache slots
+  output logic                     engine_slot_request,
+  output logic [LINE_ADDR_W-1:0]   engine_slot_line,
+  input  logic                     engine_slot_grant,
+  input  logic                     engine_tag_valid,
+  input  logic                     engine_tag_hit,
+  input  logic                     engine_line_valid,
+  input  logic [LINE_W-1:0]        bank_line,
+
+  // Miss unit
+  output logic                     engine_miss_request,
+  output logic [LINE_ADDR_W-1:0]   engine_miss_line,
+  input  logic                     engine_miss_accept,
+  input  logic                     engine_miss_refused,
+  input  logic                     handover_valid,
+  input  logic [LINE_W-1:0]        handover_line,
+  input  logic [LINE_ADDR_W-1:0]   handover_line_addr,
+  output logic                     handover_taken,
+
+  // Vector results
+  output logic                     vres_valid,
+  output logic [WAVE_W-1:0]        vres_wave,
+  output logic [DEST_W-1:0]        vres_dest,
+  output logic [LANES-1:0]         vres_lanes,
+  output logic [LANES*32-1:0]      vres_data,
+  output logic                     vres_done_valid,
+  output logic [WAVE_W-1:0]        vres_done_wave,
+
+  output logic                     engine_idle
+);
+
+  localparam int HIGH_W = ADDR_W - 32;
+  localparam int RETRY_ENTRIES = 2;
+
+  function automatic logic [LANES-1:0] spread(input logic [LANES_PER_CLOCK-1:0] mask,
+                                              input logic [LANE_GROUP_W-1:0] group);
+    return LANES'(mask) << (LANES_PER_CLOCK * int'(group));
+  endfunction
+
+  // ---------------------------------------------------------------- next head
+
+  logic                 next_valid;
+  logic                 next_take;
+  logic                 next_clk;
+  logic [WAVE_W-1:0]    next_wave;
+  logic [DEST_W-1:0]    next_dest;
+  logic [ADDR_W-1:0]    next_base;
+  logic [LANES-1:0]     next_mask;
+  logic [LANES*32-1:0]  next_offset;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_wave <= head_wave;
+    next_dest <= head_dest;
+    next_base <= head_base;
+    next_mask <= head_mask;
+    next_offset <= head_offset;
+  end
+
+  // ---------------------------------------------------------------- lane addresses
+
+  // The full sum is formed, then bits 1:0 are dropped; the carry out of bit 31 goes with the line
+  logic [LANES*COMPACT_LINE_W-1:0] sum_line;
+  logic [LANES*DWORD_W-1:0]        sum_dword;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_address
+    logic [32:2] sum;
+
+    assign sum = 31'((33'(next_base[31:0]) + 33'(next_offset[32*lane +: 32])) >> 2);
+    assign sum_line[COMPACT_LINE_W*lane +: COMPACT_LINE_W] = sum[32:6];
+    assign sum_dword[DWORD_W*lane +: DWORD_W] = sum[5:2];
+  end
+
+  logic                            address_valid;
+  logic                            address_clk;
+  logic [LANES*COMPACT_LINE_W-1:0] address_line;
+  logic [LANES*DWORD_W-1:0]        address_dword;
+  logic [WAVE_W-1:0]               address_wave;
+  logic [DEST_W-1:0]               address_dest;
+  logic [LANES-1:0]                address_mask;
+  logic [HIGH_W-1:0]               address_base_high;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (next_take),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_line <= sum_line;
+    address_dword <= sum_dword;
+    address_wave <= next_wave;
+    address_dest <= next_dest;
+    address_mask <= next_mask;
+    address_base_high <= next_base[ADDR_W-1:32];
+  end
+
+  // ---------------------------------------------------------------- load contexts
+
+  // A context holds what the result needs; contexts are taken in walk order and freed in the same order
+  logic [WAVE_W-1:0]        context_wave [ENGINE_CONTEXTS];
+  logic [DEST_W-1:0]        context_dest [ENGINE_CONTEXTS];
+  logic [LANES-1:0]         context_mask [ENGINE_CONTEXTS];
+  logic [LANES*DWORD_W-1:0] context_dword [ENGINE_CONTEXTS];
+  logic [CONTEXT_W-1:0]     head_context;
+  logic [CONTEXT_W-1:0]     tail_context;
+  logic [CONTEXT_W:0]       context_count;
+  logic                     walk_take;
+
+  for (genvar index = 0; index < ENGINE_CONTEXTS; index++) begin : g_context
+    logic                     context_clk;
+    logic [WAVE_W-1:0]        wave;
+    logic [DEST_W-1:0]        dest;
+    logic [LANES-1:0]         mask;
+    logic [LANES*DWORD_W-1:0] dword;
+
+    clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (walk_take && (tail_context == CONTEXT_W'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      wave <= address_wave;
+      dest <= address_dest;
+      mask <= address_mask;
+      dword <= address_dword;
+    end
+
+    assign context_wave[index] = wave;
+    assign context_dest[index] = dest;
+    assign context_mask[index] = mask;
+    assign context_dword[index] = dword;
+  end
+
+  // Age of a context behind the oldest one
+  function automatic logic [CONTEXT_W-1:0] age(input logic [CONTEXT_W-1:0] index,
+                                               input logic [CONTEXT_W-1:0] oldest);
+    return index - oldest;
+  endfunction
+
+  // ---------------------------------------------------------------- line stages
+
+  // Send register, then the tag cycle (t) and the data cycle (d) of the slot
+  logic                       send_valid;
+  logic                       send_empty;
+  logic [CONTEXT_W-1:0]       send_context;
+  logic [LANE_GROUP_W-1:0]    send_group;
+  logic [LINE_ADDR_W-1:0]     send_line;
+  logic [LANES_PER_CLOCK-1:0] send_mask;
+
+  logic                       t_valid;
+  logic                       t_empty;
+  logic [CONTEXT_W-1:0]       t_context;
+  logic [LANE_GROUP_W-1:0]    t_group;
+  logic [LINE_ADDR_W-1:0]     t_line;
+  logic [LANES_PER_CLOCK-1:0] t_mask;
+
+  logic                       d_valid;
+  logic                       d_empty;
+  logic                       d_hit;
+  logic [CONTEXT_W-1:0]       d_context;
+  logic [LANE_GROUP_W-1:0]    d_group;
+  logic [LINE_ADDR_W-1:0]     d_line;
+  logic [LANES_PER_CLOCK-1:0] d_mask;
+
+  // Walk block state
+  logic                 walk_valid;
+  logic [CONTEXT_W-1:0] walk_context;
+
+  // Miss register: the one line the engine fetches or waits for
+  typedef enum logic [1:0] {
+    MISS_IDLE,
+    MISS_REQUEST,
+    MISS_WAIT
+  } miss_state_t;
+
+  miss_state_t                miss_state;
+  logic [CONTEXT_W-1:0]       miss_context;
+  logic [LANE_GROUP_W-1:0]    miss_group;
+  logic [LINE_ADDR_W-1:0]     miss_line;
+  logic [LANES_PER_CLOCK-1:0] miss_mask;
+
+  // Retry entries: lines of loads that have left the walk block and must be sent again
+  logic [RETRY_ENTRIES-1:0]   retry_valid;
+  logic                       retry_empty [RETRY_ENTRIES];
+  logic [CONTEXT_W-1:0]       retry_context [RETRY_ENTRIES];
+  logic [LANE_GROUP_W-1:0]    retry_group [RETRY_ENTRIES];
+  logic [LINE_ADDR_W-1:0]     retry_line [RETRY_ENTRIES];
+  logic [LANES_PER_CLOCK-1:0] retry_mask [RETRY_ENTRIES];
+
+  // ---------------------------------------------------------------- misses and hand-over
+
+  logic hit_write;
+  logic miss_event;
+  logic miss_idle;
+  logic handover_take;
+
+  assign hit_write = d_valid && !d_empty && d_hit;
+  assign miss_event = d_valid && !d_empty && !d_hit;
+  assign miss_idle = miss_state == MISS_IDLE;
+
+  // The hand-over shares the crossbar with the bank line, so it waits for a clock without a hit
+  assign handover_take = (miss_state == MISS_WAIT) && handover_valid && (context_count != '0)
+                         && (miss_context == head_context) && !hit_write;
+  assign handover_taken = handover_take;
+
+  // Where the lanes of a missing line go
+  logic miss_take;
+  logic miss_park;
+  logic miss_retry;
+
+  assign miss_take = miss_event && miss_idle;
+  assign miss_park = miss_event && !miss_take && walk_valid && (d_context == walk_context);
+  assign miss_retry = miss_event && !miss_take && !miss_park;
+
+  // Lines of younger loads behind a miss are dropped and sent again later
+  logic kill_t;
+  logic kill_send;
+  logic kill_t_to_walk;
+  logic kill_send_to_walk;
+
+  assign kill_t = miss_event && t_valid && (t_context != d_context);
+  assign kill_send = miss_event && send_valid && (send_context != d_context);
+  assign kill_t_to_walk = kill_t && walk_valid && (t_context == walk_context);
+  assign kill_send_to_walk = kill_send && walk_valid && (send_context == walk_context);
+
+  logic [LANES-1:0] return_lanes;
+  logic             return_empty;
+  logic [LANES-1:0] park_lanes;
+
+  assign return_lanes = (kill_t_to_walk ? spread(t_mask, t_group) : '0)
+                        | (kill_send_to_walk ? spread(send_mask, send_group) : '0);
+  assign return_empty = (kill_t_to_walk && t_empty) || (kill_send_to_walk && send_empty);
+  assign park_lanes = miss_park ? spread(d_mask, d_group) : '0;
+
+  // ---------------------------------------------------------------- walk block
+
+  logic                       offer_valid;
+  logic                       offer_empty;
+  logic [LINE_ADDR_W-1:0]     offer_line;
+  logic [LANES_PER_CLOCK-1:0] offer_mask;
+  logic [LANE_GROUP_W-1:0]    offer_group;
+  logic                       walk_step;
+  logic                       walk_finishing;
+
+  walk_block #(
+    .LANES_PER_CLOCK (LANES_PER_CLOCK)
+  ) u_walk (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .load           (walk_take),
+    .load_line      (address_line),
+    .load_mask      (address_mask),
+    .load_base_high (address_base_high),
+    .offer_valid    (offer_valid),
+    .offer_empty    (offer_empty),
+    .offer_line     (offer_line),
+    .offer_mask     (offer_mask),
+    .offer_group    (offer_group),
+    .step           (walk_step),
+    .finishing      (walk_finishing),
+    .return_lanes   (return_lanes),
+    .return_empty   (return_empty),
+    .park_lanes     (park_lanes),
+    .release_parked (handover_take)
+  );
+
+  // ---------------------------------------------------------------- issue
+
+  logic                             retry_any;
+  logic                             retry_pick;
+  logic                             retry_ready;
+  logic                             walk_allowed;
+  logic                             send_consumed;
+  logic                             send_space;
+  logic                             issue_retry;
+
+  assign retry_any = |retry_valid;
+
+  // The older of two retry entries goes first
+  assign retry_pick = retry_valid[0] && retry_valid[1]
+                      ? (age(retry_context[1], head_context) < age(retry_context[0], head_context))
+                      : retry_valid[1];
+
+  // A load's lines go out only when no older load has lanes left to fetch
+  assign retry_ready = retry_any && miss_idle && !miss_event;
+  assign walk_allowed = walk_valid && !retry_any && !(miss_event && (d_context != walk_context))
+                        && (miss_idle || (miss_context == walk_context));
+
+  assign send_consumed = send_valid && (send_empty || (engine_slot_request && engine_slot_grant));
+  assign send_space = !send_valid || send_consumed || kill_send;
+  assign issue_retry = retry_ready && send_space;
+  assign walk_step = walk_allowed && send_space && offer_valid;
+
+  // The walk block takes the next load as soon as it can no longer need the current one's lines
+  logic walk_free;
+  logic context_free;
+  logic head_complete;
+
+  assign walk_free = !walk_valid || (walk_finishing && !retry_any && miss_idle && !miss_event);
+  assign context_free = (context_count != (CONTEXT_W + 1)'(ENGINE_CONTEXTS)) || head_complete;
+  assign walk_take = address_valid && walk_free && context_free;
+  assign next_take = next_valid && (!address_valid || walk_take);
+
+  assign head_space = !next_valid || next_take;
+  assign head_space_ahead = !next_valid || !address_valid;
+
+  // ---------------------------------------------------------------- send register
+
+  logic send_stays;
+  logic send_real_next;
+  logic handover_hold;
+
+  assign send_stays = send_valid && !send_consumed && !kill_send;
+
+  always_comb begin
+    if (issue_retry) begin
+      send_real_next = !retry_empty[retry_pick];
+    end else if (walk_step) begin
+      send_real_next = !offer_empty;
+    end else begin
+      send_real_next = send_stays && !send_empty;
+    end
+  end
+
+  // A ready hand-over stops new slot requests, so that a clock without a hit comes within two clocks
+  assign handover_hold = (miss_state == MISS_WAIT) && handover_valid && !handover_take;
+
+  always_ff @(posedge clk) begin
+    if (issue_retry) begin
+      send_empty <= retry_empty[retry_pick];
+      send_context <= retry_context[retry_pick];
+      send_group <= retry_group[retry_pick];
+      send_line <= retry_line[retry_pick];
+      send_mask <= retry_mask[retry_pick];
+    end else if (walk_step) begin
+      send_empty <= offer_empty;
+      send_context <= walk_context;
+      send_group <= offer_group;
+      send_line <= offer_line;
+      send_mask <= offer_mask;
+    end
+  end
+
+  assign engine_slot_line = send_line;
+
+  // ---------------------------------------------------------------- tag and data cycles
+
+  always_ff @(posedge clk) begin
+    if (send_consumed) begin
+      t_empty <= send_empty;
+      t_context <= send_context;
+      t_group <= send_group;
+      t_line <= send_line;
+      t_mask <= send_mask;
+    end
+  end
+
+  // The tag hit comes late in the tag cycle and goes straight into a flop
+  always_ff @(posedge clk) begin
+    d_hit <= engine_tag_hit;
+    d_empty <= t_empty;
+    d_context <= t_context;
+    d_group <= t_group;
+    d_line <= t_line;
+    d_mask <= t_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+      engine_slot_request <= 1'b0;
+      t_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      send_valid <= issue_retry || walk_step || send_stays;
+      engine_slot_request <= send_real_next && !handover_hold;
+      t_valid <= send_consumed && !kill_send;
+      d_valid <= t_valid && !kill_t;
+    end
+  end
+
+  // ---------------------------------------------------------------- retry entries
+
+  logic [RETRY_ENTRIES-1:0] retry_valid_next;
+  logic [RETRY_ENTRIES-1:0] retry_write;
+  logic [1:0]               retry_source [RETRY_ENTRIES];
+  logic                     retry_overflow;
+
+  // Candidates in age order: the missing line, then the lines dropped behind it
+  logic [2:0] push;
+
+  assign push = {kill_send && !kill_send_to_walk, kill_t && !kill_t_to_walk, miss_retry};
+
+  logic retry_placed;
+
+  always_comb begin
+    retry_valid_next = retry_valid;
+    if (issue_retry) begin
+      retry_valid_next[retry_pick] = 1'b0;
+    end
+    retry_write = '0;
+    retry_overflow = 1'b0;
+    for (int entry = 0; entry < RETRY_ENTRIES; entry++) begin
+      retry_source[entry] = '0;
+    end
+    for (int source = 0; source < 3; source++) begin
+      retry_placed = 1'b0;
+      if (push[source]) begin
+        for (int entry = 0; entry < RETRY_ENTRIES; entry++) begin
+          if (!retry_placed && !retry_valid_next[entry]) begin
+            retry_valid_next[entry] = 1'b1;
+            retry_write[entry] = 1'b1;
+            retry_source[entry] = 2'(source);
+            retry_placed = 1'b1;
+          end
+        end
+        retry_overflow = retry_overflow || !retry_placed;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < RETRY_ENTRIES; entry++) begin : g_retry
+    always_ff @(posedge clk) begin
+      if (retry_write[entry]) begin
+        case (retry_source[entry])
+          2'd0: begin
+            retry_empty[entry] <= 1'b0;
+            retry_context[entry] <= d_context;
+            retry_group[entry] <= d_group;
+            retry_line[entry] <= d_line;
+            retry_mask[entry] <= d_mask;
+          end
+          2'd1: begin
+            retry_empty[entry] <= t_empty;
+            retry_context[entry] <= t_context;
+            retry_group[entry] <= t_group;
+            retry_line[entry] <= t_line;
+            retry_mask[entry] <= t_mask;
+          end
+          default: begin
+            retry_empty[entry] <= send_empty;
+            retry_context[entry] <= send_context;
+            retry_group[entry] <= send_group;
+            retry_line[entry] <= send_line;
+            retry_mask[entry] <= send_mask;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid <= '0;
+    end else begin
+      retry_valid <= retry_valid_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- miss register
+
+  // A refused request stays up and is tried again every clock until slot 3 is free
+  always_ff @(posedge clk) begin
+    if (miss_take) begin
+      miss_context <= d_context;
+      miss_group <= d_group;
+      miss_line <= d_line;
+      miss_mask <= d_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_state <= MISS_IDLE;
+    end else begin
+      case (miss_state)
+        MISS_IDLE: begin
+          if (miss_take) begin
+            miss_state <= MISS_REQUEST;
+          end
+        end
+        MISS_REQUEST: begin
+          if (engine_miss_accept) begin
+            miss_state <= MISS_WAIT;
+          end
+        end
+        MISS_WAIT: begin
+          if (handover_take) begin
+            miss_state <= MISS_IDLE;
+          end
+        end
+        default: begin
+          miss_state <= MISS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign engine_miss_request = miss_state == MISS_REQUEST;
+  assign engine_miss_line = miss_line;
+
+  // ---------------------------------------------------------------- collection
+
+  logic [LANES-1:0]                 head_mask_now;
+  logic [LANES*DWORD_W-1:0]         head_dword;
+  logic [LANE_GROUP_W-1:0]          write_group;
+  logic [LANES_PER_CLOCK*DWORD_W-1:0] write_dword;
+  logic [LINE_W-1:0]                write_source;
+  logic [LANES_PER_CLOCK*32-1:0]    write_data;
+  logic [LANES-1:0]                 write_lanes;
+  logic [LANES-1:0]                 written;
+  logic                             fresh;
+  logic                             head_empty_done;
+
+  assign head_mask_now = context_mask[head_context];
+  assign head_dword = context_dword[head_context];
+
+  // Writes come from a hit in the data cycle or from the hand-over, always for the oldest load
+  assign write_group = handover_take ? miss_group : d_group;
+  assign write_source = handover_take ? handover_line : bank_line;
+  assign write_dword = head_dword[LANES_PER_CLOCK*DWORD_W*int'(write_group) +: LANES_PER_CLOCK*DWORD_W];
+  assign write_lanes = (hit_write ? spread(d_mask, d_group) : '0) | (handover_take ? spread(miss_mask, miss_group) : '0);
+
+  line_crossbar #(
+    .LANES_OUT (LANES_PER_CLOCK)
+  ) u_crossbar (
+    .line        (write_source),
+    .dword_index (write_dword),
+    .lane_data   (write_data)
+  );
+
+  // An empty load completes when its marker reaches the data cycle, which keeps results in walk order
+  assign head_empty_done = d_valid && d_empty && (d_context == head_context);
+  assign head_complete = (context_count != '0)
+                         && ((head_mask_now == '0) ? head_empty_done : ((written | write_lanes) == head_mask_now));
+
+  // The collection register is the result register. Once a result has been shown, the next write also clears
+  // every lane it does not write, so inactive lanes of the next result read zero.
+  logic clear_all;
+
+  assign clear_all = fresh && ((|write_lanes) || head_complete);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_collect
+    logic collect_clk;
+
+    clock_gate u_collect_gate (
+      .clk         (clk),
+      .enable      (write_lanes[lane] || clear_all),
+      .test_enable (scan_en),
+      .gated_clk   (collect_clk)
+    );
+
+    logic [31:0] collect;
+
+    always_ff @(posedge collect_clk) begin
+      collect <= write_data[32*(lane % LANES_PER_CLOCK) +: 32] & {32{write_lanes[lane]}};
+    end
+
+    assign vres_data[32*lane +: 32] = collect;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_complete) begin
+      vres_wave <= context_wave[head_context];
+      vres_dest <= context_dest[head_context];
+      vres_lanes <= head_mask_now;
+    end
+  end
+
+  assign vres_done_valid = head_complete;
+  assign vres_done_wave = context_wave[head_context];
+
+  // ---------------------------------------------------------------- control
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      address_valid <= 1'b0;
+      walk_valid <= 1'b0;
+      walk_context <= '0;
+      head_context <= '0;
+      tail_context <= '0;
+      context_count <= '0;
+      written <= '0;
+      fresh <= 1'b1;
+      vres_valid <= 1'b0;
+    end else begin
+      next_valid <= head_load || (next_valid && !next_take);
+      address_valid <= next_take || (address_valid && !walk_take);
+      walk_valid <= walk_take || (walk_valid && !(head_complete && (head_context == walk_context)));
+      if (walk_take) begin
+        walk_context <= tail_context;
+        tail_context <= tail_context + CONTEXT_W'(1);
+      end
+      if (head_complete) begin
+        head_context <= head_context + CONTEXT_W'(1);
+      end
+      context_count <= context_count + (CONTEXT_W + 1)'(walk_take) - (CONTEXT_W + 1)'(head_complete);
+      written <= head_complete ? '0 : (written | write_lanes);
+      fresh <= head_complete || (fresh && !(|write_lanes));
+      vres_valid <= head_complete;
+    end
+  end
+
+  assign engine_idle = !next_valid && !address_valid && (context_count == '0);
+
+  // ---------------------------------------------------------------- checks
+
+  load_into_full_next_head : assert property (@(posedge clk) disable iff (!rst_n)
+    head_load |-> head_space);
+
+  writes_for_oldest_load : assert property (@(posedge clk) disable iff (!rst_n)
+    (d_valid && !d_empty) |-> (d_context == head_context) && (context_count != '0));
+
+  lane_written_once : assert property (@(posedge clk) disable iff (!rst_n)
+    (written & write_lanes) == '0);
+
+  lanes_written_are_active : assert property (@(posedge clk) disable iff (!rst_n)
+    (write_lanes & ~head_mask_now) == '0);
+
+  line_with_tag_result : assert property (@(posedge clk) disable iff (!rst_n)
+    (t_valid && !t_empty) |-> engine_tag_valid);
+
+  bank_line_with_hit : assert property (@(posedge clk) disable iff (!rst_n)
+    hit_write |-> engine_line_valid);
+
+  retry_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !retry_overflow);
+
+  miss_answer_one_hot : assert property (@(posedge clk) disable iff (!rst_n)
+    !(engine_miss_accept && engine_miss_refused));
+
+  handover_of_waited_line : assert property (@(posedge clk) disable iff (!rst_n)
+    handover_take |-> (handover_line_addr == miss_line));
+
+endmodule
