@@ -16,6 +16,7 @@
     "rtl/data_array.sv",
     "rtl/miss_unit.sv",
     "rtl/line_crossbar.sv",
+    "rtl/walk_block.sv",
     "rtl/divergent_engine.sv",
     "rtl/reissue_queue.sv",
     "rtl/mbist_sequencer.sv",
@@ -24,12 +25,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "cfu_tb",
@@ -38,13 +55,30 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/cfu_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/jacksmelt_cfu_func.sdc"]},
-  "goal": {"figure": "bench_uniform_loads_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/jacksmelt_cfu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uniform_loads_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
