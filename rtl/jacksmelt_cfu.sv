@@ -84,7 +84,7 @@ module jacksmelt_cfu
   logic                    slot_claim;
   logic                    queue_read_claim;
   logic                    test_hold;
-  logic [QUEUE_PTR_W:0]    queue_free_next;
+  logic [QUEUE_PTR_W:0]    queue_free;
   logic [WAVES-1:0]        wave_pending;
 
   // Cache slots
@@ -169,7 +169,7 @@ module jacksmelt_cfu
     .slot_claim               (slot_claim),
     .queue_read_claim         (queue_read_claim),
     .test_hold                (test_hold),
-    .queue_free_next          (queue_free_next),
+    .queue_free               (queue_free),
     .wave_pending             (wave_pending),
     .slot_owned               (slot_owned),
     .lookup_set               (lookup_set),
@@ -299,10 +299,21 @@ module jacksmelt_cfu
 
   // ---------------------------------------------------------------- divergent path
 
+  // Engine's next head and its finished loads
+  logic                    head_space;
+  logic                    head_space_ahead;
+  logic                    head_load;
+  logic [WAVE_W-1:0]       head_wave;
+  logic [DEST_W-1:0]       head_dest;
+  logic [ADDR_W-1:0]       head_base;
+  logic [LANES-1:0]        head_mask;
+  logic [LANES*32-1:0]     head_offset;
+  logic                    vres_done_valid;
+  logic [WAVE_W-1:0]       vres_done_wave;
+
   reissue_queue u_queue (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
-    .scan_en                  (scan_en),
     .stage_d_valid            (stage_d_valid),
     .divert_valid             (divert_valid),
     .divert_wave              (divert_wave),
@@ -312,10 +323,20 @@ module jacksmelt_cfu
     .divert_mask              (divert_mask),
     .divert_predicted_uniform (divert_predicted_uniform),
     .divert_offset            (divert_offset),
-    .queue_free_next          (queue_free_next),
+    .queue_free               (queue_free),
     .wave_pending             (wave_pending),
     .queue_read_claim         (queue_read_claim),
     .queue_empty              (queue_empty),
+    .head_space               (head_space),
+    .head_space_ahead         (head_space_ahead),
+    .head_load                (head_load),
+    .head_wave                (head_wave),
+    .head_dest                (head_dest),
+    .head_base                (head_base),
+    .head_mask                (head_mask),
+    .head_offset              (head_offset),
+    .vres_done_valid          (vres_done_valid),
+    .vres_done_wave           (vres_done_wave),
     .test_bus                 (test_bus),
     .test_ce                  (test_ce[MACRO_OFFSET0 +: 8]),
     .test_fail                (test_fail[MACRO_OFFSET0 +: 8])
@@ -325,6 +346,14 @@ module jacksmelt_cfu
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
+    .head_load           (head_load),
+    .head_wave           (head_wave),
+    .head_dest           (head_dest),
+    .head_base           (head_base),
+    .head_mask           (head_mask),
+    .head_offset         (head_offset),
+    .head_space          (head_space),
+    .head_space_ahead    (head_space_ahead),
     .engine_slot_request (engine_slot_request),
     .engine_slot_line    (engine_slot_line),
     .engine_slot_grant   (engine_slot_grant),
@@ -340,12 +369,14 @@ module jacksmelt_cfu
     .handover_line       (handover_line),
     .handover_line_addr  (handover_line_addr),
     .handover_taken      (handover_taken),
-    .engine_idle         (engine_idle),
     .vres_valid          (vres_valid),
     .vres_wave           (vres_wave),
     .vres_dest           (vres_dest),
     .vres_lanes          (vres_lanes),
-    .vres_data           (vres_data)
+    .vres_data           (vres_data),
+    .vres_done_valid     (vres_done_valid),
+    .vres_done_wave      (vres_done_wave),
+    .engine_idle         (engine_idle)
   );
 
   // ---------------------------------------------------------------- memory test and register port

@@ -24,7 +24,7 @@ module uniform_pipe
   input  logic                     slot_claim,
   input  logic                     queue_read_claim,
   input  logic                     test_hold,
-  input  logic [QUEUE_PTR_W:0]     queue_free_next,
+  input  logic [QUEUE_PTR_W:0]     queue_free,
   input  logic [WAVES-1:0]         wave_pending,
 
   // Cache slot in stage A, tag result in stage T
@@ -362,7 +362,7 @@ module uniform_pipe
   // ---------------------------------------------------------------- control
 
   // Credit for the reissue queue, counted after the coming edge: every load in P to D, the one on the port now and
-  // the next one may all divert
+  // the next one may all divert. A head read at that edge is left out, which can only hold req_ready low early.
   logic [2:0]           loads_in_flight;
   logic [QUEUE_PTR_W:0] credit_needed;
   logic                 credit_ok;
@@ -370,7 +370,9 @@ module uniform_pipe
 
   assign loads_in_flight = 3'(p_valid) + 3'(a_valid) + 3'(t_valid) + 3'(d_valid);
   assign credit_needed = (QUEUE_PTR_W + 1)'(loads_in_flight) + (QUEUE_PTR_W + 1)'(2);
-  assign credit_ok = queue_free_next >= credit_needed;
+
+  // The late divert only picks between two early compares
+  assign credit_ok = divert ? (queue_free > credit_needed) : (queue_free >= credit_needed);
   assign ready_next = credit_ok && !slot_claim && !queue_read_claim && !test_hold;
 
   always_ff @(posedge clk) begin
