@@ -14,12 +14,17 @@ LEF_DIR = $(PLATFORM_DIR)/lef
 MACROS := fakeram7_64x256 fakeram_256x64 fakeram7_64x28
 
 # Liberty of one corner: flops and clock gates in LVT only, logic in the thresholds of VT_LIST, and the macros
-# last. The first file sets the units (ps, fF).
-VT_LIST := LVT RVT SLVT
+# last. The first file sets the units (ps, fF). The RVT buffers are read in every case, since the constraints model
+# every port's driver as BUFx4_ASAP7_75t_R, and the RVT cells outside VT_LIST are then barred (VT_DONT_USE).
+# LVT and SLVT: with RVT as well, synthesis took RVT for 58% of the cells and its estimate missed the clock by
+# 130 ps, against 30 ps with LVT and SLVT (SLVT 13% of cells) and 154 ps with LVT alone.
+VT_LIST := LVT SLVT
+VT_DONT_USE = $(if $(filter RVT,$(VT_LIST)),,*_ASAP7_75t_R)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
   $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     $(foreach kind,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(if $(filter RVT,$(VT_LIST)),,$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz) \
   $(MACRO_LIBS)
 LIB_SS = $(call corner_libs,SS)
 LIB_TT = $(call corner_libs,TT)
@@ -49,7 +54,7 @@ FLOW_SDC := constraints/$(TOP)_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Flops with a scan twin only (DFFHQN, DFFLQN); no scan flops, latches or fractional drives from mapping
-SYNTH_DONT_USE := *xp*_ASAP7* *x1p*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL*
+SYNTH_DONT_USE = *xp*_ASAP7* *x1p*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* $(VT_DONT_USE)
 SYNTH_SETTINGS := $(shell $(GATESYN) --version 2>/dev/null) $(LIB_SS) $(LEF_FILES) $(SYNTH_DONT_USE)
 
 .PHONY: synth
