@@ -250,17 +250,6 @@ module uniform_pipe
   assign stage_t_line = t_address[ADDR_W-1:6];
   assign lookup_quad = t_address[5:4];
 
-  // Offset compare, finished in stage D
-  verdict_tree u_verdict (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .stage_a_valid (a_valid),
-    .leader_offset (leader_offset),
-    .lane_offset   (t_offset),
-    .lane_mask     (d_mask),
-    .uniform       (verdict_uniform)
-  );
-
   // ---------------------------------------------------------------- stage D
 
   logic                 d_clk;
@@ -295,6 +284,17 @@ module uniform_pipe
   always_ff @(posedge clk) begin
     d_hit <= lookup_hit;
   end
+
+  // Offset compare across stages A to D
+  verdict_tree u_verdict (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .stage_a_valid (a_valid),
+    .leader_offset (leader_offset),
+    .lane_offset   (t_offset),
+    .lane_mask     (d_mask),
+    .uniform       (verdict_uniform)
+  );
 
   // Decision
   logic deliver;
