@@ -1,0 +1,72 @@
+# Layout settings of jacksmelt_cfu, shared by the stages and the floorplan check
+
+set top jacksmelt_cfu
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Outline
+# The core is 2.5 to 1 and sized for 56% of cell area over the core area left beside the macros.
+# Its top edge lies on a multiple of 2.16 um, where rows (0.27 um) meet M4 tracks (0.048 um),
+# so the north macros sit flush with it and still have their pins on track.
+set core_margin 1.08
+set core_width 288.9
+set core_height 115.56
+set target_utilization 0.56
+set utilization_tolerance 0.02
+
+# Macro masters
+set tag_master fakeram7_64x256
+set bank_master fakeram_256x64
+set offset_master fakeram7_64x256
+set entry_master fakeram7_64x28
+
+# Keep-outs and channels
+# Channels carry only wiring: the M4 pin stubs and their climb to M5 and M6, from which the
+# escapes run south over the macros. Rows stop 2.16 um beside a macro, where pin edges face
+# them, and 1.08 um above and below, where no pins are.
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set bank_channel 5.0
+set tag_channel 6.0
+set min_row_piece 5.0
+
+# Pins
+# South pins alternate M5 and M7 on slots of one M7 track, so each layer carries a pin every
+# second M7 track. An M5 slot that would land on an M5 supply strap stays empty.
+set pin_layers {M5 M7}
+set pin_slot 0.064
+set pin_depth 0.40
+set pin_order_file [file join [file dirname [info script]] pin_order.txt]
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_top_layer M9
+
+# Placement
+set density_margin 0.04
+
+# Power grid
+# M5 and M6 straps are sparse; M8 and M9 carry no signals and form the main mesh.
+# Stacked vias from M5 up keep their cuts 0.114 um apart, since the grid generator's default
+# arrays break the deck's V6 and V8 spacing.
+# Bumps are one per rail every 50 um each way, VSS offset from VDD by half the pitch both ways.
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m5_offset 2.7
+set m6_width 0.288
+set macro_m5_pitch 5.4
+set macro_m5_offset 1.35
+set stack_cut_pitch 0.114
+set mesh_width 2.0
+set mesh_pitch 10.0
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Taps
+# The kit's rule is 30 um from a tap along both wells of every cell.
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_rule 30

@@ -1,0 +1,79 @@
+# Kit, settings and helpers shared by the layout stages
+
+source [file join $::env(LAYOUT_DIR) settings.tcl]
+
+set stage_dir [file join $::env(LAYOUT_BUILD) $stage]
+file mkdir $stage_dir
+
+proc read_kit_views {with_lef} {
+  if {$with_lef} {
+    foreach lef $::env(LAYOUT_LEFS) {
+      read_lef $lef
+    }
+  }
+  foreach lib $::env(LAYOUT_LIBS) {
+    read_liberty $lib
+  }
+
+  # Fractional-drive cells stay out of every repair, as in the kit's own flow, and so do the
+  # thresholds that synthesis left out.
+  set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*} $::env(LAYOUT_DONT_USE)]
+}
+
+proc read_stage {name} {
+  read_db [file join $::env(LAYOUT_BUILD) $name $::top.odb]
+  read_kit_views 0
+}
+
+proc write_stage {} {
+  write_db [file join $::stage_dir $::top.odb]
+  write_def [file join $::stage_dir $::top.def]
+}
+
+proc um {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Macros by master and wrapper index
+# Flat netlists keep the wrapper path in the instance name, with its brackets escaped.
+proc macros_of {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    if {[regexp $pattern [$inst getName] -> index]} {
+      if {![string is integer -strict $index]} {
+        set index 0
+      }
+      lappend found [list $index $inst]
+    }
+  }
+  set ordered {}
+  set expected 0
+  foreach entry [lsort -integer -index 0 $found] {
+    if {[lindex $entry 0] != $expected} {
+      error "macros of $master matching $pattern: index $expected missing"
+    }
+    lappend ordered [lindex $entry 1]
+    incr expected
+  }
+  return $ordered
+}
+
+proc find_macros {} {
+  return [dict create \
+    tags [macros_of $::tag_master {(u_tag)}] \
+    banks [macros_of $::bank_master {g_bank\\?\[(\d+)\\?\]}] \
+    offsets [macros_of $::offset_master {g_offset\\?\[(\d+)\\?\]}] \
+    entries [macros_of $::entry_master {g_entry\\?\[(\d+)\\?\]}]]
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
