@@ -126,23 +126,37 @@ puts [format "south pins: %d from %.3f to %.3f um" [llength $south_run] \
   [lindex $south_run 0 2] [lindex $south_run end 2]]
 
 # North edge
-# AHB-Lite sits in the gap between the west stack and the north row, the scan ports in the
-# east gap, and the core clock and reset at the top of the tag channel, in the middle.
+# AHB-Lite sits in the gap between the west stack and the north row, the core clock, reset and
+# scan enable at the top of the tag channel, in the middle. The stitch takes the flops of each
+# chain from a strip of the core, so the core chains' scan ports are spread west to east over
+# the whole edge, on M7, which crosses the macros freely.
 set macros [find_macros]
 set tag [lindex [dict get $macros tags] 0]
 set banks [dict get $macros banks]
 set offsets [dict get $macros offsets]
 set west_gap [list [lindex [box_of [lindex $offsets 0]] 2] [lindex [box_of [lindex $banks 0]] 0]]
-set east_gap [list [lindex [box_of [lindex $banks 7]] 2] [lindex [box_of [lindex $offsets 3]] 0]]
 set tag_channel_span [list [lindex [box_of [lindex $banks 3]] 2] [lindex [box_of $tag] 0]]
+set north_y [expr {$die_ury - $pin_depth / 2}]
 
-foreach {group place} {ahb west_gap core_clock tag_channel_span scan east_gap} {
-  set span [set $place]
+foreach {group span} [list ahb $west_gap core_clock $tag_channel_span] {
   set centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
   set run [centred_run $pins_of(north,$group) $centre]
-  place_run $run [expr {$die_ury - $pin_depth / 2}]
+  place_run $run $north_y
   puts [format "north %s pins: %d from %.3f to %.3f um, in %.3f to %.3f" $group [llength $run] \
     [lindex $run 0 2] [lindex $run end 2] {*}$span]
 }
+
+set pairs [expr {[llength $pins_of(north,scan)] / 2}]
+set step [expr {$core_width / $pairs}]
+set run {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set centre [expr {$core_margin + ($pair + 0.5) * $step}]
+  foreach pin [lrange $pins_of(north,scan) [expr {2 * $pair}] [expr {2 * $pair + 1}]] side {-1 1} {
+    set x [snap [expr {$centre + $side * $m7_track_pitch}] $m7_track_offset $m7_track_pitch]
+    lappend run [list $pin M7 $x]
+  }
+}
+place_run $run $north_y
+puts [format "north scan pins: %d pairs, %.2f um apart" $pairs $step]
 
 write_stage

@@ -206,7 +206,7 @@ foreach inst $offsets {
   }
 }
 set listed [dict create]
-set previous [dict create south -1 north -1]
+set previous [dict create]
 set bad_side {}
 set bad_order {}
 set bad_layer {}
@@ -232,10 +232,11 @@ foreach line $order {
   if {($edge eq "south" && abs($y0 - $die_y0) > 1e-6) || ($edge eq "north" && abs($y1 - $die_y1) > 1e-6)} {
     lappend bad_side $name
   }
-  if {$x <= [dict get $previous $edge]} {
+  set sequence [expr {$edge eq "south" ? "south" : "$edge $group"}]
+  if {[dict exists $previous $sequence] && $x <= [dict get $previous $sequence]} {
     lappend bad_order $name
   }
-  dict set previous $edge $x
+  dict set previous $sequence $x
   if {$layer ni $pin_layers || [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
     lappend bad_layer "$name ($layer)"
   }
@@ -255,7 +256,7 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $missing] == 0}] "every signal port in the pin order ([llength $missing] missing) [lrange $missing 0 4]"
 check [expr {[llength $bad_side] == 0}] "pins on their edges ([llength $bad_side] off) [lrange $bad_side 0 4]"
-check [expr {[llength $bad_order] == 0}] "pins west to east in the pin order ([llength $bad_order] out of order) [lrange $bad_order 0 4]"
+check [expr {[llength $bad_order] == 0}] "pins west to east in the pin order, the south edge as one run ([llength $bad_order] out of order) [lrange $bad_order 0 4]"
 check [expr {[llength $bad_layer] == 0}] "pins on $pin_layers ([llength $bad_layer] elsewhere) [lrange $bad_layer 0 4]"
 check [expr {[llength $under_stack] == 0}] \
   [format "south pins clear of the end stacks, between %.2f and %.2f um (%d under them)" \
