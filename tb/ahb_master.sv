@@ -92,14 +92,19 @@ module ahb_master (
   endfunction
 
   // Bus ready: the unit's own when it owns the data phase, else another slave's
-  always_comb begin
-    if (data_phase.valid && data_phase.transfer.to_unit) hready = hreadyout;
-    else if (data_phase.valid) hready = other_ready;
-    else hready = 1'b1;
-  end
+  function automatic bit bus_ready();
+    if (data_phase.valid && data_phase.transfer.to_unit) return hreadyout;
+    if (data_phase.valid) return other_ready;
+    return 1'b1;
+  endfunction
 
-  // Values just before an hclk edge
+  assign hready = (data_phase.valid && data_phase.transfer.to_unit) ? hreadyout :
+                  (data_phase.valid ? other_ready : 1'b1);
+
+  // Outputs as the next hclk edge takes them, with the address phase just driven
   function automatic void sample();
+    bit ready;
+    ready = bus_ready();
     if (!hresetn) begin
       reset_samples++;
       if (reset_samples > 1 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== '0))
@@ -141,9 +146,9 @@ module ahb_master (
         hrdata !== '0)
       fail($sformatf("hrdata %h outside the data phase of an OKAY read", hrdata));
 
-    if (data_phase.valid && hready) finish_data_phase();
+    if (data_phase.valid && ready) finish_data_phase();
 
-    if (address_phase.valid && hready) begin
+    if (address_phase.valid && ready) begin
       data_phase.valid = address_phase.transfer.trans[1];
       data_phase.transfer = address_phase.transfer;
       data_phase.error = address_phase.transfer.to_unit && expects_error(address_phase.transfer);
@@ -204,7 +209,7 @@ module ahb_master (
     endcase
   endfunction
 
-  // Outputs for the cycle after an hclk edge
+  // Inputs for the next hclk edge, driven at the falling edge before it
   function automatic void drive();
     other_ready = (draw() % 100) < 32'(other_ready_percent);
     if (data_phase.valid && data_phase.transfer.write) hwdata = data_phase.transfer.wdata;

@@ -17,6 +17,7 @@ package cfu_fabric;
 
     // Settings that a test changes
     int ready_percent;
+    bit trace;
     int latency_min;
     int latency_max;
     int line_latency [logic [LINE_ADDR_W-1:0]];
@@ -38,6 +39,7 @@ package cfu_fabric;
       random = source;
       model = scoreboard;
       ready_percent = 100;
+      trace = $test$plusargs("trace");
       latency_min = 4;
       latency_max = 40;
       accepted_requests = 0;
@@ -68,6 +70,16 @@ package cfu_fabric;
       return count;
     endfunction
 
+    function string describe();
+      string text;
+      text = "fabric:";
+      for (int i = 0; i < MISS_SLOTS; i++) begin
+        if (slot[i].busy) text = {text, $sformatf(" slot %0d line %h due %0d", i, slot[i].line, slot[i].due)};
+      end
+      if (request_open) text = {text, $sformatf(" request waiting on slot %0d line %h", open_id, open_line)};
+      return text;
+    endfunction
+
     function int latency_for(logic [LINE_ADDR_W-1:0] line);
       if (line_latency.exists(line)) return line_latency[line];
       return random.range(latency_min, latency_max);
@@ -78,6 +90,7 @@ package cfu_fabric;
       if (fill_valid) begin
         if (!slot[fill_id].busy) model.fail($sformatf("fabric model sent a fill for idle slot %0d", fill_id));
         model.fill(now, slot[fill_id].line);
+        if (trace) $display("edge %0d: fill slot %0d line %h", now, fill_id, slot[fill_id].line);
         slot[fill_id].busy = 0;
       end
 
@@ -99,6 +112,7 @@ package cfu_fabric;
           slot[id].line = line;
           slot[id].due = now + latency_for(line);
           model.miss_accepted(line);
+          if (trace) $display("edge %0d: miss request slot %0d line %h, fill due %0d", now, id, line, slot[id].due);
           accepted_requests++;
           if (requests_per_line.exists(line)) requests_per_line[line]++;
           else requests_per_line[line] = 1;

@@ -280,6 +280,22 @@ package cfu_ref_model;
       return outstanding[wave].size();
     endfunction
 
+    function string oldest_load();
+      cfu_load oldest;
+      string text;
+      oldest = null;
+      for (int w = 0; w < WAVES; w++) begin
+        if (outstanding[w].size() != 0 && (oldest == null || outstanding[w][0].accept_edge < oldest.accept_edge))
+          oldest = outstanding[w][0];
+      end
+      if (oldest == null) return "none";
+      text = oldest.describe();
+      for (int i = 0; i < LANES; i++) begin
+        if (oldest.mask[i]) text = {text, $sformatf(" %0d:%h", i, oldest.lane_line(i))};
+      end
+      return text;
+    endfunction
+
     function int oldest_age(longint now);
       int age;
       age = 0;
@@ -314,7 +330,7 @@ package cfu_ref_model;
       if (!line_fill.exists(line)) return 0;
       filled = line_fill[line];
       if (now - filled < FILL_SETTLE_CLOCKS) return 0;
-      foreach (set_fills[line_set(line)][k]) begin
+      for (int k = 0; k < set_fills[line_set(line)].size(); k++) begin
         if (set_fills[line_set(line)][k].line != line &&
             set_fills[line_set(line)][k].arrival > filled - FILL_SETTLE_CLOCKS) return 0;
       end
@@ -326,7 +342,7 @@ package cfu_ref_model;
       longint filled;
       if (!line_fill.exists(line)) return 0;
       filled = line_fill[line];
-      foreach (set_fills[line_set(line)][k]) begin
+      for (int k = 0; k < set_fills[line_set(line)].size(); k++) begin
         if (set_fills[line_set(line)][k].line != line &&
             set_fills[line_set(line)][k].arrival > filled - FILL_SETTLE_CLOCKS) return 0;
       end
@@ -347,6 +363,9 @@ package cfu_ref_model;
         void'(pipeline.pop_front());
       end
       if (pipeline.size() != 0 && pipeline[0].accept_edge == now - DECISION_CLOCKS) load = pipeline.pop_front();
+      while (unapplied.size() != 0 && unapplied[0].accept_edge <= now - DECISION_CLOCKS) begin
+        predictor.update(unapplied.pop_front());
+      end
 
       if (sres_valid && squash_valid) fail("sres_valid and squash_valid in one cycle");
 
@@ -460,11 +479,19 @@ package cfu_ref_model;
           if (squashed_recent[k].leader >= 0 && squashed_recent[k].lane_line(squashed_recent[k].leader) == line)
             needed = 1;
         end
-        if (!needed)
-          fail($sformatf("miss request on slot %0d for line %h, the leader line of no squashed load", id, line));
+        if (!needed) begin
+          string text;
+          text = "";
+          foreach (pipeline[k]) begin
+            if (pipeline[k].leader >= 0 && pipeline[k].lane_line(pipeline[k].leader) == line)
+              text = {text, " ", pipeline[k].describe()};
+          end
+          fail($sformatf("miss request on slot %0d for line %h at edge %0d, the leader line of no squashed load;%s",
+                         id, line, now, text));
+        end
       end else begin
         for (int w = 0; w < WAVES; w++) begin
-          foreach (outstanding[w][k]) begin
+          for (int k = 0; k < outstanding[w].size(); k++) begin
             if (outstanding[w][k].diverted && outstanding[w][k].needs_line(line)) needed = 1;
           end
         end

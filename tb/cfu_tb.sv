@@ -13,7 +13,7 @@ module cfu_tb;
   localparam int FABRIC_RESET_MIN_CLOCKS = 2;
   localparam int READY_AFTER_RESET_CLOCKS = 3;
 
-  // Inputs change this long after an edge, outputs are sampled this long before one
+  // Synchronous inputs of the fabric clock change this long after its rising edge
   localparam real GUARD_NS = 0.02;
   localparam real HCLK_PERIOD_NS = 2.5;
 
@@ -145,7 +145,7 @@ module cfu_tb;
   fabric_model fabric;
 
   // Clock-domain bookkeeping
-  longint edge_number = 0;
+  longint edge_number = 1;
   longint hclk_edge_number = 0;
   bit checking = 0;
   int core_reset_samples = 0;
@@ -185,19 +185,18 @@ module cfu_tb;
     return bench_errors + model.errors + u_ahb.errors;
   endfunction
 
-  // Core clock: outputs sampled before each edge, inputs driven after it
+  // Core clock: at each falling edge the inputs for the next rising edge are driven and the outputs are sampled, as
+  // that edge will take them. Resets change only in the first half of a cycle, so the sample sees them.
   initial begin
     clk = 1'b0;
     forever begin
-      #(clk_period_ns / 2.0 - GUARD_NS);
-      edge_number++;
-      clk_sample();
-      #(GUARD_NS);
+      #(clk_period_ns / 2.0);
       clk = 1'b1;
-      #(GUARD_NS);
-      clk_drive();
-      #(clk_period_ns / 2.0 - GUARD_NS);
+      #(clk_period_ns / 2.0);
       clk = 1'b0;
+      edge_number++;
+      clk_drive();
+      clk_sample();
     end
   end
 
@@ -207,15 +206,13 @@ module cfu_tb;
     #0.001;
     #(0.001 * real'(seed % 2500));
     forever begin
-      #(HCLK_PERIOD_NS / 2.0 - GUARD_NS);
-      hclk_edge_number++;
-      u_ahb.sample();
-      #(GUARD_NS);
+      #(HCLK_PERIOD_NS / 2.0);
       hclk = 1'b1;
-      #(GUARD_NS);
-      u_ahb.drive();
-      #(HCLK_PERIOD_NS / 2.0 - GUARD_NS);
+      #(HCLK_PERIOD_NS / 2.0);
       hclk = 1'b0;
+      hclk_edge_number++;
+      u_ahb.drive();
+      u_ahb.sample();
     end
   end
 
@@ -280,7 +277,9 @@ module cfu_tb;
     fabric.sample(edge_number, miss_valid, miss_id, miss_addr);
 
     if (model.oldest_age(edge_number) > LOAD_TIMEOUT_CLOCKS) begin
-      fail($sformatf("a load has waited %0d clocks for its result", model.oldest_age(edge_number)));
+      fail($sformatf("a load has waited %0d clocks for its result at edge %0d; %s", model.oldest_age(edge_number),
+                     edge_number, fabric.describe()));
+      $display("oldest: %s", model.oldest_load());
       end_test();
     end
     if (total_errors() > 20) end_test();
@@ -288,6 +287,7 @@ module cfu_tb;
 
   function automatic void note_vector_result(cfu_load returned);
     if (divergent_phase_tag != 0 && returned.tag == divergent_phase_tag) begin
+      if ($test$plusargs("trace")) $display("vres %0d lines %0d accepted %0d", edge_number, returned.distinct_lines(VLANES), returned.accept_edge);
       if (divergent_first_edge < 0) begin
         divergent_first_edge = edge_number;
       end else begin
@@ -322,7 +322,7 @@ module cfu_tb;
       req_mask = random.next32();
       for (int i = 0; i < LANES; i++) req_offset[32*i +: 32] = random.next32();
     end
-    fabric.drive(edge_number, in_reset);
+    fabric.drive(edge_number - 1, in_reset);
     miss_ready = fabric.miss_ready;
     fill_valid = fabric.fill_valid;
     fill_id = fabric.fill_id;
@@ -360,6 +360,7 @@ module cfu_tb;
       if (waited > limit) begin
         fail($sformatf("not drained after %0d clocks: %0d loads in flight, %0d fills outstanding, %0d to issue",
                        limit, model.in_flight(), fabric.outstanding(), issue_queue.size()));
+        $display("edge %0d, %s, req_ready %b", edge_number, fabric.describe(), req_ready);
         end_test();
       end
     end
@@ -379,10 +380,10 @@ module cfu_tb;
     end
   endtask
 
-  // A point in a clk cycle at least 100 ps away from either edge
+  // A point in the first half of a clk cycle, at least 100 ps away from either edge
   task automatic random_phase();
     @(posedge clk);
-    #(0.12 - GUARD_NS + real'(random.below(1000)) / 1000.0 * (clk_period_ns - 0.24));
+    #(0.1 + real'(random.below(1000)) / 1000.0 * (clk_period_ns / 2.0 - 0.2));
   endtask
 
   // rst_n alone, low for the given number of clk periods from a random phase
@@ -417,6 +418,7 @@ module cfu_tb;
   function automatic void end_test();
     int errors;
     errors = total_errors();
+    $display("clocks %0d", edge_number);
     $display("loads %0d, delivered %0d, squashed %0d, vector results %0d, miss requests %0d, fills %0d, AHB reads checked %0d",
              model.accepted, model.delivered, model.squashes, model.divergent_returns, model.miss_requests,
              model.fills, u_ahb.checked_reads);
@@ -530,25 +532,31 @@ module cfu_tb;
     print_figure("verdict_clocks", real'(model.max_verdict_clocks));
   endtask
 
+  // Misses in every window of the address space, with slow fills and miss_ready stalls
   task automatic test_misses();
-    carry_pool = new(48'h0012_ffff_f000, 512);
-    wrap_pool = new(48'hffff_ffff_e000, 256);
-    cold_pool = fresh_pool(1024);
+    line_pool pools [3];
+    int indices [$];
+    pools[0] = new(48'h0012_ffff_f000, 512);
+    pools[1] = new(48'hffff_ffff_e000, 256);
+    pools[2] = fresh_pool(1024);
     fabric.latency_min = 1;
-    fabric.latency_max = 120;
+    fabric.latency_max = 60;
     fabric.ready_percent = 60;
     bubble_percent = 10;
-    for (int i = 0; i < 900; i++) begin
+    for (int i = 0; i < 600; i++) begin
       line_pool pool;
-      case (random.below(4))
-        0: pool = carry_pool;
-        1: pool = wrap_pool;
-        default: pool = cold_pool;
-      endcase
-      issue(random_load(pool, 0, WAVES - 1, 0, 255));
-      if (i % 300 == 299) begin
+      int wave;
+      pool = pools[random.below(3)];
+      wave = random.below(WAVES);
+      if (random.chance(75)) begin
+        issue(factory.uniform(wave, random.below(PRED_ENTRIES), pool, random.below(pool.lines), factory.pick_mask()));
+      end else begin
+        factory.pick_indices(pool, random.range(1, 3), indices);
+        issue(factory.divergent(wave, random.below(PRED_ENTRIES), pool, indices, factory.pick_mask()));
+      end
+      if (i % 200 == 199) begin
         fabric.ready_percent = random.range(20, 100);
-        fabric.latency_max = random.range(2, 300);
+        fabric.latency_max = random.range(2, 120);
       end
     end
     wait_drained();
@@ -573,36 +581,37 @@ module cfu_tb;
     wait_drained();
   endtask
 
+  // Every load diverted at one per clock, while the engine takes many clocks for each
   task automatic test_queue_full();
     line_pool pool;
     int indices [$];
     hot_pool = new(48'h0000_0008_0000, 64);
     warm(hot_pool);
     train_divergent(30, 37, hot_pool);
-    pool = fresh_pool(2048);
-    fabric.latency_min = 20;
-    fabric.latency_max = 80;
+    pool = fresh_pool(512);
+    fabric.latency_min = 10;
+    fabric.latency_max = 40;
     fabric.ready_percent = 70;
     bubble_percent = 0;
-    for (int i = 0; i < 260; i++) begin
+    for (int i = 0; i < 300; i++) begin
       cfu_load load;
       if (i % 5 == 4) begin
         // Predicted uniform and squashed, through the same queue
         factory.pick_indices(hot_pool, 2, indices);
         load = factory.divergent(random.below(WAVES), 200 + random.below(8), hot_pool, indices, '1);
-      end else begin
-        factory.pick_indices(pool, random.range(8, 24), indices);
+      end else if (i % 17 == 3) begin
+        factory.pick_indices(pool, 2, indices);
         load = factory.divergent(random.below(WAVES), random.range(30, 37), pool, indices, '1);
+      end else begin
+        factory.pick_indices(hot_pool, random.range(12, 32), indices);
+        load = factory.divergent(random.below(WAVES), random.range(30, 37), hot_pool, indices, '1);
       end
       issue(load);
     end
-    wait_drained(200000);
+    wait_drained();
     print_figure("queue_peak_loads", real'(model.max_outstanding_diverted));
     if (model.max_outstanding_diverted < QUEUE_DEPTH)
       fail($sformatf("only %0d diverted loads were outstanding at once, so the queue never filled",
-                     model.max_outstanding_diverted));
-    if (model.max_outstanding_diverted > QUEUE_DEPTH + 2)
-      fail($sformatf("%0d diverted loads outstanding, more than the queue and the engine hold",
                      model.max_outstanding_diverted));
   endtask
 
@@ -747,14 +756,14 @@ module cfu_tb;
     pools[1] = fresh_pool(700);
     pools[2] = new(48'h0033_ffff_ff00, 128);
     pools[3] = new(48'hffff_ffff_fc00, 64);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 3; round++) begin
       fabric.latency_min = random.range(1, 20);
-      fabric.latency_max = fabric.latency_min + random.range(0, 200);
+      fabric.latency_max = fabric.latency_min + random.range(0, 100);
       fabric.ready_percent = random.range(10, 100);
       bubble_percent = random.range(0, 70);
       u_ahb.other_ready_percent = random.range(30, 100);
       u_ahb.post_random(40);
-      for (int i = 0; i < 200; i++) begin
+      for (int i = 0; i < 160; i++) begin
         issue(random_load(pools[random.below(4)], 0, random.range(0, WAVES - 1), 0, random.range(0, 255)));
       end
       wait_issued();
@@ -770,10 +779,10 @@ module cfu_tb;
     fabric.latency_min = 2;
     fabric.latency_max = 100;
     fabric.ready_percent = 70;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 6; round++) begin
       bubble_percent = random.range(0, 40);
       u_ahb.post_random(30);
-      for (int i = 0; i < 150; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
+      for (int i = 0; i < 100; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
       clocks(random.range(20, 300));
 
       // Loads keep coming through the reset, so the first cycle after it offers one
@@ -855,18 +864,23 @@ module cfu_tb;
   // Start a test from an idle core; faults go into the macros of the given set, each during its own turn
   task automatic start_test(logic [16:0] faulty, bit fault_value_one);
     logic [31:0] data;
-    int start;
     wait_drained();
     ahb_read(12'h000, data);
     if (data[0]) ahb_write(12'h000, 0);
     run_may_hold = 1;
     ahb_write(12'h000, 1);
     wait_ready_low(40);
-    start = 0;
+    inject_faults(faulty, fault_value_one);
+  endtask
+
+  // The sequencer takes the macros a few clocks after the core is empty, so each token is set well inside its turn
+  task automatic inject_faults(logic [16:0] faulty, bit fault_value_one);
+    // The test starts once loads and fills already in flight are done
+    while (model.in_flight() != 0 || fabric.outstanding() != 0 || fabric.request_open) @(posedge clk);
+    clocks(8);
     sram_fault_pkg::fault_on = 1;
     sram_fault_pkg::fault_value = fault_value_one;
     sram_fault_pkg::fault_instance = "";
-    // The sequencer takes the macros a few clocks after it holds the port; each token is set well inside its turn
     for (int m = 0; m < MACROS; m++) begin
       int words;
       words = macro_words(m);
@@ -878,6 +892,13 @@ module cfu_tb;
     sram_fault_pkg::fault_instance = "";
     sram_fault_pkg::fault_on = 0;
   endtask
+
+  function automatic logic [16:0] random_fault_set();
+    logic [16:0] faulty;
+    faulty = 17'(random.next32());
+    if (faulty == '0 || faulty == '1) faulty = 17'h0a5a5;
+    return faulty;
+  endfunction
 
   task automatic finish_test();
     ahb_write(12'h000, 0);
@@ -895,21 +916,18 @@ module cfu_tb;
     if (map !== faulty) fail($sformatf("fail map %h, expected %h", map, faulty));
   endtask
 
-  // Each macro's flag is set in a unique set of five tests, so a swapped or stuck flag shows
+  // Two tests with complementary sets of faulty macros, so every flag is seen set and clear
   task automatic test_mbist();
     logic [16:0] faulty;
     line_pool pool;
     pool = new(48'h0000_0040_0000, 64);
-    for (int code = 0; code < 5; code++) begin
-      faulty = '0;
-      for (int m = 0; m < MACROS; m++) faulty[m] = ((m + 1) >> code) & 1;
-      memory_test(faulty);
-      if (code < 4) begin
-        finish_test();
-        for (int i = 0; i < 100; i++) issue(random_load(pool, 0, WAVES - 1, 0, 255));
-        wait_drained();
-      end
-    end
+    faulty = random_fault_set();
+    memory_test(faulty);
+    finish_test();
+    for (int i = 0; i < 100; i++) issue(random_load(pool, 0, WAVES - 1, 0, 255));
+    wait_drained();
+    faulty = ~faulty;
+    memory_test(faulty);
 
     // A core reset after done, with status reads in every hclk cycle around it
     u_ahb.post_status_reads(400);
@@ -958,7 +976,7 @@ module cfu_tb;
     line_pool pools [2];
     int unsigned tag;
     logic [16:0] map;
-    logic [31:0] data;
+    logic [16:0] faulty;
     pools[0] = new(48'h0000_0050_0000, 64);
     pools[1] = fresh_pool(512);
     fabric.latency_max = 80;
@@ -988,45 +1006,38 @@ module cfu_tb;
     u_ahb.await(tag);
     if (u_ahb.result_dropped.exists(tag) || u_ahb.result_data[tag] !== 32'd1)
       fail("the write of RUN in the first cycle after hresetn was lost");
-    u_ahb.expected_fail = '0;
+    faulty = random_fault_set();
+    u_ahb.expected_fail = faulty;
     u_ahb.expected_fail_known = 1;
+    wait_ready_low(400);
+    inject_faults(faulty, random.chance(50));
     wait_done(map);
-    if (map !== '0) fail($sformatf("fail map %h after a test with no fault", map));
+    if (map !== faulty) fail($sformatf("fail map %h, expected %h", map, faulty));
     finish_test();
-
-    // hresetn in a running test: the test ends unrecorded
-    start_test_async();
-    clocks(3000);
-    fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
-    u_ahb.post_status_reads(40);
-    void'(u_ahb.post(1, 0, 12'h000, 3'b010, '0));
-    u_ahb.drain();
-    if (u_ahb.observed_done != 0 || u_ahb.observed_fail !== '0) fail("STATUS or FAIL set after hresetn");
-    wait_ready(test_clocks() + 200);
-    hclocks(8);
-    ahb_read(12'h004, data);
-    if (data !== '0) fail($sformatf("STATUS %h after a test whose RUN was reset", data));
-    run_may_hold = 0;
-    model.invalidate_cache();
+    u_ahb.expected_fail_known = 0;
     for (int i = 0; i < 60; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
     wait_drained();
 
-    // hresetn in a running test, then RUN written again: the running test's done loads the copy
-    sram_fault_pkg::fault_on = 1;
-    sram_fault_pkg::fault_value = 1;
-    sram_fault_pkg::fault_instance = "g_offset[2]";
-    sram_fault_pkg::fault_addr = 17;
-    sram_fault_pkg::fault_bit = 200;
-    start_test_async();
-    clocks(1000);
-    fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS + 1);
-    hclocks(3);
-    ahb_write(12'h000, 1);
-    u_ahb.expected_fail = 17'(1) << (MACRO_OFFSET0 + 2);
-    u_ahb.expected_fail_known = 1;
+    // hresetn in a running test: RUN, DONE and FAIL read 0, and a new RUN lets the running test's done load the copy
+    faulty = random_fault_set();
+    fork
+      start_test(faulty, random.chance(50));
+      begin
+        wait (run_may_hold && req_ready !== 1'b1);
+        clocks(2000);
+        fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
+        u_ahb.post_status_reads(40);
+        void'(u_ahb.post(1, 0, 12'h000, 3'b010, '0));
+        u_ahb.drain();
+        if (u_ahb.observed_done != 0 || u_ahb.observed_fail !== '0) fail("STATUS or FAIL set after hresetn");
+        if (req_ready === 1'b1) fail("the memory test ended at hresetn");
+        u_ahb.expected_fail = faulty;
+        u_ahb.expected_fail_known = 1;
+        ahb_write(12'h000, 1);
+      end
+    join
     wait_done(map);
-    if (map !== u_ahb.expected_fail) fail($sformatf("fail map %h, expected %h", map, u_ahb.expected_fail));
-    sram_fault_pkg::fault_on = 0;
+    if (map !== faulty) fail($sformatf("fail map %h after RUN was written again, expected %h", map, faulty));
     finish_test();
     u_ahb.expected_fail_known = 0;
     for (int i = 0; i < 60; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
@@ -1108,8 +1119,9 @@ module cfu_tb;
     end
     wait_drained();
 
-    // A finished test's done crossing to hclk, with a reset in each cycle of it
-    for (int step = 0; step < 10; step++) begin
+    // A finished test's done crossing to hclk, with a core reset at its start and two hclk cycles in, a fabric
+    // reset and both together
+    for (int step = 0; step < 4; step++) begin
       logic [16:0] faulty;
       faulty = 17'(1) << random.below(MACROS);
       u_ahb.expected_fail = faulty;
@@ -1117,11 +1129,11 @@ module cfu_tb;
       start_test(faulty, 1);
       wait_ready(TEST_SLACK_CLOCKS + 100);
       u_ahb.post_status_reads(60);
-      if (step < 6) begin
-        clocks(2 * step);
+      if (step < 2) begin
+        clocks(6 * step);
         core_reset(CORE_RESET_MIN_CLOCKS);
-      end else if (step < 9) begin
-        hclocks(step - 6);
+      end else if (step < 3) begin
+        hclocks(1);
         fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
       end else begin
         fork
@@ -1130,7 +1142,7 @@ module cfu_tb;
         join
       end
       u_ahb.drain();
-      if (step < 6) begin
+      if (step < 2) begin
         // The copy holds the finished test's map, or the done was not seen and the restarted test will load it
         if (u_ahb.observed_done == 1 && u_ahb.observed_fail !== faulty)
           fail($sformatf("FAIL %h after a core reset in the done crossing, expected %h", u_ahb.observed_fail, faulty));

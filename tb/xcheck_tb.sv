@@ -290,6 +290,7 @@ module xcheck_tb;
       errors++;
       $error("no result came back, so the outputs were never exercised");
     end
+    $display("%0d results checked", results);
     if (errors == 0) $display("XCHECK PASS");
     else $display("XCHECK FAIL (%0d unknown outputs)", errors);
     $finish;
