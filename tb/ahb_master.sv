@@ -303,8 +303,10 @@ module ahb_master (
         default: address = 12'h008;
       endcase
       size = draw() % 6 == 0 ? 3'(draw() % 3) : 3'b010;
+      // The low address bits are ignored
+      if (draw() % 5 == 0) address = address | 12'(draw() % 4);
       // Random writes leave RUN alone so that no memory test starts
-      void'(post(draw() % 5 != 0, (draw() % 4 == 0) && address != CTRL_ADDRESS, address, size, draw(),
+      void'(post(draw() % 5 != 0, (draw() % 4 == 0) && address[11:2] != CTRL_ADDRESS[11:2], address, size, draw(),
                  draw() % 7 == 0 ? 2'b11 : (draw() % 9 == 0 ? 2'b01 : 2'b10)));
     end
   endfunction

@@ -153,6 +153,10 @@ module cfu_tb;
   bit run_may_hold = 0;
   bit ready_before = 0;
   longint ready_rise_edge = -1;
+  real ready_rise_time = 0.0;
+  real done_latency_ns = 0.0;
+  longint test_hold_edge = -1;
+  longint test_length = 0;
   longint ready_fall_edge = -1;
   int offered_in_reset = 0;
 
@@ -246,7 +250,10 @@ module cfu_tb;
         fail("req_ready not high at the third edge after the first edge that sampled rst_n high");
     end
 
-    if (req_ready === 1'b1 && !ready_before) ready_rise_edge = edge_number;
+    if (req_ready === 1'b1 && !ready_before) begin
+      ready_rise_edge = edge_number;
+      ready_rise_time = $realtime;
+    end
     if (req_ready !== 1'b1 && ready_before) ready_fall_edge = edge_number;
     ready_before = req_ready === 1'b1;
 
@@ -842,21 +849,44 @@ module cfu_tb;
     end
   endtask
 
-  // Poll STATUS until DONE, then read the fail map
+  // Wait for the end of the test, when the port is released and done rises, then read STATUS back to back until
+  // DONE, which must be readable within four hclk cycles
   task automatic wait_done(output logic [16:0] map);
     logic [31:0] data;
-    int polls;
-    polls = 0;
-    data = '0;
-    while (data[0] !== 1'b1) begin
-      hclocks(16);
-      ahb_read(12'h004, data);
-      polls++;
-      if (polls * 16 * HCLK_PERIOD_NS > (test_clocks() + 2000) * clk_period_ns) begin
-        fail("memory test DONE never set");
+    int waited;
+    real released;
+    waited = 0;
+    while (req_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > test_clocks() + 2000) begin
+        fail("the memory test never released the load port");
         end_test();
       end
     end
+    released = ready_rise_time;
+    if (test_hold_edge >= 0) begin
+      // From an idle core the sequencer takes the macros a few clocks after it holds the port
+      test_length = ready_rise_edge - test_hold_edge;
+      if (test_length < test_clocks() || test_length > test_clocks() + TEST_SLACK_CLOCKS + 16)
+        fail($sformatf("memory test held the port for %0d clocks; its operations take %0d and it ends within %0d more",
+                       test_length, test_clocks(), TEST_SLACK_CLOCKS));
+    end
+    test_hold_edge = -1;
+    data = '0;
+    while (data[0] !== 1'b1) begin
+      ahb_read(12'h004, data);
+      if ($realtime - released > 40.0 * HCLK_PERIOD_NS) begin
+        fail("STATUS.DONE never set after the memory test released the load port");
+        end_test();
+      end
+    end
+    // Done rose a clk cycle before the release was sampled; a read whose data phase starts four hclk cycles after
+    // it ends at most two hclk cycles later
+    if ($realtime - released > 6.0 * HCLK_PERIOD_NS)
+      fail($sformatf("STATUS.DONE first read %0.1f ns after the memory test released the load port, over four hclk cycles after done",
+                     $realtime - released));
+    if ($realtime - released > done_latency_ns) done_latency_ns = $realtime - released;
     ahb_read(12'h008, data);
     map = data[16:0];
   endtask
@@ -870,6 +900,7 @@ module cfu_tb;
     run_may_hold = 1;
     ahb_write(12'h000, 1);
     wait_ready_low(40);
+    test_hold_edge = ready_fall_edge;
     inject_faults(faulty, fault_value_one);
   endtask
 
@@ -901,6 +932,7 @@ module cfu_tb;
   endfunction
 
   task automatic finish_test();
+    test_hold_edge = -1;
     ahb_write(12'h000, 0);
     model.invalidate_cache();
     wait_ready(200);
@@ -928,6 +960,8 @@ module cfu_tb;
     wait_drained();
     faulty = ~faulty;
     memory_test(faulty);
+    print_figure("done_readable_ns", done_latency_ns);
+    print_figure("memory_test_clocks", real'(test_length));
 
     // A core reset after done, with status reads in every hclk cycle around it
     u_ahb.post_status_reads(400);
