@@ -35,7 +35,6 @@ type
 
   wave_table_t: record
     count: ring_count_t;
-    head: ring_t;
     entry: array [ring_t] of load_t;
   end;
 
@@ -124,7 +123,7 @@ end;
 
 function in_flight(id: load_id_t): boolean;
 begin
-  return (id.index + RING - issued[id.wave].head) % RING < issued[id.wave].count;
+  return id.index < issued[id.wave].count;
 end;
 
 function slot_holding(x: line_t): boolean;
@@ -140,14 +139,30 @@ end;
 
 -- Issue stage
 
+procedure renumber(var id: load_id_t; w: wave_t);
+begin
+  if id.wave = w then
+    id.index := id.index - 1;
+  end;
+end;
+
+-- The oldest load of a wave always sits at index 0, so a load's index is its age in its wave
 procedure retire(w: wave_t);
 begin
-  undefine issued[w].entry[issued[w].head];
+  for i := 0 to RING - 2 do
+    if i + 1 < issued[w].count then
+      issued[w].entry[i] := issued[w].entry[i + 1];
+    end;
+  end;
   issued[w].count := issued[w].count - 1;
-  if issued[w].count = 0 then
-    issued[w].head := 0;
-  else
-    issued[w].head := (issued[w].head + 1) % RING;
+  undefine issued[w].entry[issued[w].count];
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      renumber(queue[i], w);
+    end;
+  end;
+  if engine.busy then
+    renumber(engine.load, w);
   end;
 end;
 
@@ -164,7 +179,7 @@ begin
     issued[w].entry[id.index].squashed := true;
 
   case SCALAR:
-    assert "scalar result out of order in its wave" issued[w].head = id.index;
+    assert "scalar result out of order in its wave" id.index = 0;
     assert "squashed load's data reaches the register file" !l.squashed;
     assert "scalar result for a divergent load" uniform(l);
     for i: lane_t do
@@ -175,7 +190,7 @@ begin
     retire(w);
 
   case VECTOR:
-    assert "vector result out of order in its wave" issued[w].head = id.index;
+    assert "vector result out of order in its wave" id.index = 0;
     assert "load predicted uniform returns on vres without a squash"
       !l.predicted_uniform | l.squashed;
     for i: lane_t do
@@ -266,7 +281,6 @@ begin
   undefine issued;
   for w: wave_t do
     issued[w].count := 0;
-    issued[w].head := 0;
     pending[w] := 0;
   end;
   undefine queue;
@@ -305,7 +319,7 @@ ruleset w: wave_t; active0: boolean; active1: boolean; line0: line_t; line1: lin
   var id: load_id_t; l: load_t; x: line_t; hit: boolean;
   begin
     id.wave := w;
-    id.index := (issued[w].head + issued[w].count) % RING;
+    id.index := issued[w].count;
     issued[w].count := issued[w].count + 1;
     l.active[0] := active0;
     l.active[1] := active1;
@@ -504,12 +518,12 @@ begin
   assert "engine returns while it still waits on a slot" !engine.waiting & !engine.requesting;
   id := engine.load;
   payload := engine.data;
-  issue_stage_receive(VECTOR, id);
-  pending[id.wave] := pending[id.wave] - 1;
   undefine engine;
   engine.busy := false;
   engine.requesting := false;
   engine.waiting := false;
+  pending[id.wave] := pending[id.wave] - 1;
+  issue_stage_receive(VECTOR, id);
 end;
 
 
@@ -553,3 +567,6 @@ cover "refetch of a line already in the cache"
 
 cover "both waves have loads queued"
   queue_count = QUEUE_DEPTH & queue[0].wave != queue[1].wave;
+
+cover "engine request refused while the reserved slot finishes another line"
+  engine.requesting & !slot_holding(engine.request_line) & slot[RESERVED_SLOT].state != FREE;

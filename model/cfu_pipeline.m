@@ -11,7 +11,9 @@ const
   PIPE_SLOT: 0;
   RESERVED_SLOT: 1;
   CLAIM_LEAD: 3;
-  STALL_LIMIT: 12;
+
+  -- clocks a queue head may wait on slots and the fill writer; the one-way set needs all nine
+  STALL_LIMIT: 9;
 
 type
   wave_t: scalarset(2);

@@ -34,7 +34,7 @@ model: $(addprefix $(MODEL_DIR)/,$(addsuffix .verifier,$(MODEL_NAMES)))
 	  timeout $(MODEL_TIME_LIMIT) $(MODEL_DIR)/$$name.verifier > $$log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  states=$$(grep -E '^[[:space:]]*[0-9]+ states, ' $$log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  states=$$(grep -E '^[[:space:]]*[0-9]+ states, ' $$log | tail -1 | sed 's/^[[:space:]]*\([0-9]* states, [0-9]* rules fired\).*/\1/'); \
 	  if [ $$code -eq 0 ] && grep -q 'No error found' $$log; then \
 	    echo "MODEL $$name PASS: $$states ($$seconds s)"; \
 	  else \
