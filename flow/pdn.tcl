@@ -42,9 +42,9 @@ set bumps_of(VDD) [bumps [expr {$centre_x - $quarter}] [expr {$centre_y - $quart
 set bumps_of(VSS) [bumps [expr {$centre_x + $quarter}] [expr {$centre_y + $quarter}]]
 
 # Mesh under the bumps
-# M8 and M9 straps repeat every 10 um, VDD and VSS 5 um apart, so a VDD strap runs under the
-# centre of every VDD bump and a VSS strap under every VSS bump (the bumps are 25 um apart,
-# an odd number of half pitches). Strap offsets are centre lines from the core's corner.
+# M8 and M9 straps are as wide as the kit allows (2 um), and those of each net repeat every 5 um,
+# so three or four straps of a net run under each 16 um bump. The M9 pattern starts on the
+# first VDD bump. Strap offsets are centre lines from the core's corner.
 proc mesh_offset {bump_centre} {
   set offset [expr {fmod($bump_centre - $::core_margin, $::mesh_pitch)}]
   if {$offset < 0} {
@@ -56,7 +56,7 @@ set vdd_bump [lindex $bumps_of(VDD) 0]
 set m9_offset [mesh_offset [lindex $vdd_bump 0]]
 set m8_offset [mesh_offset [lindex $vdd_bump 1]]
 
-# M6 straps run midway between M8 straps. pdngen can't stack vias from M6 to M9 through the
+# M6 straps run in gaps between M8 straps. pdngen can't stack vias from M6 to M9 through the
 # wide M8 straps, so the M5 straps climb to M8 instead, where they cross.
 set m6_offset [expr {$m8_offset + $mesh_pitch / 4}]
 
@@ -64,7 +64,7 @@ define_pdn_grid -name core -starts_with POWER -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $mesh_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -85,7 +85,7 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch
 pdngen
 
 # Feed points
-# signoff feeds each rail at points on the M9 straps under its bumps, three along each strap.
+# Each rail is fed at points on its M9 straps under its bumps, three along each strap.
 set sources {}
 foreach net {VDD VSS} {
   set points {}

@@ -48,20 +48,22 @@ set supply_top_layer M9
 set density_margin 0.04
 
 # Power grid
-# M5 and M6 straps are sparse; M8 and M9 carry no signals and form the main mesh.
+# M5 and M6 straps are sparse; M8 and M9 carry no signals and form the main mesh. The M5
+# pitch sets most of the drop: at 10.8 um a trial layout read twice the drop of 5.4 um.
 # Stacked vias from M5 up keep their cuts 0.114 um apart, since the grid generator's default
 # arrays break the deck's V6 and V8 spacing.
 # Bumps are one per rail every 50 um each way, VSS offset from VDD by half the pitch both ways.
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 10.8
-set m5_offset 2.7
+set m5_pitch 5.4
+set m5_offset 1.35
 set m6_width 0.288
+set m6_pitch 10.0
 set macro_m5_pitch 5.4
 set macro_m5_offset 1.35
 set stack_cut_pitch 0.114
 set mesh_width 2.0
-set mesh_pitch 10.0
+set mesh_pitch 5.0
 set bump_pitch 50.0
 set bump_size 16.0
 
