@@ -298,7 +298,7 @@ module ahb_master (
         0: address = CTRL_ADDRESS;
         1, 2: address = STATUS_ADDRESS;
         3, 4: address = FAIL_ADDRESS;
-        5: address = 12'h00c + 12'((draw() % 1000) * 4);
+        5: address = draw() % 2 == 0 ? 12'h00c : 12'h00c + 12'((draw() % 1000) * 4);
         6: address = 12'hffc;
         default: address = 12'h008;
       endcase

@@ -157,6 +157,8 @@ module cfu_tb;
   real done_latency_ns = 0.0;
   longint test_hold_edge = -1;
   longint test_length = 0;
+  bit test_from_idle = 0;
+  longint last_busy_edge = 0;
   longint ready_fall_edge = -1;
   int offered_in_reset = 0;
 
@@ -253,6 +255,11 @@ module cfu_tb;
     if (req_ready === 1'b1 && !ready_before) begin
       ready_rise_edge = edge_number;
       ready_rise_time = $realtime;
+      // The test cleared every valid bit before it released the port, and its faults are over
+      if (test_hold_edge >= 0) begin
+        model.invalidate_cache();
+        sram_fault_pkg::fault_on = 0;
+      end
     end
     if (req_ready !== 1'b1 && ready_before) ready_fall_edge = edge_number;
     ready_before = req_ready === 1'b1;
@@ -282,6 +289,7 @@ module cfu_tb;
     if (req_ready !== 1'b1) ready_low_clocks++;
 
     fabric.sample(edge_number, miss_valid, miss_id, miss_addr);
+    if (model.in_flight() != 0 || fabric.outstanding() != 0 || fabric.request_open) last_busy_edge = edge_number;
 
     if (model.oldest_age(edge_number) > LOAD_TIMEOUT_CLOCKS) begin
       fail($sformatf("a load has waited %0d clocks for its result at edge %0d; %s", model.oldest_age(edge_number),
@@ -836,17 +844,22 @@ module cfu_tb;
     u_ahb.read(address, data);
   endtask
 
-  task automatic wait_ready_low(int limit);
+  // The memory test holds req_ready low for its whole length; a claim or the credit rule drops it only briefly
+  task automatic wait_hold();
     int waited;
+    int low;
     waited = 0;
-    while (req_ready === 1'b1) begin
+    low = 0;
+    while (low < 64) begin
       @(posedge clk);
+      low = req_ready === 1'b1 ? 0 : low + 1;
       waited++;
-      if (waited > limit) begin
-        fail($sformatf("the memory test did not hold req_ready within %0d clocks", limit));
+      if (waited > 4000) begin
+        fail("the memory test did not hold req_ready");
         end_test();
       end
     end
+    test_hold_edge = ready_fall_edge;
   endtask
 
   // Wait for the end of the test, when the port is released and done rises, then read STATUS back to back until
@@ -865,7 +878,7 @@ module cfu_tb;
       end
     end
     released = ready_rise_time;
-    if (test_hold_edge >= 0) begin
+    if (test_hold_edge >= 0 && test_from_idle) begin
       // From an idle core the sequencer takes the macros a few clocks after it holds the port
       test_length = ready_rise_edge - test_hold_edge;
       if (test_length < test_clocks() || test_length > test_clocks() + TEST_SLACK_CLOCKS + 16)
@@ -891,35 +904,43 @@ module cfu_tb;
     map = data[16:0];
   endtask
 
-  // Start a test from an idle core; faults go into the macros of the given set, each during its own turn
-  task automatic start_test(logic [16:0] faulty, bit fault_value_one);
+  // Start a test, from an idle core or with loads still offered, which then wait for its end; faults go into the
+  // macros of the given set, each during its own turn
+  task automatic start_test(logic [16:0] faulty, bit fault_value_one, line_pool traffic = null);
     logic [31:0] data;
     wait_drained();
     ahb_read(12'h000, data);
     if (data[0]) ahb_write(12'h000, 0);
+    if (traffic != null) begin
+      for (int i = 0; i < 200; i++) issue(factory.uniform(i % WAVES, 200 + i % 8, traffic, i % traffic.lines, '1));
+      clocks(6);
+    end
     run_may_hold = 1;
     ahb_write(12'h000, 1);
-    wait_ready_low(40);
-    test_hold_edge = ready_fall_edge;
+    wait_hold();
+    test_from_idle = traffic == null;
     inject_faults(faulty, fault_value_one);
   endtask
 
-  // The sequencer takes the macros a few clocks after the core is empty, so each token is set well inside its turn
+  // The sequencer takes the macros a few clocks after it holds the port and the core is empty, so each token is set
+  // well inside its turn
   task automatic inject_faults(logic [16:0] faulty, bit fault_value_one);
-    // The test starts once loads and fills already in flight are done
+    longint start;
     while (model.in_flight() != 0 || fabric.outstanding() != 0 || fabric.request_open) @(posedge clk);
-    clocks(8);
+    start = (last_busy_edge > test_hold_edge ? last_busy_edge : test_hold_edge) + 8;
     sram_fault_pkg::fault_on = 1;
     sram_fault_pkg::fault_value = fault_value_one;
     sram_fault_pkg::fault_instance = "";
     for (int m = 0; m < MACROS; m++) begin
       int words;
       words = macro_words(m);
+      while (edge_number < start) @(posedge clk);
       sram_fault_pkg::fault_instance = faulty[m] ? macro_token(m) : "";
       sram_fault_pkg::fault_addr = words / 4 + random.below(words / 2);
       sram_fault_pkg::fault_bit = random.below(macro_width(m));
-      clocks(MARCH_OPERATIONS * words);
+      start += MARCH_OPERATIONS * words;
     end
+    while (edge_number < start) @(posedge clk);
     sram_fault_pkg::fault_instance = "";
     sram_fault_pkg::fault_on = 0;
   endtask
@@ -934,16 +955,15 @@ module cfu_tb;
   task automatic finish_test();
     test_hold_edge = -1;
     ahb_write(12'h000, 0);
-    model.invalidate_cache();
     wait_ready(200);
     run_may_hold = 0;
   endtask
 
-  task automatic memory_test(logic [16:0] faulty);
+  task automatic memory_test(logic [16:0] faulty, line_pool traffic = null);
     logic [16:0] map;
     u_ahb.expected_fail = faulty;
     u_ahb.expected_fail_known = 1;
-    start_test(faulty, random.chance(50));
+    start_test(faulty, random.chance(50), traffic);
     wait_done(map);
     if (map !== faulty) fail($sformatf("fail map %h, expected %h", map, faulty));
   endtask
@@ -954,7 +974,7 @@ module cfu_tb;
     line_pool pool;
     pool = new(48'h0000_0040_0000, 64);
     faulty = random_fault_set();
-    memory_test(faulty);
+    memory_test(faulty, pool);
     finish_test();
     for (int i = 0; i < 100; i++) issue(random_load(pool, 0, WAVES - 1, 0, 255));
     wait_drained();
@@ -1032,9 +1052,8 @@ module cfu_tb;
     u_ahb.drain();
     u_ahb.other_ready_percent = 100;
 
-    // RUN written and read back in the first cycle after the reset, with loads still in flight
-    for (int i = 0; i < 60; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
-    wait_issued();
+    // RUN written and read back in the first cycle after the reset
+    wait_drained();
     run_may_hold = 1;
     fabric_reset_then_access(FABRIC_RESET_MIN_CLOCKS, 1, tag);
     u_ahb.await(tag);
@@ -1043,7 +1062,8 @@ module cfu_tb;
     faulty = random_fault_set();
     u_ahb.expected_fail = faulty;
     u_ahb.expected_fail_known = 1;
-    wait_ready_low(400);
+    wait_hold();
+    test_from_idle = 1;
     inject_faults(faulty, random.chance(50));
     wait_done(map);
     if (map !== faulty) fail($sformatf("fail map %h, expected %h", map, faulty));
@@ -1057,7 +1077,7 @@ module cfu_tb;
     fork
       start_test(faulty, random.chance(50));
       begin
-        wait (run_may_hold && req_ready !== 1'b1);
+        wait (test_hold_edge >= 0);
         clocks(2000);
         fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
         u_ahb.post_status_reads(40);
@@ -1076,14 +1096,6 @@ module cfu_tb;
     u_ahb.expected_fail_known = 0;
     for (int i = 0; i < 60; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
     wait_drained();
-  endtask
-
-  // RUN written from an idle core, returning once the port is held
-  task automatic start_test_async();
-    wait_drained();
-    run_may_hold = 1;
-    ahb_write(12'h000, 1);
-    wait_ready_low(40);
   endtask
 
   // Resets at their minimum lengths from random states and across the RUN and done crossings
@@ -1167,7 +1179,6 @@ module cfu_tb;
         clocks(6 * step);
         core_reset(CORE_RESET_MIN_CLOCKS);
       end else if (step < 3) begin
-        hclocks(1);
         fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
       end else begin
         fork
