@@ -138,19 +138,29 @@ set west_gap [list [lindex [box_of [lindex $offsets 0]] 2] [lindex [box_of [lind
 set tag_channel_span [list [lindex [box_of [lindex $banks 3]] 2] [lindex [box_of $tag] 0]]
 set north_y [expr {$die_ury - $pin_depth / 2}]
 
+set taken {}
 foreach {group span} [list ahb $west_gap core_clock $tag_channel_span] {
   set centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
   set run [centred_run $pins_of(north,$group) $centre]
   place_run $run $north_y
+  lappend taken [list [lindex $run 0 2] [lindex $run end 2]]
   puts [format "north %s pins: %d from %.3f to %.3f um, in %.3f to %.3f" $group [llength $run] \
     [lindex $run 0 2] [lindex $run end 2] {*}$span]
 }
 
+# A scan pair that would land on another group moves just east of it.
+set clearance 0.3
 set pairs [expr {[llength $pins_of(north,scan)] / 2}]
 set step [expr {$core_width / $pairs}]
 set run {}
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set centre [expr {$core_margin + ($pair + 0.5) * $step}]
+  foreach range $taken {
+    lassign $range low high
+    if {$centre > $low - $clearance - $m7_track_pitch && $centre < $high + $clearance + $m7_track_pitch} {
+      set centre [expr {$high + $clearance + 2 * $m7_track_pitch}]
+    }
+  }
   foreach pin [lrange $pins_of(north,scan) [expr {2 * $pair}] [expr {2 * $pair + 1}]] side {-1 1} {
     set x [snap [expr {$centre + $side * $m7_track_pitch}] $m7_track_offset $m7_track_pitch]
     lappend run [list $pin M7 $x]

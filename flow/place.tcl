@@ -33,9 +33,10 @@ global_placement -timing_driven -density $density
 set scan_chain_file [file join $stage_dir scan_chains.txt]
 source [file join $::env(LAYOUT_DIR) scan_stitch.tcl]
 
-# Electrical repair and legalization
+# Electrical repair, setup repair with ideal clocks, and legalization
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement

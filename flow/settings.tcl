@@ -10,8 +10,8 @@ set site_width 0.054
 # Its top edge lies on a multiple of 2.16 um, where rows (0.27 um) meet M4 tracks (0.048 um),
 # so the north macros sit flush with it and still have their pins on track.
 set core_margin 1.08
-set core_width 288.9
-set core_height 115.56
+set core_width 294.3
+set core_height 117.72
 set target_utilization 0.56
 set utilization_tolerance 0.02
 
