@@ -118,12 +118,24 @@ foreach inst [concat [dict get $by_kind offset] [dict get $by_kind entry]] {
   check $end_ok "[$inst getName] in the [expr {$west ? {west} : {east}}] end stack"
 }
 
+# Orientation by role
+# Banks stand in mirrored pairs, the even bank of a pair in MY with its pins east, the odd one
+# in R0 with its pins west, facing one channel. End-stack macros face the middle.
+foreach inst [concat [dict get $by_kind bank] [dict get $by_kind offset] [dict get $by_kind entry]] {
+  regexp {(g_\w+)\\?\[(\d+)} [$inst getName] -> kind index
+  if {$kind eq "g_bank"} {
+    set wanted [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  } else {
+    set wanted [expr {$index < 2 ? "MY" : "R0"}]
+  }
+  check [expr {[$inst getOrient] eq $wanted}] "[$inst getName] in $wanted, found [$inst getOrient]"
+}
+
 # Pin edges and channels
 # A fakeram has its pins on the master's left edge: west in R0, east in MY. A pin edge must
 # face rows or a channel, never the core's edge or an abutting macro; pin-free sides of
 # neighbours abut.
 proc pin_edge {inst} {
-  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   return [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
 }
 set min_channel [expr {min($bank_channel, $tag_channel) - 2.0}]
