@@ -13,7 +13,7 @@ export LAYOUT_DONT_USE = $(VT_DONT_USE)
 export PLATFORM_DIR
 
 LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl
-LAYOUT_SETTINGS = $(PNR) $(PLATFORM_DIR) $(LEF_FILES) $(LIB_SS) $(VT_DONT_USE)
+LAYOUT_SETTINGS = $(PLATFORM_DIR) $(LEF_FILES) $(LIB_SS) $(VT_DONT_USE)
 PLACED := $(BUILD)/place/$(TOP)
 
 .PHONY: floorplan pins pdn place layout-picture check-floorplan pin-order
@@ -40,6 +40,7 @@ $(eval $(call layout_stage,pdn,$(BUILD)/pins/$(TOP).odb))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb flow/scan_stitch.tcl $(SYNTH_SDC) $(SDC_FILES)))
 
 $(PLACED).def: $(PLACED).odb
+$(SYNTH_SDC): $(SYNTH_NETLIST)
 
 # Timing at SS in each mode, one session a mode, since a second SDC would add to the first
 $(BUILD)/place/timing_%.rpt: $(PLACED).odb flow/timing.tcl constraints/$(TOP)_%.sdc $(SDC_FILES)

@@ -6,9 +6,11 @@ set row_height 0.27
 set site_width 0.054
 
 # Outline
-# The core is 2.5 to 1 and sized for 56% of cell area over the core area left beside the macros.
-# Its top edge lies on a multiple of 2.16 um, where rows (0.27 um) meet M4 tracks (0.048 um),
-# so the north macros sit flush with it and still have their pins on track.
+# The core is 2.5 to 1: 294.3 x 117.72 um, 34,645 um2, of which the macros take 13,750. The
+# placed cells of the first full netlist (10,960 um2 after the scan swap, 11,660 after repair)
+# fill 56% of the rest. The end stacks (99.6 um) leave 17 um of rows under them. The top edge
+# lies on a multiple of 2.16 um, where rows (0.27 um) meet M4 tracks (0.048 um), so the north
+# macros sit flush with it and still have their pins on track.
 set core_margin 1.08
 set core_width 294.3
 set core_height 117.72
@@ -23,8 +25,10 @@ set entry_master fakeram7_64x28
 
 # Keep-outs and channels
 # Channels carry only wiring: the M4 pin stubs and their climb to M5 and M6, from which the
-# escapes run south over the macros. Rows stop 2.16 um beside a macro, where pin edges face
-# them, and 1.08 um above and below, where no pins are.
+# escapes run south over the macros. A bank pair's channel serves 2 x 139 pins, 0.288 um apart
+# on each side, and the tag channel 521 pins 0.09 um apart on one side, so it is 1 um wider.
+# Rows stop 2.16 um beside a macro, where pin edges face them, and 1.08 um above and below,
+# where no pins are.
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set bank_channel 5.0
