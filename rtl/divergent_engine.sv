@@ -23,6 +23,7 @@ module divergent_engine
   input  logic [LANES*32-1:0]      head_offset,
   output logic                     head_space,
   output logic                     head_space_ahead,
+  output logic                     head_streaming,
 
   // Cache slots
   output logic                     engine_slot_request,
@@ -112,9 +113,11 @@ module divergent_engine
   logic [LANES-1:0]                address_mask;
   logic [HIGH_W-1:0]               address_base_high;
 
+  logic address_load;
+
   clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (next_take),
+    .enable      (address_load),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
@@ -127,6 +130,21 @@ module divergent_engine
     address_mask <= next_mask;
     address_base_high <= next_base[ADDR_W-1:32];
   end
+
+  // When the address stage is empty the walk block loads straight from the adders, a clock earlier
+  logic [LANES*COMPACT_LINE_W-1:0] load_line;
+  logic [LANES*DWORD_W-1:0]        load_dword;
+  logic [WAVE_W-1:0]               load_wave;
+  logic [DEST_W-1:0]               load_dest;
+  logic [LANES-1:0]                load_mask;
+  logic [HIGH_W-1:0]               load_base_high;
+
+  assign load_line = address_valid ? address_line : sum_line;
+  assign load_dword = address_valid ? address_dword : sum_dword;
+  assign load_wave = address_valid ? address_wave : next_wave;
+  assign load_dest = address_valid ? address_dest : next_dest;
+  assign load_mask = address_valid ? address_mask : next_mask;
+  assign load_base_high = address_valid ? address_base_high : next_base[ADDR_W-1:32];
 
   // ---------------------------------------------------------------- load contexts
 
@@ -155,10 +173,10 @@ module divergent_engine
     );
 
     always_ff @(posedge context_clk) begin
-      wave <= address_wave;
-      dest <= address_dest;
-      mask <= address_mask;
-      dword <= address_dword;
+      wave <= load_wave;
+      dest <= load_dest;
+      mask <= load_mask;
+      dword <= load_dword;
     end
 
     assign context_wave[index] = wave;
@@ -285,9 +303,9 @@ module divergent_engine
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .load           (walk_take),
-    .load_line      (address_line),
-    .load_mask      (address_mask),
-    .load_base_high (address_base_high),
+    .load_line      (load_line),
+    .load_mask      (load_mask),
+    .load_base_high (load_base_high),
     .offer_valid    (offer_valid),
     .offer_empty    (offer_empty),
     .offer_line     (offer_line),
@@ -335,11 +353,15 @@ module divergent_engine
 
   assign walk_free = !walk_valid || (walk_finishing && !retry_any && miss_idle && !miss_event);
   assign context_free = (context_count != (CONTEXT_W + 1)'(ENGINE_CONTEXTS)) || head_complete;
-  assign walk_take = address_valid && walk_free && context_free;
+  assign walk_take = (address_valid || next_valid) && walk_free && context_free;
   assign next_take = next_valid && (!address_valid || walk_take);
+  assign address_load = next_valid && (address_valid ? walk_take : !walk_take);
 
   assign head_space = !next_valid || next_take;
   assign head_space_ahead = !next_valid || !address_valid;
+
+  // No miss or retry holds the walk back, so the head registers will drain within a few clocks
+  assign head_streaming = miss_idle && !retry_any;
 
   // ---------------------------------------------------------------- send register
 
@@ -623,7 +645,7 @@ module divergent_engine
       vres_valid <= 1'b0;
     end else begin
       next_valid <= head_load || (next_valid && !next_take);
-      address_valid <= next_take || (address_valid && !walk_take);
+      address_valid <= address_load || (address_valid && !walk_take);
       walk_valid <= walk_take || (walk_valid && !(head_complete && (head_context == walk_context)));
       if (walk_take) begin
         walk_context <= tail_context;

@@ -29,6 +29,7 @@ module reissue_queue
   // Engine's next-head register
   input  logic                     head_space,
   input  logic                     head_space_ahead,
+  input  logic                     head_streaming,
   output logic                     head_load,
   output logic [WAVE_W-1:0]        head_wave,
   output logic [DEST_W-1:0]        head_dest,
@@ -56,34 +57,38 @@ module reissue_queue
 
   // ---------------------------------------------------------------- pointers and port use
 
-  logic [QUEUE_PTR_W-1:0] head_index;
-  logic [QUEUE_PTR_W-1:0] read_index;
-  logic [QUEUE_PTR_W-1:0] tail_index;
-  logic [QUEUE_PTR_W:0]   count;
-  logic [QUEUE_PTR_W:0]   unread;
-  logic                   read_pending;
-  logic                   read_discard;
-  logic                   read_accept;
-  logic                   read_reject;
-  logic                   read_issue;
-  logic                   bypass;
-  logic                   want_read;
-  logic                   claim_last;
+  logic [QUEUE_PTR_W-1:0]  head_index;
+  logic [QUEUE_PTR_W-1:0]  tail_index;
+  logic [QUEUE_PTR_W:0]    count;
+  logic                    read_pending;
+  logic [QUEUE_PTR_W-1:0]  pending_index;
+  logic                    read_accept;
+  logic                    read_next;
+  logic [QUEUE_PTR_W-1:0]  read_index;
+  logic                    read_issue;
+  logic                    bypass;
+  logic                    want_read;
+  logic                    claim_last;
 
-  // A head read is issued from registered state only, because the macros sit at the ends of the block. The entry is
-  // taken when it arrives if the next-head register has room; otherwise it is dropped, a read issued meanwhile is
-  // dropped too, and the head is read again.
-  assign read_accept = read_pending && !read_discard && head_space;
-  assign read_reject = read_pending && !read_discard && !head_space;
-  assign unread = count - (QUEUE_PTR_W + 1)'(read_pending && !read_discard);
+  // Head reads are issued from registered state only, because the macros sit at the ends of the block. An entry that
+  // arrives is taken if it is still the head and the next-head register has room; any other arrival is dropped. With
+  // room in the head registers the read on its way is sure to be taken, so the next entry is read behind it; without
+  // room the head itself is read again in every free clock, so that it lands as soon as the engine takes a load.
+  assign read_accept = read_pending && (pending_index == head_index) && head_space;
+  assign read_next = read_pending && head_space_ahead;
+  assign read_index = read_next ? pending_index + QUEUE_PTR_W'(1) : head_index;
 
-  assign want_read = (unread != '0) && head_space_ahead;
+  assign want_read = (read_next ? (count > (QUEUE_PTR_W + 1)'(1)) : (count != '0))
+                     && (head_space_ahead || head_streaming);
   assign read_issue = want_read && !stage_d_valid;
-  // A claim empties stage D five clocks later. Claiming in every other clock while a read waits interleaves reads
-  // with the writes of a divergent stream; a claim in every clock leaves more holes than reads to fill them.
-  assign queue_read_claim = want_read && stage_d_valid && !claim_last;
 
-  // The entry read at the last edge is on the macro outputs now, so nothing may pass it
+  // A claim empties stage D five clocks later. While the engine streams, it is made before the head registers have
+  // room, and already for a load now diverted past full head registers, so that the next head arrives in time.
+  // Claims come at most every other clock.
+  assign queue_read_claim = stage_d_valid && !claim_last
+                            && (want_read || (divert_valid && !head_space_ahead && head_streaming));
+
+  // An entry read at the last edge is on the macro outputs now, so nothing may pass it
   assign bypass = divert_valid && (count == '0) && !read_pending && head_space;
 
   assign queue_empty = (count == '0) && !read_pending;
@@ -91,12 +96,10 @@ module reissue_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_index <= '0;
-      read_index <= '0;
       tail_index <= '0;
       count <= '0;
       queue_free <= (QUEUE_PTR_W + 1)'(QUEUE_DEPTH);
       read_pending <= 1'b0;
-      read_discard <= 1'b0;
       claim_last <= 1'b0;
     end else begin
       if (divert_valid) begin
@@ -105,16 +108,16 @@ module reissue_queue
       if (read_accept || bypass) begin
         head_index <= head_index + QUEUE_PTR_W'(1);
       end
-      if (read_reject) begin
-        read_index <= head_index;
-      end else if (read_issue || bypass) begin
-        read_index <= read_index + QUEUE_PTR_W'(1);
-      end
       count <= count + (QUEUE_PTR_W + 1)'(divert_valid) - (QUEUE_PTR_W + 1)'(read_accept || bypass);
       queue_free <= queue_free - (QUEUE_PTR_W + 1)'(divert_valid) + (QUEUE_PTR_W + 1)'(read_accept || bypass);
       read_pending <= read_issue;
-      read_discard <= read_issue && read_reject;
       claim_last <= queue_read_claim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      pending_index <= read_index;
     end
   end
 
