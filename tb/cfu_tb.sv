@@ -519,6 +519,8 @@ module cfu_tb;
     measure_uniform = 0;
     if (uniform_count != 640) fail($sformatf("only %0d of 640 uniform hits were delivered", uniform_count));
     print_figure("uniform_loads_per_clock", real'(uniform_count) / real'(uniform_last_edge - uniform_first_edge + 1));
+    if (uniform_last_edge - uniform_first_edge + 1 != uniform_count)
+      fail($sformatf("%0d uniform hits took %0d clocks", uniform_count, uniform_last_edge - uniform_first_edge + 1));
 
     // Divergent stream over cached lines
     train_divergent(16, 23, hot_pool);
@@ -534,6 +536,9 @@ module cfu_tb;
     divergent_phase_tag = 0;
     print_figure("divergent_clocks_per_line",
                  real'(divergent_last_edge - divergent_first_edge) / real'(divergent_lines));
+    if (divergent_last_edge - divergent_first_edge > divergent_lines)
+      fail($sformatf("a divergent stream of %0d distinct lines took %0d clocks", divergent_lines,
+                     divergent_last_edge - divergent_first_edge));
 
     // Mixed traffic with misses
     cold_pool = fresh_pool(512);
@@ -913,7 +918,6 @@ module cfu_tb;
     if (data[0]) ahb_write(12'h000, 0);
     if (traffic != null) begin
       for (int i = 0; i < 200; i++) issue(factory.uniform(i % WAVES, 200 + i % 8, traffic, i % traffic.lines, '1));
-      clocks(6);
     end
     run_may_hold = 1;
     ahb_write(12'h000, 1);
@@ -974,12 +978,15 @@ module cfu_tb;
     line_pool pool;
     pool = new(48'h0000_0040_0000, 64);
     faulty = random_fault_set();
-    memory_test(faulty, pool);
+    memory_test(faulty);
     finish_test();
     for (int i = 0; i < 100; i++) issue(random_load(pool, 0, WAVES - 1, 0, 255));
     wait_drained();
+
+    // Loads keep coming while RUN crosses, so the last ones enter just as the port is held
+    warm(pool);
     faulty = ~faulty;
-    memory_test(faulty);
+    memory_test(faulty, pool);
     print_figure("done_readable_ns", done_latency_ns);
     print_figure("memory_test_clocks", real'(test_length));
 
