@@ -83,12 +83,14 @@ Edge 0 is the ``clk`` edge at which a load is accepted. Every stage advances on 
      - Work
    * - P
      - 0 and 1
-     - Request in the input flops. Predictor read by ``req_pc_hash``. Leader = predicted lane if active, else the lowest
-       active lane. Each lane's set index from ``base[11:0]`` plus its offset (DR-12).
+     - Request in the input flops. Predictor read by ``req_pc_hash``. Each lane's set index from ``base[11:0]`` plus
+       its offset (DR-12). Both leader candidates gathered: the offset and set index of the predicted lane, with
+       whether that lane is active, and those of the lowest active lane.
    * - A
      - 1 and 2
-     - Leader's set index and offset selected. Tag macro address. Full 48-bit address. The leader offset is registered
-       in four copies, each feeding eight lane comparators.
+     - Leader picked from the two candidates (the predicted lane if active, else the lowest active lane). Tag macro
+       address from its set index. Full 48-bit address. The leader offset is registered in four copies, each feeding
+       eight lane comparators.
    * - T
      - 2 and 3
      - Tag read, four-way compare, miss-slot match. Bank address ``{set, way}`` to the two banks of the quad. Each
@@ -103,6 +105,8 @@ Edge 0 is the ``clk`` edge at which a load is accepted. Every stage advances on 
 
 A uniform hit returns after 5 clocks, against the limit of 7, and its verdict after 5, against the limit of 5. The
 verdict therefore has no spare clock, and paths on it are fixed in logic rather than by moving work into another stage.
+The 32-lane gathers of the leader candidates sit in stage P too, so stage A has only a 2:1 pick in front of the tag
+macro and the address adder (DR-12). The cycle behaviour is the same as with the leader chosen in stage A.
 
 In stage D a load is delivered only if it was predicted uniform, every active offset equals the leader's, the tag hit,
 and its wave has no load in the reissue queue or the divergent engine. Otherwise it is diverted: it is written into the
@@ -116,10 +120,16 @@ The predictor is read in stage P and written in stage D for every load. A read i
 same entry in the same clock sees the old value, because the write lands at the closing edge. The exact update rule is in
 the interface document, so that the reference model matches the predictor cycle for cycle.
 
-``req_ready`` is registered. It is low in a cycle when the reissue queue, counted for the next clock, has fewer free
-entries than the loads in P to D plus two (DR-1), when a slot or queue read claim was made in the cycle before, while the
-memory test holds the port, and in reset. Its flop is followed by an AND with the raw ``rst_n``, so no transfer completes
-once a reset has begun (DR-8).
+``req_ready`` is registered. It is low in a cycle when the reissue queue is short of credit (DR-1), when a slot or
+queue read claim was made in the cycle before, while the memory test holds the port, and in reset. Its flop is followed
+by an AND with the raw ``rst_n``, so no transfer completes once a reset has begun (DR-8).
+
+The credit check takes the queue's registered free count *F* and the number *N* of loads in stages P to D, and asks for
+*F* ≥ *N* + 2, or *F* > *N* + 2 when the load in stage D is being diverted, since its write at the coming edge takes an
+entry. The two extra entries cover the load on the port now and the one that the new ``req_ready`` lets in. A head read
+at the coming edge would free an entry, but the check leaves it out so that it needs only the early free count and the
+late divert picks between two finished compares. The rule is therefore at times one entry stricter than an exact count,
+and never looser.
 
 Cache slots and claims
 ----------------------
@@ -140,10 +150,13 @@ Misses and fills
 ----------------
 
 A miss in stage T diverts the load. If no miss slot holds the line and one of slots 0 to 2 is free, the miss unit
-allocates it in stage D and queues the request, which waits while ``miss_ready`` is low. At most one slot is allocated
-per clock, and each allocation compares its line with every slot in use and with the slot being allocated in the same
-clock. Two loads of one line on consecutive clocks therefore share one slot (DR-3). Slot 3 is reserved for the engine, so
-the queue head always makes progress.
+allocates the lowest free one in stage D. At most one slot is allocated per clock, and the pipeline goes first when the
+engine asks in the same clock. Each allocation compares its line with every slot in use and with the slot allocated at
+the edge before, which the stage T match could not yet see. Two loads of one line on consecutive clocks therefore share
+one slot (DR-3). Slot 3 is reserved for the engine, so the queue head always makes progress.
+
+Requests leave in allocation order. A four-entry FIFO of slot numbers feeds the request register, which holds
+``miss_valid``, ``miss_id`` and ``miss_addr`` until ``miss_ready``.
 
 The fabric returns each fill with its ``miss_id``, and the fill goes into that slot's line buffer on arrival, so fills
 need no ready. The fill writer then updates the cache with a read-modify-write over two claimed slots, because the tag
@@ -151,7 +164,9 @@ macro has no write mask. In the read slot it reads the set, picks the victim (th
 way) and clears the victim's valid bit at the end of the slot's T cycle, before any bank is written. In the write slot it
 writes the tag word with the new tag and all eight banks, and sets the valid bit at the end of that slot's T cycle. If
 the read slot finds the line already valid in the set, the fill writes nothing and only hands over, which keeps one copy
-of a line per set. Fills are written one at a time, so two fills to one set cannot overwrite each other's tags.
+of a line per set. This happens on a refetch: a load that missed before the first fill of the line was written asks
+for it again after that slot was freed. Fills are written one at a time, so two fills to one set cannot overwrite each
+other's tags.
 
 When the engine finds its line in a miss slot, it registers as the slot's waiter in the same clock. A slot with a waiter
 is freed only after both the cache write and the hand-over of the line buffer to the engine. This keeps a load from
@@ -166,7 +181,8 @@ macros hold the other 103 bits: wave (6), destination (8), PC hash (8), base (48
 predicted-uniform flag (1), which leaves 9 bits spare. A diverted load goes straight into the engine's next-head
 register when the queue is empty and that register is free, and into the queue otherwise (DR-6, DR-13). A write at the
 tail has priority over a read of the head. The engine reads the head in a cycle whose stage D holds no load, or claims
-one through the pipeline the same way it claims a cache slot.
+such a cycle through the load port: the claim drops ``req_ready`` for one cycle, so stage D is empty five clocks later.
+Claims come at most every other clock.
 
 The engine takes the next head, adds the base to each lane offset, and registers each lane's line address and dword
 index. Since the base is common, lanes can differ only in sum bits 31:6 and the carry out of bit 31. The walk block, a
@@ -185,6 +201,16 @@ from the line buffer at hand-over. A second missing line while the engine waits 
 When the written mask equals the active mask, the load returns once on ``vres_*``. The next head is read and its
 addresses formed while the current one walks, so a steady stream of divergent hits costs one clock per distinct line.
 
+As built, a line leaves the walk block through a send register into its cache slot. The tag result comes back late in
+the slot's T cycle and is registered before the engine acts on it, and a hit's bank line reaches the crossbar in the
+next cycle. Up to four loads are in flight in the engine, each with a context that holds its wave, destination, mask
+and dword indices, so the walk of the next load starts in the clock after the last line of the one before and does not
+wait for that load's data. Only the oldest load writes the collection register, so results leave in walk order. When an
+older load's line misses, lines of younger loads already in the send register or the T cycle are dropped and sent
+again, from the walk block when it still holds that load and otherwise from two retry entries. The engine fetches or
+waits on one missing line at a time. Its hand-over shares the crossbar with the bank line, so it waits for a clock
+without a hit, and a ready hand-over stops new slot requests so that such a clock comes within two clocks.
+
 For example, a load whose 32 active lanes read four different lines, all cached, takes four clocks of walk. Lanes 0 to 7
 on line X go first, lanes 8 to 15 on line Y next, and so on; the vector result follows the last line's crossbar write.
 
@@ -195,18 +221,33 @@ The sequencer runs March C- with solid backgrounds on every macro at speed on ``
 fail-map order, one operation per clock. Each read is compared in the wrapper in the cycle after it, and the sequencer
 registers a sticky fail flag per macro. The operations take 26,240 clocks, 18.7 us.
 
-The register port's CTRL.RUN is a level that crosses to ``clk`` through ``sync_2ff``. Done returns the same way. The
-fail map crosses as qualified data: it is stable whenever done is high, and the fabric side keeps a copy of done and the
-fail map, loaded when the synchronized done rises while RUN is 1. Reads are served only from that copy, and only a new
-run request or ``hresetn`` clears it, so a core reset cannot turn a failing result into a pass (DR-9). The core's fail
-flags have no reset. They are cleared when a test takes the macros, which happens at least 16 clocks after a core reset
-ends, so a done that is crossing when a core reset begins can only load the finished test's map (DR-14). An AHB
-transfer never waits on the core domain, so a core reset cannot hang the bus.
+When the run request rises, the sequencer raises ``test_hold``, which holds ``req_ready`` low, and clears its fail
+flags. It waits at least four clocks, because a load can still enter just after the hold rises, and then until a
+registered ``core_empty`` shows stages P to D, the reissue queue, the engine and the miss slots empty. Then it takes
+the macros. Once the run request has been seen, the test always runs to the end, whatever the request does meanwhile.
+At the end the sequencer clears every valid bit, because the test overwrote the cache, raises done and releases the load
+port. It holds done and the fail map until the run request falls.
 
-When the run request rises, the sequencer holds ``req_ready`` low and waits until stages P to D, the reissue queue, the
-engine and the miss slots are empty, then takes the macros. At the end it clears every valid bit, because the test
-overwrote the cache, raises done and releases the load port. Each reset's effect on a test in progress is given in the
-interface document.
+The register port's CTRL.RUN is a level that crosses to ``clk`` through the synchronizer inside the sequencer
+(``u_mbist.u_run_sync``). Done returns through ``u_regs.u_done_sync``. Neither synchronizer has a reset. The fail map
+crosses as qualified data, since it is stable whenever done is high. The fabric side keeps a copy of done and the fail
+map, and reads are served only from that copy. Only a new run request or ``hresetn`` clears it, so a core reset after a
+result was copied cannot turn a failing result into a pass (DR-9). An AHB transfer never waits on the core domain, so a
+core reset cannot hang the bus.
+
+The fail flags are cleared at the start of every run and by a core reset. A core reset clears done at the same edge,
+but the fabric side still sees the synchronized done high for two or three ``hclk`` edges after that, so a plain load on
+the rising edge could copy a cleared map together with done (DR-14). The fabric side therefore works in two steps:
+
+1. One ``hclk`` edge after the synchronized done rises, it samples the fail map, and if RUN is 1 it starts a commit.
+2. Three edges after the sample it commits STATUS.DONE and FAIL from the sample, but only if the synchronized done has
+   stayed high in every cycle in between. Otherwise it drops the sample.
+
+A reset that clears the map before the sample also drops done before it. The synchronized done then falls at the
+latest one edge before the commit, even when the first synchronizer stage goes metastable, so the commit is cancelled.
+A reset after the sample cannot change the sample. The copy is committed six or seven ``hclk`` edges after the core's
+done rises, and STATUS and FAIL read 0 from the RUN write that starts the run until then. Each reset's effect on a
+test in progress is given in the interface document.
 
 The behavioural models of the three macros are our own, because the PDK ships none for the 64x256 and 64x28 parts and
 its 256x64 model ORs new data into the old on a write. Ours write correctly, read in one cycle, and hold the last read
@@ -216,14 +257,67 @@ Protocol models
 ---------------
 
 The load protocol, and the pipeline that reads and writes its state, are model-checked with two small Murphi models in
-model/ (``make model``). The message model covers loads, squashes, reissue, misses, fills and both
-kinds of return between the issue stage, the unit and the fabric, and treats any unexpected message as an error. The
-pipeline model follows stages P to D cycle by cycle with the pending counts, a small reissue queue, miss slots with
-waiters and the reserved slot, a tiny cache, the engine's walked and done masks and the credit rule. Both check
-ownership, data, per-wave order and freedom from deadlock at the smallest size at which requests collide.
+model/. ``make model`` compiles each with Rumur and runs it, and a model passes only when it finishes within five
+minutes with no error. In the runs below every cover was reached. Both are at the smallest size at which requests
+collide: two waves, two lanes, two lines, at most two loads per wave, a two-entry reissue queue and two miss slots, one
+for the pipeline and one reserved for the engine. A line's data is its own name, so any mix-up of lines shows as wrong
+data.
 
-Results of the model runs (state counts, run times) and what each model leaves out: see model/ and the run records in
-runs/.
+The message model (``cfu_messages.m``) exchanges squashes, scalar and vector results, miss requests, fills and
+hand-overs between the issue stage, the unit and the fabric, one message at a time and with no timing. A load is
+accepted and decided in one step with a free choice of prediction and leader, at most three loads are in flight and the
+cache holds one line. A message that its receiver's state does not expect is an error. It checks that a load is
+squashed at most once, that a squashed load's data never reaches the register file, that a load predicted uniform
+returns on the vector port only after its squash, that results of a wave come in order with memory's data, that fills
+answer only outstanding requests, that no line has two miss slots and a slot at most one waiter, and that the pending
+counts match the loads in the queue and the engine. A liveness property asks that the engine can always return to
+idle, so every queue head returns.
+
+The pipeline model (``cfu_pipeline.m``) takes one rule per clock and follows stages P to D, a one-entry predictor whose
+stage P read sees the old value, the slot claims three clocks ahead, a cache of one set with two ways, valid bits and
+replacement state, the fill writer's read-modify-write over two slots, the allocation compare with the slot allocated at
+the edge before, the queue with its bypass and read claims, the engine's head and next head with a state per lane, the
+hand-over and the credit rule. ``make model`` also runs a copy with a one-way set, so that every fill evicts. It checks
+one copy of a line per set, data in every valid way, a one-hot hit, one miss slot per line, one allocation per clock,
+no queue overflow, a claimed slot that reaches stage A empty, result order and data, and that the queue head makes
+progress within nine clocks that it does not spend waiting on the fabric. Its covers reach the cases of DR-1 to DR-5, a
+queue read claim and the bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Model
+     - States
+     - Rules fired
+     - Time, 4 threads
+   * - message model
+     - 1,140,231
+     - 4,270,567
+     - 65 s
+   * - pipeline model, two ways
+     - 5,977,739
+     - 11,211,529
+     - 115 s
+   * - pipeline model, one way
+     - 6,676,429
+     - 13,057,054
+     - 136 s
+
+The pipeline model found one fault: when the hand-over of one missing line came in the same clock as a second line's
+tag miss, the second line's lanes waited for a hand-over that never came, and the load never returned. A miss seen in
+the clock of a hand-over now makes its own request. In the RTL the walk block parks those lanes and releases them in
+the same clock, which is equally correct. The trace is written up as a test case in tests/cases/.
+
+Two choices were made to fit the time limit. The model takes the leader of a uniform load to be its lowest active lane,
+since for such a load every lane gives the same line. Progress of the queue head is checked as a bound of nine clocks
+rather than as a liveness property (the one-way set needs all nine).
+
+The models leave out the memory test, the resets and the register port, the address arithmetic (lanes name lines, not
+addresses) and lane groups. The pipeline model's engine holds one load at a time, so the RTL's four loads in flight, its
+retry entries and the resending of a younger load's lines behind a miss are covered by the testbench only. It also uses
+the exact credit count and a simpler queue read claim than the RTL, whose stricter credit rule is safe whenever the
+exact one is.
 
 Clocks, resets and test
 -----------------------
@@ -243,21 +337,26 @@ miss and fill interface resets with ``rst_n``, and the fabric port facing the un
 a slot issued before the reset would otherwise be taken for a new one. The minimum lengths are 4 ``clk`` cycles (2.86
 ns) for ``rst_n`` and 2 ``hclk`` cycles (5.0 ns) for ``hresetn``; the interface document derives them.
 
-Clock gates (``ICGx*`` cells, with the test enable on ``scan_en``) sit on pipeline stage registers that carry no load,
-on the engine and collection registers when idle, on the predictor entries and counters when not written, and on the
-sequencer outside memory test. Flops and clock buffers are LVT.
+Clock gates sit on pipeline stage registers that carry no load, on the engine and collection registers when idle, on
+the predictor entries and counters when not written, and on the sequencer outside memory test. The ``clock_gate``
+wrapper holds one ``ICGx2_ASAP7_75t_L``, the PDK's latch-based gate in LVT like every other clock cell, with its test
+enable on ``scan_en``. Flops and clock buffers are LVT.
 
-Every flop outside the synchronizers' first stages is a scan flop (``SDFH*``, inverting output). The flops are stitched
-by location after the first global placement into chains of about 500 flops, and no chain mixes the two clock domains.
-``scan_en`` is distributed on a buffer tree. The port has 24 chains (``SCAN_CHAINS``), enough for 12,000 flops; the
-count is set from the first synthesis. A shift at 100 MHz loads a 500-flop chain in 5 us.
+Every flop is a scan flop (``SDFH*``, inverting output) except the two ``reset_sync`` stages, which need an asynchronous
+clear that the scan flops lack, and the first stage of each synchronizer. The flops are stitched by location after the
+first global placement into chains of about 500 flops, and no chain mixes the two clock domains. ``scan_en`` is
+distributed on a buffer tree. The stitch gives the last scan port to the ``hclk`` flops and cuts the ``clk`` flops into
+strips of equal count from west to east, one per remaining port. Of the 15,923 flops of the first synthesis, 15,872 are
+``clk`` scan flops and 47 ``hclk`` scan flops, so chains of about 500 need 32 core chains and one fabric chain, 33 ports
+in all (``SCAN_CHAINS`` = 33). A shift at 100 MHz loads a 500-flop chain in 5 us. The package still sets
+``SCAN_CHAINS`` to 24, which gives 23 core chains of about 690 flops (6.9 us a load).
 
 The ``mbist`` timing mode holds the memory-test select register at 1 by case analysis and ``func`` holds it at 0, so every
 macro path is timed in one of the two. ``shift`` holds ``scan_en`` at 1, and the other modes hold it at 0.
 
 SLVT cells are used only where timing needs it and stay under 35% of cells, which our own script counts. Stage T, the
 crossbar stage after a bank read and the walk block are expected to need SLVT, so that share is budgeted from the first
-placement.
+placement. The first synthesis used SLVT for 11.6% of its cells.
 
 Timing budgets
 --------------
@@ -300,13 +399,18 @@ fits as follows.
      - Kind
      - Budget
    * - P
-     - predictor 256:1 read, leader pick, per-lane 12-bit set-index add
+     - predictor 256:1 read, 32:1 select of the predicted lane's offset and set index (the set-index adds and the
+       lowest-lane gather run beside it)
      - flop to flop
      - 543 ps
    * - A
-     - 32:1 select of the leader's 6-bit set index, test multiplexer, tag macro address
+     - 2:1 leader pick, test multiplexer, tag macro address
      - flop to macro
      - 533 ps
+   * - A
+     - 2:1 leader pick, 48-bit address add, tag flops of stage T
+     - flop to flop
+     - 543 ps
    * - T
      - tag read, four 36-bit compares, hit way, bank address ``{set, way}``
      - macro to macro
@@ -399,19 +503,69 @@ Sizes
      - 17
      -
      - 13,749.54
-   * - standard cells, planned
+   * - standard cells, first synthesis
      -
-     - about 78,000
+     - 65,240
      -
-     - about 10,500
+     - 23,063
 
-The cell area assumes about 0.135 um2 per cell on average. Measured figures: first synthesis cell count and area, see
-runs/.
+The first synthesis (run synth-1 in runs/) maps the design at ``VLANES`` = 32 at the SS corner with LVT and SLVT cells,
+keeping every register. It gives 65,240 cells, 15,923 of them flops, and the 17 macros. That is below the 78,000 that the
+plan expected, so ``VLANES`` stays at 32, and 65,240 cells is now the planned size.
 
-For 56% utilization, counted as cell area over core area less macros, the core area is 10,500 / 0.56 + 13,750 = 32,500
-um2. At 2.5 to 1 that gives 285 by 114 um as a first estimate (32,490 um2, of which 18,740 um2 is left beside the
-macros). The outline is fixed at RTL freeze from the trial layout's cell area, snapped to the 0.27 um rows and the
-0.054 um sites. The long side faces south, toward the compute unit.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``u_engine``
+     - 28,781
+     - 5,420
+   * - ``u_pipe``
+     - 18,365
+     - 6,829
+   * - top level
+     - 4,309
+     - 0
+   * - ``u_miss``
+     - 3,722
+     - 2,341
+   * - ``u_queue``
+     - 3,594
+     - 547
+   * - ``u_mbist``
+     - 3,293
+     - 93
+   * - ``u_tags``
+     - 2,406
+     - 640
+   * - ``u_data``
+     - 594
+     - 0
+   * - ``u_regs``
+     - 161
+     - 48
+   * - ``u_reset_sync``
+     - 4
+     - 2
+   * - ``u_slots``
+     - 11
+     - 3
+   * - total
+     - 65,240
+     - 15,923
+
+The plan took about 0.135 um2 per cell, or about 10,500 um2 for 78,000 cells. The synthesized cells average 0.354
+um2, and a quarter of them are flops, so the cell area is 2.2 times that first estimate.
+
+For 56% utilization, counted as cell area over core area less macros, the core area is 23,063 / 0.56 + 13,750 = 54,930
+um2. At 2.5 to 1 that gives about 371 by 148 um, of which 41,180 um2 is left beside the macros. The outline is fixed at
+RTL freeze from the trial layout's cell area, snapped to the 0.27 um rows and the 0.054 um sites, and the long side faces
+south, toward the compute unit. The floorplan settings (flow/settings.tcl) still hold the plan's first estimate, a core
+of 288.9 by 115.56 um. That leaves 19,636 um2 beside the macros, which the synthesized cells would fill to 117%.
+The figures below are worked for the recomputed outline.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -429,7 +583,7 @@ band along the north edge, with the offset macros at the two ends.
 * The walk block, about 35 um square, sits between the lane adders and the banks in the middle.
 * The register port, sequencer control, clocks and scan logic sit under the tag channel, close to the north pins.
 
-Across the north band the macros take 2 x 33.25 + 8 x 16.72 + 33.25 = 233.51 um of the 285 um core. Channels carry
+Across the north band the macros take 2 x 33.25 + 8 x 16.72 + 33.25 = 233.51 um of the 371 um core. Channels carry
 only wiring, the M4 pin stubs and their climb to M5 and M6, from which the escapes run south over the macros, since the
 macros block M1 to M4 only. The widths are set in the floorplan settings (flow/settings.tcl):
 
@@ -456,12 +610,12 @@ macros block M1 to M4 only. The widths are set in the floorplan settings (flow/s
      - 0
      - abutted
    * - end stack to the first bank, each side
-     - 12.7 um
-     - what is left: (285 - 233.51 - 4 x 5.0 - 6.0) / 2, for 521 pins per offset macro
+     - 55.5 um
+     - what is left: (370.6 - 233.51 - 4 x 5.0 - 6.0) / 2, for 521 pins per offset macro
 
-Vertically, an end stack with its 64x28 pair is 2 x 46.8 + 6.0 = 99.6 um of the 114 um core, which leaves 14.4 um of
-rows under it. The bank pairs are 42.0 um tall and the tag 46.8 um, which leaves 72.0 um and 67.2 um of rows under them
-for the lane slices.
+Vertically, an end stack with its 64x28 pair is 2 x 46.8 + 6.0 = 99.6 um of the 148 um core, which leaves about 48.6
+um of rows under it. The bank pairs are 42.0 um tall and the tag 46.8 um, which leaves about 106 um and 101 um of rows
+under them for the lane slices.
 
 Pins
 ~~~~
@@ -471,10 +625,11 @@ script; the flow writes it to the pin order file. Each lane's offset and vector-
 south pins use the two vertical layers that pass over the macros, M5 (48 nm pitch) and M7 (64 nm pitch), as read from
 the PDK's technology LEF. Pins alternate between them on slots of one M7 pitch, so each layer carries a pin every 128
 nm, twice the M7 track pitch and more than twice the M5 pitch. The 2,952 south pins then need 2,952 x 0.064 = 188.9 um,
-about 190 um with the slots lost to M5 supply straps. That fits between the end stacks, 285 - 2 x 33.25 = 218.5 um,
-with about 14 um to spare on each side, so the pins stay off the stretches under the stacks.
+about 190 um with the slots lost to M5 supply straps. That fits between the end stacks, 370.6 - 2 x 33.25 = 304.1 um,
+with about 57 um to spare on each side, so the pins stay off the stretches under the stacks.
 
-The north edge holds the 139 other signals: both clocks, both resets, the 86 AHB-Lite signals and the 49 scan ports.
+The north edge holds the other signals: both clocks, both resets, the 86 AHB-Lite signals and 2 x ``SCAN_CHAINS`` + 1
+scan ports, 157 signals with 33 chains.
 
 Power
 -----
@@ -484,9 +639,12 @@ the south pin field and joins the macros' M4 supply pins. The block is fed by th
 per rail every 50 um in each direction, with the sign-off's feed points on the M9 straps under each bump. Strap widths
 and pitches are in the floorplan settings.
 
-A first estimate is 80 mW, of which 43 mW is in macros (13 x 3 mW for the 64x256 and 256x64 parts and 4 x 1 mW for the
-64x28), on 0.0325 mm2. At the TT supply of 0.70 V, which the PDK's TT Liberty gives, that is 114 mA, or 2.5 W/mm2.
-A 50 um bump tile (2,500 um2) then draws about 9 mA from its bump, and a 256x64 bank alone 4.3 mA.
+The plan's first estimate was 80 mW, of which 43 mW is in macros (13 x 3 mW for the 64x256 and 256x64 parts and 4 x 1
+mW for the 64x28), on 0.0325 mm2. Its 37 mW of logic was for 10,500 um2 of cells. Scaled by the 2.2 times larger
+synthesized cell area, the logic takes about 81 mW, so we now estimate about 124 mW on 0.055 mm2. At the TT supply of
+0.70 V, which the PDK's TT Liberty gives, that is 177 mA, or 2.3 W/mm2, about the density the plan had. A 50 um bump
+tile (2,500 um2) then draws about 8 mA from its bump, and a 256x64 bank alone 4.3 mA. The power analysis of the trial
+layout replaces this estimate.
 
 The static drop limit is 3% per rail at TT. The drop is computed at the typical corner, so the budget is 3% of 0.70 V,
 21 mV on VDD and 21 mV on VSS. This 3% is the block's own share; the GPU's grid above the bumps has its own, since the
