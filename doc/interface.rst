@@ -15,7 +15,7 @@ Ports
 
 Budgets are the external delays the neighbouring block uses, before an input or after an output, out of the clock period.
 Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The south edge carries 2,952 signals and the
-north edge 139.
+north edge 90 plus the scan ports.
 
 .. list-table:: Core-domain ports (south edge, ``clk``)
    :header-rows: 1
@@ -223,12 +223,13 @@ north edge 139.
      - Scan shift enable; also opens every clock gate.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24, 24
+     - ``SCAN_CHAINS`` each
      - 20% of period
-     - One bit per scan chain. The chain count is set at the first synthesis.
+     - One bit per scan chain. The last chain holds the ``hclk`` flops and the others the ``clk`` flops.
 
 Unused AHB-Lite signals (``hburst``, ``hprot``, ``hmastlock``) are not brought in. In the ``shift`` mode every port has
-a 20% budget of the 10 ns period.
+a 20% budget of the 10 ns period. ``SCAN_CHAINS`` is set in the package for chains of about 500 flops, which for the
+first synthesis's flops is 33 (32 core chains and one fabric chain). The package still sets 24.
 
 Addresses
 ---------
@@ -339,12 +340,15 @@ reset, all read counter 2, and the fifth reads the counter as left by the first.
 Load port and credits
 ---------------------
 
-``req_ready`` is a registered signal. It is high in cycle *c*, allowing a transfer at edge *c*\ +1, only if in cycle
-*c*-1 all of these held:
+``req_ready`` is a registered signal. It is high in cycle *c*, allowing a transfer at edge *c*\ +1, exactly when in
+cycle *c*-1 all of these held:
 
-* F ≥ N + 2, where F is the number of free reissue-queue entries after edge *c*, counting the queue's write and read at
-  that edge, and N is the number of loads in stages P, A, T and D in cycle *c*-1. The two extra entries cover the
-  transfer at edge *c* and the one that this ``req_ready`` allows at edge *c*\ +1.
+* F ≥ N + 2, or F ≥ N + 3 if the load in stage D in cycle *c*-1 is diverted. F is the number of free reissue-queue
+  entries in cycle *c*-1 and N the number of loads in stages P, A, T and D in cycle *c*-1. The diverted load takes its
+  entry at edge *c*, and the two extra entries cover the transfer at edge *c* and the one that this ``req_ready``
+  allows at edge *c*\ +1. An entry that a head read frees at edge *c* is not counted, so the rule can hold
+  ``req_ready`` low one cycle earlier than an exact count would, but never lets the queue overflow. A diverted load
+  that goes straight to the engine's next-head register counts as diverted here.
 * no cache-slot claim and no queue read claim was made (each claim takes one cycle of ``req_ready``),
 * the memory test does not hold the port,
 * the core is out of reset.
@@ -364,7 +368,8 @@ lines its loads miss on.
 * ``miss_valid``, ``miss_id`` and ``miss_addr`` are held stable from the cycle ``miss_valid`` rises until the edge at
   which ``miss_ready`` is high. ``miss_valid`` falls only after a transfer or when ``rst_n`` falls.
 * ``miss_id`` is the slot number. At most four requests are outstanding, and an id is requested again only after its
-  fill has arrived. The order in which slots are requested is free.
+  fill has arrived. Requests leave one at a time in the order in which their slots were allocated. Which free slot a
+  miss of the uniform pipeline gets is free, and the engine's own requests use slot 3.
 * No two outstanding requests, accepted or waiting, carry the same line address.
 * The fabric returns exactly one fill for every accepted request, with ``fill_id`` equal to the request's ``miss_id``.
   The fill may come in any order and with any latency, at the earliest at the edge after the request's transfer. A
@@ -410,8 +415,10 @@ A test runs March C- with solid backgrounds on all 17 macros, one after another 
     up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)
 
 Each read is compared in the cycle after it. A mismatch in any bit sets that macro's fail flag, which stays set until
-the next test starts. The operations take 26,240 clocks (2,560 per 256-word data bank and 640 per 64-word macro), 18.7
-us at 714 ps, and the whole test, from taking the macros to done, ends within 26,240 + 64 clocks.
+the next test starts or a core reset. The operations take 26,240 clocks (2,560 per 256-word data bank and 640 per
+64-word macro), 18.7 us at 714 ps, and the whole test, from taking the macros to done, ends within 26,240 + 64 clocks.
+On an idle core, ``req_ready`` is low for 26,247 cycles, 26,240 of them for the operations and the rest for the hold,
+the last compare and the valid-bit clear. Done rises one cycle before ``req_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -436,16 +443,21 @@ us at 714 ps, and the whole test, from taking the macros to done, ends within 26
 A run goes like this:
 
 1. Software writes CTRL.RUN = 1. A write that takes RUN from 0 to 1 also clears STATUS.DONE and FAIL in the same edge.
-2. RUN crosses to ``clk`` through a two-flop synchronizer. The sequencer holds ``req_ready`` low and waits until stages
-   P to D, the reissue queue, the divergent engine and every miss slot are empty. Loads already accepted complete and
+2. RUN crosses to ``clk`` through a two-flop synchronizer with no reset. The sequencer holds ``req_ready`` low from
+   the next edge and clears its fail flags. It waits at least four clocks, and then until it sees stages P to D, the
+   reissue queue, the divergent engine, every miss slot and the fill writer empty. Loads already accepted complete and
    return normally, and misses already requested wait for their fills, so the fabric must go on returning fills.
-3. The sequencer takes the macros, clears its fail flags and runs the test. ``req_ready`` stays low.
+3. The sequencer takes the macros and runs the test. ``req_ready`` stays low. From here the test always runs to the
+   end, whatever RUN does; only a core reset stops it.
 4. At the end it clears every cache valid bit, since the test overwrote the cache, raises done and releases the load
    port. The predictor and the reissue queue keep their state (the queue is empty).
-5. Done crosses to ``hclk`` through a two-flop synchronizer. When the synchronized done rises while CTRL.RUN is 1,
-   STATUS.DONE is set and FAIL is loaded from the core's fail flags, at most five ``hclk`` cycles after the core's done
-   rises. The fail flags stay unchanged while done is high. A done that falls again during the crossing, because of a
-   core reset, may leave the copy unloaded.
+5. Done crosses to ``hclk`` through a two-flop synchronizer with no reset. The fail flags stay unchanged while done is
+   high. One ``hclk`` edge after the synchronized done rises, the register port samples the fail flags. If CTRL.RUN is
+   1, it sets STATUS.DONE and loads FAIL from the sample three edges later, but only if the synchronized done stayed
+   high throughout. STATUS.DONE is therefore set at the sixth or seventh ``hclk`` edge after the core's done rises, and
+   a read whose address phase is sampled at that edge or later returns it. Until then STATUS and FAIL read 0. A done
+   that falls during the crossing, because of a core reset, either leaves the copy unloaded or lets it load the
+   finished test's own map. It never loads a map that the reset cleared.
 6. Software reads STATUS and FAIL, then writes RUN = 0. The core sees RUN low, clears done and returns to idle. The
    copy keeps its value until the next 0-to-1 write of RUN or ``hresetn``.
 
@@ -463,9 +475,11 @@ Resets
 ------
 
 ``rst_n`` resets the core domain: the pipeline, predictor, cache valid bits and replacement state, miss slots,
-reissue queue, pending counts, divergent engine and memory-test sequencer. ``hresetn`` resets the fabric domain: the
-register port, CTRL, the fabric-side copy of done and the fail map, and the done synchronizer. Neither reset touches
-the other domain's state. Both clocks must run while their reset is low.
+reissue queue, pending counts, divergent engine and memory-test sequencer with its fail flags. ``hresetn`` resets the
+fabric domain: the register port, CTRL and the fabric-side copy of done and the fail map. The two synchronizers, RUN's
+into ``clk`` (``u_mbist.u_run_sync``) and done's into ``hclk`` (``u_regs.u_done_sync``), have no reset. They keep
+following their inputs through either reset and settle two edges of their own clock after the input does. Neither
+reset touches the other domain's state. Both clocks must run while their reset is low.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -488,14 +502,15 @@ the synchronized reset as a synchronous reset. Let *r* be the first ``clk`` edge
   reissue queue and the engine are empty, and every wave's pending count is zero.
 * Register port: unaffected. AHB transfers go on with zero wait states, and STATUS and FAIL keep the fabric-side copy,
   so a core reset after a test has ended never changes a result that software reads.
-* Memory test in progress: the test ends and the core's done falls. The core's fail flags have no reset; they are
-  cleared only when the sequencer takes the macros for the next test, and the sequencer takes them no earlier than
-  16 ``clk`` cycles after *r*. A done that was crossing to ``hclk`` when the reset began therefore loads the finished
-  test's own fail map, or is not seen at all.
-* Restart: if CTRL.RUN is still 1 when ``rst_n`` ends, the test starts again from the beginning. ``req_ready`` may rise
-  for a few clocks before the sequencer holds it; loads accepted then complete before the test takes the macros. While
-  the restarted test runs, STATUS and FAIL still show the copy from before (cleared, or an earlier result), and the
-  copy is loaded again when the restarted test's done rises.
+* Memory test in progress: the test ends, and the core's done and fail flags are cleared at the same edge, the first
+  or second ``clk`` edge after ``rst_n`` falls. A done that was crossing to ``hclk`` either commits the finished
+  test's own map, when the fabric side sampled it before the reset, or is dropped, because the synchronized done
+  falls before the commit (see Memory test, step 5). STATUS.DONE never shows with a map that the reset cleared.
+* Restart: if CTRL.RUN is still 1 and has crossed to ``clk`` when the reset ends, the sequencer sees it at edge *r*\ +2
+  and starts the test again from the beginning. ``req_ready`` is then high for the one cycle after edge *r*\ +2, so one
+  load can be accepted at edge *r*\ +3; it completes before the test takes the macros. While the restarted test runs,
+  STATUS and FAIL still show the copy from before (cleared, or the result committed before the reset), and the copy is
+  loaded again when the restarted test's done rises.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -513,7 +528,8 @@ synchronously by the AHB system.
   sees RUN low and clears done, and the sequencer returns to idle; the load port is held until the test's end as usual.
   The result is not recorded, since RUN is 0: STATUS and FAIL stay 0. If software writes RUN = 1 while that test still
   runs, the test's done loads the copy, with the result of a complete March C- pass on every macro.
-* A core done that was crossing when ``hresetn`` began is ignored for the same reason.
+* A core done that was crossing when ``hresetn`` began is ignored for the same reason. The done synchronizer is not
+  reset and may still show done after the reset, but RUN is 0 by then.
 
 Both resets together leave the unit idle, with RUN = 0 and the copy cleared.
 
@@ -538,8 +554,8 @@ Each reset must last long enough for every clock edge, pipeline and crossing tha
      - 2 ``clk`` cycles
      -
    * - One edge of synchronous clear of the pipeline, the queue and engine control, the miss slots, the predictor, the
-       valid bits, the sequencer and the core-side crossing synchronizers (or, for ``hresetn``, the register port,
-       CTRL, the copy and the done synchronizer)
+       valid bits and the sequencer with its fail flags (or, for ``hresetn``, the register port, CTRL and the copy).
+       The synchronizers need no clear.
      - 1 ``clk`` cycle
      - 1 ``hclk`` cycle
    * - Minimum low time
@@ -557,17 +573,19 @@ Several requests can meet on one line, set, wave or slot. The outcome in each ca
 free where stated.
 
 Same line, two loads on consecutive clocks
-    Two loads of one cold line on consecutive clocks share one miss slot and one fill. Each allocation compares its line
-    with every slot in use and with the slot being allocated in the same clock, and at most one slot is allocated per
-    clock, so there is one miss request for the line. Both loads are diverted and return with the line's data.
+    Two loads of one cold line on consecutive clocks share one miss slot and one fill. At most one slot is allocated
+    per clock, and each allocation compares its line with every slot in use, including the one allocated at the edge
+    before, so there is one miss request for the line. Both loads are diverted and return with the line's data.
 
 Same set, fill against hits
     A fill updates its set with a read-modify-write over two cache slots, because the tag macro has no write mask. The
     victim is the lowest invalid way, or else the pseudo-LRU way. Its valid bit is cleared at the end of the read
     slot's tag cycle, before any bank is written, and the new line becomes valid when all eight banks are written. A
     lookup before the clear may hit the victim's old line and gets correct data; a lookup after it misses. A fill whose
-    line is already valid in the set writes nothing. Fills are written one at a time, so two fills to one set never
-    overwrite each other's tag. At most one way hits any lookup.
+    line is already valid in the set writes nothing. That is a refetch: a load that missed before the line's first fill
+    was written asks for the line again once that slot is freed, and is served from the second fill's line buffer.
+    Fills are written one at a time, so two fills to one set never overwrite each other's tag. At most one way hits
+    any lookup.
 
 Same wave
     Results of one wave come in request order (see Order). A scalar hit of a wave with an older load pending is
@@ -585,8 +603,8 @@ Fills against lookups
 
 Queue full
     The credit rule under Load port and credits keeps the reissue queue from overflowing whatever the divert pattern.
-    For example, with six free entries and four loads in P to D, ``req_ready`` stays high (6 ≥ 4 + 2); with five, it
-    falls.
+    For example, with six free entries and four loads in P to D, ``req_ready`` stays high (6 ≥ 4 + 2), unless the load
+    in stage D is being diverted, when it needs seven. With five, it falls.
 
 Memory test against traffic
     The test drains the core first and holds ``req_ready`` low until it ends. No load is lost or reordered.
