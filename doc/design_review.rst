@@ -4,11 +4,12 @@ Jacksmelt-CFU design review
 Before any design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked
 concrete cases through it, recomputed its budgets and reported only faults they could show, each with a failing case.
 The plan was then fixed, and the specification carries every fix. DR-14 was found later, when the specification's
-reset rules were worked through the memory test's crossing, and was reviewed the same way.
+reset rules were worked through the memory test's crossing.
 
 Each finding is covered by a testbench run (``+test=NAME``) or by a layout run recorded in runs/. Every bench run also
 carries the RTL assertions on one user of the tag macro and banks per clock, no reissue-queue overflow, at most one miss
-slot per line and a one-hot tag hit.
+slot per line and a one-hot tag hit. The design description's bench arguments name only ``test=workload``, so sign-off
+runs that one alone. The other runs are started by name, for example ``make bench BENCH_PLUSARGS=+test=mbist``.
 
 .. list-table::
    :header-rows: 1
@@ -101,11 +102,13 @@ slot per line and a one-hot tag hit.
      - ``test=claims`` (first load's latency)
    * - DR-14
      - serious
-     - A core reset in the cycles after done rose, while done was still crossing to ``hclk``, let a restarted test
-       clear the fail flags before the fabric side loaded them. The copy showed done with a clean fail map.
-     - The fail flags have no reset and are cleared only when a test takes the macros, at least 16 clocks after a core
-       reset ends. The copy is loaded only while RUN is 1.
-     - ``test=reset_min`` (core reset in each cycle of the done transfer)
+     - A core reset just after done rose cleared the fail flags and done at one edge, while the fabric side still saw
+       the synchronized done high for two or three ``hclk`` edges. A copy loaded on the rising synchronized done took
+       the cleared map, and a status read showed done with a clean fail map.
+     - The fabric side samples the fail map one ``hclk`` edge after the synchronized done rises, and only while RUN is
+       1 commits STATUS and FAIL three edges later, if the synchronized done stayed high. A reset that clears the map
+       drops done early enough to cancel the commit.
+     - ``test=reset_min`` (core resets across the done crossing), ``test=mbist``
 
 The reviewers also worked these cases without finding a fault: back-to-back uniform hits from one and from several
 waves, a squash followed one clock later by a hit of the same wave, the pending count against the scalar port, a
@@ -113,4 +116,5 @@ predictor read meeting an update of the same entry, the scalar result's choice o
 against a hit in the slot before, four fills on consecutive clocks, an empty mask and an inactive predicted leader,
 memory-test entry with misses in flight and ``miss_ready`` low, the outline arithmetic, every port path against its
 budget, and the March C- length. The static IR drop could not be checked from the plan, which gives no strap widths. The
-power grid run checks it.
+power grid run checks it. The outline arithmetic was right for its input, but the first synthesis gave 2.2 times the
+cell area that it started from, so the specification derives the outline again from that synthesis.
