@@ -2,7 +2,7 @@ Jacksmelt-CFU integration notes
 ===============================
 
 Jacksmelt-CFU is one hard block, placed 96 times in the GPU, once beside each compute unit's issue stage. It is a flat
-ASAP7 block of about 285 by 114 um (fixed at RTL freeze) with 17 macros inside. Signals use M1 to M7, and M8 and M9
+ASAP7 block with a core of about 371 by 148 um (fixed at RTL freeze) and 17 macros inside. Signals use M1 to M7, and M8 and M9
 carry only power. The port behaviour is in the Jacksmelt-CFU interface document and the design in its specification.
 
 Pins and sides
@@ -13,8 +13,8 @@ the compute unit's pin order with each lane's offset and vector-result bits side
 middle of the edge, off the stretches under the end macro stacks. The flow writes the exact pin positions to the pin
 order file, and the compute unit's pins must follow the same order so that no lane crosses another.
 
-The north edge carries the 139 other signals: ``clk``, ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port and the scan
-ports.
+The north edge carries the other signals: ``clk``, ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port and the scan
+ports, 157 signals with 33 scan chains.
 
 Clocks and resets
 -----------------
@@ -60,8 +60,8 @@ Memory test
 -----------
 
 The memory test runs from the register port: write CTRL.RUN = 1, poll STATUS.DONE, read FAIL (one bit per macro, 0 for a
-pass), then write CTRL.RUN = 0. During a test the unit takes no loads for about 19 us, and the fabric must keep
-returning fills for misses already sent. The test clears the cache, so it is run at boot or between kernels. The register
+pass), then write CTRL.RUN = 0. STATUS.DONE is set six or seven ``hclk`` cycles after the test ends. During a test the
+unit takes no loads for about 19 us, and the fabric must keep returning fills for misses already sent. The test clears the cache, so it is run at boot or between kernels. The register
 map is in the interface document.
 
 Power
@@ -69,7 +69,8 @@ Power
 
 The block is fed from the GPU's bumps over it, one per rail every 50 um in each direction, onto its M9 straps. Its own
 static IR-drop share is 3% of the TT supply per rail (21 mV); the GPU's grid above the bumps needs its own share. The
-first power estimate is 80 mW per block at 1.4 GHz, 43 mW of it in the macros.
+power estimate is about 124 mW per block at 1.4 GHz, 43 mW of it in the macros, until the layout's power analysis
+replaces it.
 
 Hand-off views
 --------------
@@ -95,6 +96,6 @@ The pin order file is handed over with the views, and the GPU's compute unit mus
 Scan
 ----
 
-The scan ports carry one chain each, 24 chains of about 500 flops, with no chain mixing ``clk`` and ``hclk`` flops.
-``scan_en`` high opens every clock gate. The final chain count and order are set by the flow after placement and are
-recorded with the netlist.
+The scan ports carry one chain each, with no chain mixing ``clk`` and ``hclk`` flops: chains of about 500 flops need
+32 core chains and one fabric chain, 33 in all. ``scan_en`` high opens every clock gate. The chain order is set by the
+flow after placement and is recorded with the netlist.
