@@ -2,7 +2,7 @@ Jacksmelt-CFU integration notes
 ===============================
 
 Jacksmelt-CFU is one hard block, placed 96 times in the GPU, once beside each compute unit's issue stage. It is a flat
-ASAP7 block with a core of about 371 by 148 um (fixed at RTL freeze) and 17 macros inside. Signals use M1 to M7, and M8 and M9
+ASAP7 block with a core of about 289 by 116 um (fixed at RTL freeze) and 17 macros inside. Signals use M1 to M7, and M8 and M9
 carry only power. The port behaviour is in the Jacksmelt-CFU interface document and the design in its specification.
 
 Pins and sides
@@ -69,8 +69,7 @@ Power
 
 The block is fed from the GPU's bumps over it, one per rail every 50 um in each direction, onto its M9 straps. Its own
 static IR-drop share is 3% of the TT supply per rail (21 mV); the GPU's grid above the bumps needs its own share. The
-power estimate is about 124 mW per block at 1.4 GHz, 43 mW of it in the macros, until the layout's power analysis
-replaces it.
+first power estimate is 80 mW per block at 1.4 GHz, 43 mW of it in the macros.
 
 Hand-off views
 --------------
