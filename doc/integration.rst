@@ -2,7 +2,7 @@ Jacksmelt-CFU integration notes
 ===============================
 
 Jacksmelt-CFU is one hard block, placed 96 times in the GPU, once beside each compute unit's issue stage. It is a flat
-ASAP7 block with a core of about 289 by 116 um (fixed at RTL freeze) and 17 macros inside. Signals use M1 to M7, and M8 and M9
+ASAP7 block with a core of about 294 by 118 um (fixed at RTL freeze) and 17 macros inside. Signals use M1 to M7, and M8 and M9
 carry only power. The port behaviour is in the Jacksmelt-CFU interface document and the design in its specification.
 
 Pins and sides

@@ -561,13 +561,14 @@ Synthesis reports 23,063 um2 for the whole netlist, which includes 13,392 um2 of
 it, so the standard cells take 9,671 um2, 0.148 um2 per cell on average. Flops are 4,644 um2 of that. The plan assumed
 about 0.135 um2 per cell, or about 10,500 um2, so its first estimate holds.
 
-For 56% utilization, counted as cell area over core area less macros, the synthesized cells need a core of 9,671 / 0.56
-+ 13,750 = 31,020 um2, about 279 by 112 um at 2.5 to 1. The trial layout uses a core of 288.9 by 115.56 um
-(flow/settings.tcl), with its top edge on the 2.16 um grid where rows and M4 tracks meet. That is 33,385 um2 and leaves
-19,636 um2 beside the macros, which the synthesized cells fill to 49%. The rest up to 56% is room for the scan flops,
-which are larger than the plain flops of synthesis, and for the buffers of placement and timing repair. The outline is
-fixed at RTL freeze from the trial layout's cell area, snapped to the 0.27 um rows and the 0.054 um sites, and the long
-side faces south, toward the compute unit. The figures below are worked for the trial outline.
+Utilization is counted as cell area over core area less macros. The synthesized cells alone would need a core of
+9,671 / 0.56 + 13,750 = 31,020 um2 for 56%, but the scan flops are larger than the plain flops of synthesis (0.3645
+against 0.2916 um2 for the x1 cell), and placement and timing repair add buffers. The placed first netlist has 10,960
+um2 of cells after the scan swap and 11,660 um2 after repair, so the trial layout's core is 294.3 by 117.72 um
+(flow/settings.tcl), 2.5 to 1 and 34,645 um2. That leaves 20,896 um2 beside the macros, which the repaired cells fill to
+56%. The top edge sits on the 2.16 um grid where rows and M4 tracks meet. The outline is fixed at RTL freeze from the
+trial layout's cell area, snapped to the 0.27 um rows and the 0.054 um sites, and the long side faces south, toward the
+compute unit. The figures below are worked for the trial outline.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -585,7 +586,7 @@ band along the north edge, with the offset macros at the two ends.
 * The walk block, about 35 um square, sits between the lane adders and the banks in the middle.
 * The register port, sequencer control, clocks and scan logic sit under the tag channel, close to the north pins.
 
-Across the north band the macros take 2 x 33.25 + 8 x 16.72 + 33.25 = 233.51 um of the 288.9 um core. Channels carry
+Across the north band the macros take 2 x 33.25 + 8 x 16.72 + 33.25 = 233.51 um of the 294.3 um core. Channels carry
 only wiring, the M4 pin stubs and their climb to M5 and M6, from which the escapes run south over the macros, since the
 macros block M1 to M4 only. The widths are set in the floorplan settings (flow/settings.tcl):
 
@@ -612,12 +613,12 @@ macros block M1 to M4 only. The widths are set in the floorplan settings (flow/s
      - 0
      - abutted
    * - end stack to the first bank, each side
-     - 14.7 um
-     - what is left: (288.9 - 233.51 - 4 x 5.0 - 6.0) / 2, for 521 pins per offset macro
+     - 17.4 um
+     - what is left: (294.3 - 233.51 - 4 x 5.0 - 6.0) / 2, for 521 pins per offset macro
 
-Vertically, an end stack with its 64x28 pair is 2 x 46.8 + 6.0 = 99.6 um of the 115.56 um core, which leaves 16.0 um
-of rows under it. The bank pairs are 42.0 um tall and the tag 46.8 um, which leaves 73.6 um and 68.8 um of rows under
-them for the lane slices.
+Vertically, an end stack with its 64x28 pair is 2 x 46.8 + 6.0 = 99.6 um of the 117.72 um core, which leaves 18.1 um
+under it, 17.0 um of rows after the halo. The bank pairs are 42.0 um tall and the tag 46.8 um, which leaves 75.7 um and
+70.9 um under them for the lane slices.
 
 Pins
 ~~~~
@@ -627,8 +628,8 @@ script; the flow writes it to the pin order file. Each lane's offset and vector-
 south pins use the two vertical layers that pass over the macros, M5 (48 nm pitch) and M7 (64 nm pitch), as read from
 the PDK's technology LEF. Pins alternate between them on slots of one M7 pitch, so each layer carries a pin every 128
 nm, twice the M7 track pitch and more than twice the M5 pitch. The 2,952 south pins then need 2,952 x 0.064 = 188.9 um,
-about 190 um with the slots lost to M5 supply straps. That fits between the end stacks, 288.9 - 2 x 33.25 = 222.4 um,
-with about 16 um to spare on each side, so the pins stay off the stretches under the stacks.
+about 190 um with the slots lost to M5 supply straps. That fits between the end stacks, 294.3 - 2 x 33.25 = 227.8 um,
+with about 19 um to spare on each side, so the pins stay off the stretches under the stacks.
 
 The north edge holds the other signals: both clocks, both resets, the 86 AHB-Lite signals and 2 x ``SCAN_CHAINS`` + 1
 scan ports, 157 signals with 33 chains.
@@ -642,9 +643,9 @@ per rail every 50 um in each direction, with the sign-off's feed points on the M
 and pitches are in the floorplan settings.
 
 A first estimate is 80 mW, of which 43 mW is in macros (13 x 3 mW for the 64x256 and 256x64 parts and 4 x 1 mW for the
-64x28), on the 0.0334 mm2 core. Its 37 mW of logic assumed about 10,500 um2 of cells, which the first synthesis
-confirms. At the TT supply of 0.70 V, which the PDK's TT Liberty gives, that is 114 mA, or 2.4 W/mm2. A 50 um bump tile
-(2,500 um2) then draws about 9 mA from its bump, and a 256x64 bank alone 4.3 mA.
+64x28), on the 0.0346 mm2 core. Its 37 mW of logic assumed about 10,500 um2 of cells, close to the 9,671 um2 of the
+first synthesis. At the TT supply of 0.70 V, which the PDK's TT Liberty gives, that is 114 mA, or 2.3 W/mm2. A 50 um
+bump tile (2,500 um2) then draws about 8 mA from its bump, and a 256x64 bank alone 4.3 mA.
 
 The static drop limit is 3% per rail at TT. The drop is computed at the typical corner, so the budget is 3% of 0.70 V,
 21 mV on VDD and 21 mV on VSS. This 3% is the block's own share; the GPU's grid above the bumps has its own, since the
