@@ -273,6 +273,39 @@ check [expr {[llength $bad_layer] == 0}] "pins on $pin_layers ([llength $bad_lay
 check [expr {[llength $under_stack] == 0}] \
   [format "south pins clear of the end stacks, between %.2f and %.2f um (%d under them)" \
     $west_stack_end $east_stack_start [llength $under_stack]]
+# Supply straps stay clear of the pin fields: none runs within 2 um of a pin on its column and layer.
+set strap_columns [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] in $pin_layers && [$wire getDY] > [$wire getDX]} {
+        dict lappend strap_columns [[$wire getTechLayer] getName] [box_um $wire]
+      }
+    }
+  }
+}
+set blocked {}
+foreach line $order {
+  lassign $line edge group name
+  set shape [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set layer [[$shape getTechLayer] getName]
+  lassign [box_um $shape] x0 y0 x1 y1
+  if {![dict exists $strap_columns $layer]} {
+    continue
+  }
+  foreach column [dict get $strap_columns $layer] {
+    lassign $column low bottom high top
+    if {$x0 < $high + 0.024 && $x1 > $low - 0.024 && $bottom < $y1 + 2.0 && $top > $y0 - 2.0} {
+      lappend blocked $name
+      break
+    }
+  }
+}
+check [expr {[llength $blocked] == 0}] "pins clear of supply straps on their layer ([llength $blocked] on a strap column) [lrange $blocked 0 4]"
+
 foreach key [lsort [dict keys $count_of]] {
   puts [format "      %s pins: %d" $key [dict get $count_of $key]]
 }
