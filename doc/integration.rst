@@ -14,7 +14,7 @@ middle of the edge, off the stretches under the end macro stacks. The flow write
 order file, and the compute unit's pins must follow the same order so that no lane crosses another.
 
 The north edge carries the other signals: ``clk``, ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port and the scan
-ports, 157 signals with 33 scan chains.
+ports, 157 signals.
 
 Clocks and resets
 -----------------

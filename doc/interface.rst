@@ -15,7 +15,7 @@ Ports
 
 Budgets are the external delays the neighbouring block uses, before an input or after an output, out of the clock period.
 Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The south edge carries 2,952 signals and the
-north edge 90 plus the scan ports.
+north edge 157.
 
 .. list-table:: Core-domain ports (south edge, ``clk``)
    :header-rows: 1
@@ -228,8 +228,8 @@ north edge 90 plus the scan ports.
      - One bit per scan chain. The last chain holds the ``hclk`` flops and the others the ``clk`` flops.
 
 Unused AHB-Lite signals (``hburst``, ``hprot``, ``hmastlock``) are not brought in. In the ``shift`` mode every port has
-a 20% budget of the 10 ns period. ``SCAN_CHAINS`` is set in the package for chains of about 500 flops, which for the
-first synthesis's flops is 33 (32 core chains and one fabric chain). The package still sets 24.
+a 20% budget of the 10 ns period. ``SCAN_CHAINS`` is 33, set in the package for chains of about 500 flops: 32 core
+chains and one fabric chain.
 
 Addresses
 ---------

@@ -348,8 +348,7 @@ first global placement into chains of about 500 flops, and no chain mixes the tw
 distributed on a buffer tree. The stitch gives the last scan port to the ``hclk`` flops and cuts the ``clk`` flops into
 strips of equal count from west to east, one per remaining port. Of the 15,923 flops of the first synthesis, 15,872 are
 ``clk`` scan flops and 47 ``hclk`` scan flops, so chains of about 500 need 32 core chains and one fabric chain, 33 ports
-in all (``SCAN_CHAINS`` = 33). A shift at 100 MHz loads a 500-flop chain in 5 us. The package still sets
-``SCAN_CHAINS`` to 24, which gives 23 core chains of about 690 flops (6.9 us a load).
+in all (``SCAN_CHAINS`` = 33 in the package). A shift at 100 MHz loads a 500-flop chain in 5 us.
 
 The ``mbist`` timing mode holds the memory-test select register at 1 by case analysis and ``func`` holds it at 0, so every
 macro path is timed in one of the two. ``shift`` holds ``scan_en`` at 1, and the other modes hold it at 0.
@@ -632,7 +631,7 @@ about 190 um with the slots lost to M5 supply straps. That fits between the end 
 with about 19 um to spare on each side, so the pins stay off the stretches under the stacks.
 
 The north edge holds the other signals: both clocks, both resets, the 86 AHB-Lite signals and 2 x ``SCAN_CHAINS`` + 1
-scan ports, 157 signals with 33 chains.
+scan ports, 157 signals in all.
 
 Power
 -----
