@@ -160,7 +160,6 @@ module cfu_tb;
   bit test_from_idle = 0;
   longint last_busy_edge = 0;
   longint ready_fall_edge = -1;
-  int offered_in_reset = 0;
 
   // Issue stage
   cfu_load issue_queue [$];
@@ -177,7 +176,6 @@ module cfu_tb;
   longint divergent_first_edge = -1;
   longint divergent_last_edge = -1;
   int divergent_lines = 0;
-  int divergent_loads = 0;
   int burst_tag = 0;
   longint burst_first_latency = -1;
   int ready_low_clocks = 0;
@@ -235,7 +233,7 @@ module cfu_tb;
       end else if (core_reset_samples > 2 && (sres_valid !== 1'b0 || vres_valid !== 1'b0 || squash_valid !== 1'b0)) begin
         fail($sformatf("result valid in reset: sres %b vres %b squash %b", sres_valid, vres_valid, squash_valid));
       end
-      if (req_valid === 1'b1) offered_in_reset++;
+      ready_before = 0;
       return;
     end
     if (core_reset_samples != 0) begin
@@ -259,6 +257,8 @@ module cfu_tb;
       if (test_hold_edge >= 0) begin
         model.invalidate_cache();
         sram_fault_pkg::fault_on = 0;
+        test_length = edge_number - test_hold_edge;
+        test_hold_edge = -1;
       end
     end
     if (req_ready !== 1'b1 && ready_before) ready_fall_edge = edge_number;
@@ -302,12 +302,13 @@ module cfu_tb;
 
   function automatic void note_vector_result(cfu_load returned);
     if (divergent_phase_tag != 0 && returned.tag == divergent_phase_tag) begin
-      if ($test$plusargs("trace")) $display("vres %0d lines %0d accepted %0d", edge_number, returned.distinct_lines(VLANES), returned.accept_edge);
+      if ($test$plusargs("trace"))
+        $display("edge %0d: vector result of %0d lines, accepted at edge %0d", edge_number,
+                 returned.distinct_lines(VLANES), returned.accept_edge);
       if (divergent_first_edge < 0) begin
         divergent_first_edge = edge_number;
       end else begin
         divergent_lines += returned.distinct_lines(VLANES);
-        divergent_loads++;
       end
       divergent_last_edge = edge_number;
     end
@@ -883,14 +884,13 @@ module cfu_tb;
       end
     end
     released = ready_rise_time;
-    if (test_hold_edge >= 0 && test_from_idle) begin
+    if (test_from_idle) begin
       // From an idle core the sequencer takes the macros a few clocks after it holds the port
-      test_length = ready_rise_edge - test_hold_edge;
       if (test_length < test_clocks() || test_length > test_clocks() + TEST_SLACK_CLOCKS + 16)
         fail($sformatf("memory test held the port for %0d clocks; its operations take %0d and it ends within %0d more",
                        test_length, test_clocks(), TEST_SLACK_CLOCKS));
     end
-    test_hold_edge = -1;
+    test_from_idle = 0;
     data = '0;
     while (data[0] !== 1'b1) begin
       ahb_read(12'h004, data);
