@@ -50,13 +50,33 @@
   ],
   "bench": {
     "top": "cfu_tb",
-    "files": [],
+    "files": [
+      "tb/models/sram_fault_pkg.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_64x28.sv",
+      "tb/cfu_ref_model.sv",
+      "tb/cfu_stimulus.sv",
+      "tb/cfu_fabric.sv",
+      "tb/ahb_master.sv",
+      "tb/cfu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=order",
+      "+test=queue_full",
+      "+test=mbist",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_min",
+      "+test=same_line",
+      "+test=claims",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,5 +1,5 @@
 # Jacksmelt-CFU, one flat level
-include = "signoff/jacksmelt_cfu.limits.toml"
+include = ["signoff/jacksmelt_cfu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -32,3 +32,35 @@ sdc = ["constraints/jacksmelt_cfu_mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/jacksmelt_cfu_shift.sdc"]
+
+# Crossings between clk and hclk, and the asynchronous core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.run$*"]
+to = ["u_mbist.u_run_sync.stage1$*"]
+reason = "CTRL.RUN is a level held by the register port until done is read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done$*"]
+to = ["u_regs.u_done_sync.stage1$*"]
+reason = "the sequencer's done is a level held until RUN falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_map*"]
+to = ["u_regs.fail_sample*"]
+reason = "the fail map is held while done is high and sampled after the rising edge of the synchronized done"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties scan_out low and leaves scan_in unread"
