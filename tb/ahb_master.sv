@@ -43,6 +43,7 @@ module ahb_master (
   logic [31:0] result_data [int unsigned];
   bit result_error [int unsigned];
   bit result_dropped [int unsigned];
+  real result_time [int unsigned];
 
   phase_t address_phase;
   phase_t data_phase;
@@ -164,6 +165,7 @@ module ahb_master (
     transfer = data_phase.transfer;
     data_phase.valid = 0;
     result_data[transfer.tag] = hrdata;
+    result_time[transfer.tag] = $realtime;
     result_error[transfer.tag] = transfer.to_unit ? hresp : 1'b0;
     completed[transfer.tag] = 1;
     if (!transfer.to_unit) return;

@@ -874,7 +874,11 @@ module cfu_tb;
     logic [31:0] data;
     int waited;
     real released;
+    real readable;
+    int unsigned first;
+    bit late;
     waited = 0;
+    late = 0;
     while (req_ready !== 1'b1) begin
       @(posedge clk);
       waited++;
@@ -883,7 +887,9 @@ module cfu_tb;
         end_test();
       end
     end
-    released = ready_rise_time;
+    // Done rises at the edge that releases the port, and the registered req_ready follows one edge later, so done
+    // rose a clk cycle and a half before the sample that saw req_ready high
+    released = ready_rise_time - 1.5 * clk_period_ns;
     if (test_from_idle) begin
       // From an idle core the sequencer takes the macros a few clocks after it holds the port
       if (test_length < test_clocks() || test_length > test_clocks() + TEST_SLACK_CLOCKS + 16)
@@ -891,6 +897,22 @@ module cfu_tb;
                        test_length, test_clocks(), TEST_SLACK_CLOCKS));
     end
     test_from_idle = 0;
+    // Back-to-back reads; the outputs are sampled half an hclk cycle into each data phase
+    while (!u_ahb.idle()) @(posedge hclk);
+    first = u_ahb.next_tag;
+    for (int i = 0; i < 12; i++) void'(u_ahb.post(1, 0, 12'h004, 3'b010, '0));
+    u_ahb.await(first + 11);
+    readable = -1.0;
+    for (int unsigned tag = first; tag < first + 12; tag++) begin
+      real phase_start;
+      phase_start = u_ahb.result_time[tag] - HCLK_PERIOD_NS / 2.0;
+      if (u_ahb.result_data[tag][0] === 1'b1 && readable < 0.0) readable = phase_start - released;
+      if (u_ahb.result_data[tag][0] !== 1'b1 && phase_start - released >= 4.0 * HCLK_PERIOD_NS)
+        late = 1;
+    end
+    if (late)
+      fail($sformatf("STATUS.DONE still 0 in a read whose data phase starts %0.1f ns or more after done rose",
+                     4.0 * HCLK_PERIOD_NS));
     data = '0;
     while (data[0] !== 1'b1) begin
       ahb_read(12'h004, data);
@@ -899,12 +921,8 @@ module cfu_tb;
         end_test();
       end
     end
-    // Done rose a clk cycle before the release was sampled; a read whose data phase starts four hclk cycles after
-    // it ends at most two hclk cycles later
-    if ($realtime - released > 6.0 * HCLK_PERIOD_NS)
-      fail($sformatf("STATUS.DONE first read %0.1f ns after the memory test released the load port, over four hclk cycles after done",
-                     $realtime - released));
-    if ($realtime - released > done_latency_ns) done_latency_ns = $realtime - released;
+    if (readable < 0.0) readable = $realtime - released;
+    if (readable > done_latency_ns) done_latency_ns = readable;
     ahb_read(12'h008, data);
     map = data[16:0];
   endtask
