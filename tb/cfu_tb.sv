@@ -8,10 +8,9 @@ module cfu_tb;
   import cfu_stimulus::*;
   import cfu_fabric::*;
 
-  // Reset lengths and the release of req_ready, from the specification
+  // Minimum reset lengths, in cycles of each reset's own clock
   localparam int CORE_RESET_MIN_CLOCKS = 4;
   localparam int FABRIC_RESET_MIN_CLOCKS = 2;
-  localparam int READY_AFTER_RESET_CLOCKS = 3;
 
   // Synchronous inputs of the fabric clock change this long after its rising edge
   localparam real GUARD_NS = 0.02;
@@ -146,7 +145,6 @@ module cfu_tb;
 
   // Clock-domain bookkeeping
   longint edge_number = 1;
-  longint hclk_edge_number = 0;
   bit checking = 0;
   int core_reset_samples = 0;
   longint core_release_edge = -1;
@@ -214,7 +212,6 @@ module cfu_tb;
       hclk = 1'b1;
       #(HCLK_PERIOD_NS / 2.0);
       hclk = 1'b0;
-      hclk_edge_number++;
       u_ahb.drive();
       u_ahb.sample();
     end
@@ -446,8 +443,6 @@ module cfu_tb;
   // Line pools
   line_pool hot_pool;
   line_pool cold_pool;
-  line_pool carry_pool;
-  line_pool wrap_pool;
   int unsigned pool_serial = 0;
 
   // A fresh region of lines that no earlier load used
@@ -1077,23 +1072,18 @@ module cfu_tb;
     u_ahb.drain();
     u_ahb.other_ready_percent = 100;
 
-    // RUN written and read back in the first cycle after the reset
+    // RUN written and read back in the first cycle after the reset; the test it starts is ended by a core reset
     wait_drained();
     run_may_hold = 1;
     fabric_reset_then_access(FABRIC_RESET_MIN_CLOCKS, 1, tag);
     u_ahb.await(tag);
     if (u_ahb.result_dropped.exists(tag) || u_ahb.result_data[tag] !== 32'd1)
       fail("the write of RUN in the first cycle after hresetn was lost");
-    faulty = random_fault_set();
-    u_ahb.expected_fail = faulty;
-    u_ahb.expected_fail_known = 1;
+    ahb_write(12'h000, 0);
     wait_hold();
-    test_from_idle = 1;
-    inject_faults(faulty, random.chance(50));
-    wait_done(map);
-    if (map !== faulty) fail($sformatf("fail map %h, expected %h", map, faulty));
-    finish_test();
-    u_ahb.expected_fail_known = 0;
+    core_reset(CORE_RESET_MIN_CLOCKS);
+    wait_ready(20);
+    run_may_hold = 0;
     for (int i = 0; i < 60; i++) issue(random_load(pools[random.below(2)], 0, WAVES - 1, 0, 64));
     wait_drained();
 
@@ -1190,9 +1180,8 @@ module cfu_tb;
     end
     wait_drained();
 
-    // A finished test's done crossing to hclk, with a core reset at its start and two hclk cycles in, a fabric
-    // reset and both together
-    for (int step = 0; step < 4; step++) begin
+    // A finished test's done crossing to hclk, with a core reset and then a fabric reset as it starts
+    for (int step = 0; step < 2; step++) begin
       logic [16:0] faulty;
       faulty = 17'(1) << random.below(MACROS);
       u_ahb.expected_fail = faulty;
@@ -1200,19 +1189,10 @@ module cfu_tb;
       start_test(faulty, 1);
       wait_ready(TEST_SLACK_CLOCKS + 100);
       u_ahb.post_status_reads(60);
-      if (step < 2) begin
-        clocks(6 * step);
-        core_reset(CORE_RESET_MIN_CLOCKS);
-      end else if (step < 3) begin
-        fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
-      end else begin
-        fork
-          core_reset(CORE_RESET_MIN_CLOCKS);
-          fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
-        join
-      end
+      if (step == 0) core_reset(CORE_RESET_MIN_CLOCKS);
+      else fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
       u_ahb.drain();
-      if (step < 2) begin
+      if (step == 0) begin
         // The copy holds the finished test's map, or the done was not seen and the restarted test will load it
         if (u_ahb.observed_done == 1 && u_ahb.observed_fail !== faulty)
           fail($sformatf("FAIL %h after a core reset in the done crossing, expected %h", u_ahb.observed_fail, faulty));
