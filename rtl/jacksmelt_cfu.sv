@@ -302,6 +302,7 @@ module jacksmelt_cfu
   // Engine's next head and its finished loads
   logic                    head_space;
   logic                    head_space_ahead;
+  logic                    head_streaming;
   logic                    head_load;
   logic [WAVE_W-1:0]       head_wave;
   logic [DEST_W-1:0]       head_dest;
@@ -329,6 +330,7 @@ module jacksmelt_cfu
     .queue_empty              (queue_empty),
     .head_space               (head_space),
     .head_space_ahead         (head_space_ahead),
+    .head_streaming           (head_streaming),
     .head_load                (head_load),
     .head_wave                (head_wave),
     .head_dest                (head_dest),
@@ -354,6 +356,7 @@ module jacksmelt_cfu
     .head_offset         (head_offset),
     .head_space          (head_space),
     .head_space_ahead    (head_space_ahead),
+    .head_streaming      (head_streaming),
     .engine_slot_request (engine_slot_request),
     .engine_slot_line    (engine_slot_line),
     .engine_slot_grant   (engine_slot_grant),
