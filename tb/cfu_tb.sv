@@ -864,7 +864,10 @@ module cfu_tb;
   endtask
 
   // Wait for the end of the test, when the port is released and done rises, then read STATUS back to back until
-  // DONE, which must be readable within four hclk cycles
+  // DONE. It is set at the sixth or seventh hclk edge after done rises, and the first of those edges can come up to
+  // an hclk cycle after done, so a data phase that starts eight hclk cycles after done must read it.
+  localparam real DONE_READABLE_HCLK = 8.0;
+
   task automatic wait_done(output logic [16:0] map);
     logic [31:0] data;
     int waited;
@@ -902,12 +905,12 @@ module cfu_tb;
       real phase_start;
       phase_start = u_ahb.result_time[tag] - HCLK_PERIOD_NS / 2.0;
       if (u_ahb.result_data[tag][0] === 1'b1 && readable < 0.0) readable = phase_start - released;
-      if (u_ahb.result_data[tag][0] !== 1'b1 && phase_start - released >= 4.0 * HCLK_PERIOD_NS)
+      if (u_ahb.result_data[tag][0] !== 1'b1 && phase_start - released >= DONE_READABLE_HCLK * HCLK_PERIOD_NS)
         late = 1;
     end
     if (late)
       fail($sformatf("STATUS.DONE still 0 in a read whose data phase starts %0.1f ns or more after done rose",
-                     4.0 * HCLK_PERIOD_NS));
+                     DONE_READABLE_HCLK * HCLK_PERIOD_NS));
     data = '0;
     while (data[0] !== 1'b1) begin
       ahb_read(12'h004, data);
