@@ -2,7 +2,8 @@
 // One owner per cache slot addresses the macro in its A cycle; in the T cycle the four ways are compared, and the
 // result steers the bank address. A fill takes two slots: its read slot checks for the line, picks a victim, clears the
 // victim's valid bit and keeps the set's tags, and its write slot writes them back with the new tag. The valid bit is
-// set again at the end of the write slot's T cycle, when the banks are written.
+// set again at the end of the write slot's T cycle, when the banks are written. The banks are enabled from the T-cycle
+// owner alone, so only the two way bits of the bank address wait for the compare.
 module tag_array
   import cfu_pkg::*;
 (
@@ -120,25 +121,42 @@ module tag_array
     end
   end
 
+  // The valid-bit read and the bank address each have their own copy of the set, so that neither waits on the other's
+  // load. A way is compared only for a lookup or a fill's read, so a write slot never hits.
+  (* keep *) logic [SET_W-1:0] t_valid_set;
+  (* keep *) logic [SET_W-1:0] t_bank_set;
+  logic                        t_compare;
+
   always_ff @(posedge clk) begin
     t_set <= macro_set;
+    t_valid_set <= macro_set;
+    t_bank_set <= macro_set;
     t_tag <= macro_tag;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_compare <= 1'b0;
+    end else begin
+      t_compare <= pipe_lookup || engine_lookup || fill_read;
+    end
+  end
+
+  logic [WAYS-1:0] valid [SETS];
+  logic [2:0]      plru [SETS];
+  logic [WAYS-1:0] set_valid;
+
+  assign set_valid = valid[t_valid_set];
+
   // Way compare
-  logic [WAYS-1:0]  valid [SETS];
-  logic [2:0]       plru [SETS];
-  logic [WAYS-1:0]  set_valid;
   logic [WAYS-1:0]  hit_vector;
   logic [TAG_W-1:0] read_tag [WAYS];
   logic             hit;
   logic [WAY_W-1:0] hit_way;
 
-  assign set_valid = valid[t_set];
-
   for (genvar way = 0; way < WAYS; way++) begin : g_compare
     assign read_tag[way] = read_data[FIELD_W*way +: TAG_W];
-    assign hit_vector[way] = set_valid[way] && (read_tag[way] == t_tag);
+    assign hit_vector[way] = t_compare && set_valid[way] && (read_tag[way] == t_tag);
   end
 
   assign hit = |hit_vector;
@@ -149,12 +167,17 @@ module tag_array
   assign engine_tag_hit = t_engine && hit;
   assign fill_present = t_fill_read && hit;
 
-  // Bank access
-  assign bank_read_quad = t_pipe && hit;
-  assign bank_read_line = t_engine && hit;
+  // Bank access. A lookup reads its banks whether or not it hits, and the miss's data is never used. The way bits are an
+  // OR of the one-hot hit and the fill's registered victim, which never meet in one cycle.
+  logic [WAY_W-1:0] write_way;
+
+  assign write_way = victim_way & {WAY_W{t_fill_write}};
+
+  assign bank_read_quad = t_pipe;
+  assign bank_read_line = t_engine;
   assign bank_write = t_fill_write;
-  assign bank_set = t_set;
-  assign bank_way = t_fill_write ? victim_way : hit_way;
+  assign bank_set = t_bank_set;
+  assign bank_way = {write_way[1] || hit_vector[3] || hit_vector[2], write_way[0] || hit_vector[3] || hit_vector[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
