@@ -1,6 +1,6 @@
 // Uniform load pipeline: stages P, A, T and D, then the result flops.
-// Stage P reads the predictor, picks the leader lane and forms every lane's set index. Stage A selects the leader's
-// set index and offset, addresses the tag macro and forms the full address. Stage T compares tags and lane offsets, and
+// Stage P reads the predictor and gathers the leader lane's offset. Stage A adds it to the base, addresses the tag
+// macro with the set index and forms the full address. Stage T compares tags and lane offsets, and
 // stage D reads the quad from the banks and decides whether the load is delivered or diverted to the reissue queue.
 // Every stage advances on every clock; the only back-pressure is the registered req_ready.
 module uniform_pipe
@@ -97,10 +97,14 @@ module uniform_pipe
     .gated_clk   (p_clk)
   );
 
+  // Predictor index, also decoded into a one-hot select
+  logic [PRED_ENTRIES-1:0] p_predictor_select;
+
   always_ff @(posedge p_clk) begin
     p_wave <= req_wave;
     p_dest <= req_dest;
     p_pc_hash <= req_pc_hash;
+    p_predictor_select <= PRED_ENTRIES'(1) << req_pc_hash;
     p_base <= req_base;
     p_mask <= req_mask;
     p_offset <= req_offset;
@@ -119,7 +123,7 @@ module uniform_pipe
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .read_index         (p_pc_hash),
+    .read_select        (p_predictor_select),
     .read_uniform       (predicted_uniform),
     .read_leader        (predicted_leader),
     .update_valid       (update_valid),
@@ -129,39 +133,36 @@ module uniform_pipe
     .update_lowest_lane (d_lowest_lane)
   );
 
-  // Per-lane set index from the low 12 address bits
-  logic [SET_W-1:0] p_set_index [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_p_set
-    assign p_set_index[lane] = SET_W'((p_base[11:0] + p_offset[32*lane +: 12]) >> 6);
-  end
-
-  // Leader candidates: the predicted lane and the lowest active lane. Both are gathered here and stage A only picks
-  // one, which keeps the 32-lane gather out of stage A's path to the tag compare.
+  // Leader: the predicted lane if active, else the lowest active lane. The pick is made here, so stage A starts from
+  // one registered offset. The predicted lane's gather is masked by its active bit, so the late predictor read meets
+  // the mask before the gather and the pick is a final OR.
+  logic [LANES-1:0]    predicted_onehot;
   logic [LANES-1:0]    lowest_onehot;
   logic                predicted_active;
   logic                p_any_active;
   logic [OFFSET_W-1:0] predicted_offset;
-  logic [SET_W-1:0]    predicted_set;
   logic [OFFSET_W-1:0] lowest_offset;
-  logic [SET_W-1:0]    lowest_set;
+  logic [OFFSET_W-1:0] leader_offset;
 
-  assign predicted_active = p_mask[predicted_leader];
+  assign predicted_onehot = (LANES'(1) << predicted_leader) & p_mask;
+  assign predicted_active = |predicted_onehot;
   assign p_any_active = |p_mask;
-  assign predicted_offset = p_offset[32*predicted_leader +: 32];
-  assign predicted_set = p_set_index[predicted_leader];
   assign lowest_onehot = p_mask & (~p_mask + LANES'(1));
 
   always_comb begin
+    predicted_offset = '0;
     lowest_offset = '0;
-    lowest_set = '0;
     for (int lane = 0; lane < LANES; lane++) begin
+      if (predicted_onehot[lane]) begin
+        predicted_offset = predicted_offset | p_offset[32*lane +: 32];
+      end
       if (lowest_onehot[lane]) begin
         lowest_offset = lowest_offset | p_offset[32*lane +: 32];
-        lowest_set = lowest_set | p_set_index[lane];
       end
     end
   end
+
+  assign leader_offset = predicted_offset | (lowest_offset & {OFFSET_W{!predicted_active}});
 
   // ---------------------------------------------------------------- stage A
 
@@ -172,11 +173,7 @@ module uniform_pipe
   logic [ADDR_W-1:0]    a_base;
   logic [LANES-1:0]     a_mask;
   logic [LANES*32-1:0]  a_offset;
-  logic                 a_use_predicted;
-  logic [OFFSET_W-1:0]  a_predicted_offset;
-  logic [SET_W-1:0]     a_predicted_set;
-  logic [OFFSET_W-1:0]  a_lowest_offset;
-  logic [SET_W-1:0]     a_lowest_set;
+  logic [OFFSET_W-1:0]  a_leader_offset;
   logic                 a_predicted_uniform;
 
   clock_gate u_a_gate (
@@ -193,28 +190,17 @@ module uniform_pipe
     a_base <= p_base;
     a_mask <= p_mask;
     a_offset <= p_offset;
-    a_use_predicted <= predicted_active;
-    a_predicted_offset <= predicted_offset;
-    a_predicted_set <= predicted_set;
-    a_lowest_offset <= lowest_offset;
-    a_lowest_set <= lowest_set;
+    a_leader_offset <= leader_offset;
     a_predicted_uniform <= predicted_uniform;
   end
-
-  // Leader select: the predicted lane if active, else the lowest active lane
-  logic [SET_W-1:0]    leader_set;
-  logic [OFFSET_W-1:0] leader_offset;
-
-  assign leader_set = a_use_predicted ? a_predicted_set : a_lowest_set;
-  assign leader_offset = a_use_predicted ? a_predicted_offset : a_lowest_offset;
 
   // Dword address; the low two bits only carry into it
   logic [ADDR_W-1:2] a_address;
 
-  assign a_address = (ADDR_W-2)'((a_base + ADDR_W'(leader_offset)) >> 2);
+  assign a_address = (ADDR_W-2)'((a_base + ADDR_W'(a_leader_offset)) >> 2);
 
   assign slot_owned = a_owned;
-  assign lookup_set = leader_set;
+  assign lookup_set = a_address[11:6];
   assign lookup_tag = a_address[ADDR_W-1:12];
 
   // ---------------------------------------------------------------- stage T
@@ -290,7 +276,7 @@ module uniform_pipe
     .clk           (clk),
     .scan_en       (scan_en),
     .stage_a_valid (a_valid),
-    .leader_offset (leader_offset),
+    .leader_offset (a_leader_offset),
     .lane_offset   (t_offset),
     .lane_mask     (d_mask),
     .uniform       (verdict_uniform)

@@ -1,36 +1,45 @@
 // Uniform-load predictor: 256 entries of a two-bit counter and a leader lane.
-// The table is read in stage P by the request's PC hash and written in stage D for every load. Each entry has its own
-// clock gate, so only the entry being updated is clocked. A read of the entry that is written in the same clock returns
-// the old value, because the write lands at the closing edge.
+// The table is read in stage P by the request's PC hash and written in stage D for every load. The index comes decoded
+// into a registered one-hot select, so the read is one AND-OR level with no select fan-out to buffer. Each entry has
+// its own clock gate, so only the entry being updated is clocked. A read of the entry that is written in the same clock
+// returns the old value, because the write lands at the closing edge.
 module uniform_predictor
   import cfu_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Read in stage P
-  input  logic [PC_HASH_W-1:0]  read_index,
-  output logic                  read_uniform,
-  output logic [LANE_W-1:0]     read_leader,
+  input  logic [PRED_ENTRIES-1:0] read_select,
+  output logic                    read_uniform,
+  output logic [LANE_W-1:0]       read_leader,
 
   // Update in stage D
-  input  logic                  update_valid,
-  input  logic [PC_HASH_W-1:0]  update_index,
-  input  logic                  update_uniform,
-  input  logic                  update_mask_empty,
-  input  logic [LANE_W-1:0]     update_lowest_lane
+  input  logic                    update_valid,
+  input  logic [PC_HASH_W-1:0]    update_index,
+  input  logic                    update_uniform,
+  input  logic                    update_mask_empty,
+  input  logic [LANE_W-1:0]       update_lowest_lane
 );
 
   logic [1:0]        counter [PRED_ENTRIES];
   logic [LANE_W-1:0] leader [PRED_ENTRIES];
 
-  // Read port
-  logic [1:0] read_counter;
+  // Read port; only the counter's high bit is needed, since a counter of 2 or 3 predicts uniform
+  logic [LANE_W:0] read_entry;
 
-  assign read_counter = counter[read_index];
-  assign read_uniform = read_counter >= 2'd2;
-  assign read_leader = leader[read_index];
+  always_comb begin
+    read_entry = '0;
+    for (int entry = 0; entry < PRED_ENTRIES; entry++) begin
+      if (read_select[entry]) begin
+        read_entry = read_entry | {counter[entry][1], leader[entry]};
+      end
+    end
+  end
+
+  assign read_uniform = read_entry[LANE_W];
+  assign read_leader = read_entry[LANE_W-1:0];
 
   // Saturating counter step
   logic [1:0] current_counter;
