@@ -1,10 +1,9 @@
 // Divergent engine: serves the loads of the reissue queue one distinct line at a time.
-// The next head is registered, every lane's address is formed and registered, and the load enters the walk block,
-// which sends one line per clock through a send register into a cache slot. Hits come back two clocks later and the
-// crossbar writes their lanes into the collection register, which drives vres_data; a missing line is fetched through
-// the miss unit and its lanes are written at the hand-over. Up to four loads are in flight, so the walk of the next load
-// starts in the clock after the last line of the one before, and lines of a younger load are sent again when an older
-// line misses, so that the collection register is always written for the oldest load.
+// Each load's lane addresses are formed and registered, and the walk block sends one line per clock through the send
+// register into a free cache slot. Hits come back two clocks later through the crossbar into the collection register,
+// which drives vres_data, and a missing line is fetched through the miss unit and written at the hand-over. Up to four
+// loads are in flight, so the next walk starts right after the last line of the one before; when a line misses, the
+// younger lines behind it are sent again, so the collection register only ever takes the oldest load.
 module divergent_engine
   import cfu_pkg::*;
 #(
@@ -148,7 +147,12 @@ module divergent_engine
 
   // ---------------------------------------------------------------- load contexts
 
-  // A context holds what the result needs; contexts are taken in walk order and freed in the same order
+  // A context holds what the result needs; contexts are taken in walk order and freed in the same order. The free
+  // tail entry is written whenever a load waits, without waiting for the late walk decision, because nothing reads it
+  // until the walk block takes that load.
+  logic context_write;
+  logic context_room;
+
   logic [WAVE_W-1:0]        context_wave [ENGINE_CONTEXTS];
   logic [DEST_W-1:0]        context_dest [ENGINE_CONTEXTS];
   logic [LANES-1:0]         context_mask [ENGINE_CONTEXTS];
@@ -167,7 +171,7 @@ module divergent_engine
 
     clock_gate u_context_gate (
       .clk         (clk),
-      .enable      (walk_take && (tail_context == CONTEXT_W'(index))),
+      .enable      (context_write && (tail_context == CONTEXT_W'(index))),
       .test_enable (scan_en),
       .gated_clk   (context_clk)
     );
@@ -321,13 +325,13 @@ module divergent_engine
 
   // ---------------------------------------------------------------- issue
 
-  logic                             retry_any;
-  logic                             retry_pick;
-  logic                             retry_ready;
-  logic                             walk_allowed;
-  logic                             send_consumed;
-  logic                             send_space;
-  logic                             issue_retry;
+  logic retry_any;
+  logic retry_pick;
+  logic retry_ready;
+  logic walk_allowed;
+  logic send_consumed;
+  logic send_space;
+  logic issue_retry;
 
   assign retry_any = |retry_valid;
 
@@ -343,7 +347,9 @@ module divergent_engine
 
   assign send_consumed = send_valid && (send_empty || (engine_slot_request && engine_slot_grant));
   assign send_space = !send_valid || send_consumed || kill_send;
-  assign issue_retry = retry_ready && send_space;
+
+  // The slot grant comes late, so a retry waits for an empty send register instead of a consumed one
+  assign issue_retry = retry_ready && !send_valid;
   assign walk_step = walk_allowed && send_space && offer_valid;
 
   // The walk block takes the next load as soon as it can no longer need the current one's lines
@@ -352,12 +358,17 @@ module divergent_engine
   logic head_complete;
 
   assign walk_free = !walk_valid || (walk_finishing && !retry_any && miss_idle && !miss_event);
-  assign context_free = (context_count != (CONTEXT_W + 1)'(ENGINE_CONTEXTS)) || head_complete;
+  assign context_room = context_count != (CONTEXT_W + 1)'(ENGINE_CONTEXTS);
+  assign context_free = context_room || head_complete;
+  assign context_write = (address_valid || next_valid) && context_free;
   assign walk_take = (address_valid || next_valid) && walk_free && context_free;
-  assign next_take = next_valid && (!address_valid || walk_take);
-  assign address_load = next_valid && (address_valid ? walk_take : !walk_take);
 
-  assign head_space = !next_valid || next_take;
+  // The next head moves on only into an empty address stage, decided from flops; when the walk block takes it
+  // straight from the adders in the same clock, the address stage copy is simply not marked valid
+  assign next_take = next_valid && !address_valid;
+  assign address_load = next_take;
+
+  assign head_space = !next_valid || !address_valid;
   assign head_space_ahead = !next_valid || !address_valid;
 
   // No miss or retry holds the walk back, so the head registers will drain within a few clocks
@@ -404,14 +415,13 @@ module divergent_engine
 
   // ---------------------------------------------------------------- tag and data cycles
 
+  // Only t_valid depends on the grant; the fields follow the send register in every clock
   always_ff @(posedge clk) begin
-    if (send_consumed) begin
-      t_empty <= send_empty;
-      t_context <= send_context;
-      t_group <= send_group;
-      t_line <= send_line;
-      t_mask <= send_mask;
-    end
+    t_empty <= send_empty;
+    t_context <= send_context;
+    t_group <= send_group;
+    t_line <= send_line;
+    t_mask <= send_mask;
   end
 
   // The tag hit comes late in the tag cycle and goes straight into a flop
@@ -560,24 +570,20 @@ module divergent_engine
 
   // ---------------------------------------------------------------- collection
 
-  logic [LANES-1:0]                 head_mask_now;
-  logic [LANES*DWORD_W-1:0]         head_dword;
+  logic [LANES*DWORD_W-1:0]         oldest_dword;
   logic [LANE_GROUP_W-1:0]          write_group;
   logic [LANES_PER_CLOCK*DWORD_W-1:0] write_dword;
   logic [LINE_W-1:0]                write_source;
   logic [LANES_PER_CLOCK*32-1:0]    write_data;
   logic [LANES-1:0]                 write_lanes;
-  logic [LANES-1:0]                 written;
   logic                             fresh;
   logic                             head_empty_done;
 
-  assign head_mask_now = context_mask[head_context];
-  assign head_dword = context_dword[head_context];
 
   // Writes come from a hit in the data cycle or from the hand-over, always for the oldest load
   assign write_group = handover_take ? miss_group : d_group;
   assign write_source = handover_take ? handover_line : bank_line;
-  assign write_dword = head_dword[LANES_PER_CLOCK*DWORD_W*int'(write_group) +: LANES_PER_CLOCK*DWORD_W];
+  assign write_dword = oldest_dword[LANES_PER_CLOCK*DWORD_W*int'(write_group) +: LANES_PER_CLOCK*DWORD_W];
   assign write_lanes = (hit_write ? spread(d_mask, d_group) : '0) | (handover_take ? spread(miss_mask, miss_group) : '0);
 
   line_crossbar #(
@@ -588,10 +594,53 @@ module divergent_engine
     .lane_data   (write_data)
   );
 
-  // An empty load completes when its marker reaches the data cycle, which keeps results in walk order
+  // The oldest load's lanes still to be written, its wave and its dword selects are kept in flops, loaded when it
+  // becomes the oldest, so that the completion test is a plain 32-lane check and the crossbar selects come straight
+  // from flops. An empty load completes when its marker reaches the data cycle, which keeps results in walk order.
+  logic [LANES-1:0]  oldest_left;
+  logic              oldest_empty;
+  logic [WAVE_W-1:0] oldest_wave;
+  logic              oldest_from_load;
+  logic              oldest_from_ring;
+  logic [LANES-1:0]  oldest_left_next;
+
   assign head_empty_done = d_valid && d_empty && (d_context == head_context);
   assign head_complete = (context_count != '0)
-                         && ((head_mask_now == '0) ? head_empty_done : ((written | write_lanes) == head_mask_now));
+                         && (oldest_empty ? head_empty_done : !(|(oldest_left & ~write_lanes)));
+
+  // A new oldest load comes from the ring, or straight from the load that the walk block takes into an empty ring
+  assign oldest_from_ring = head_complete && (context_count > (CONTEXT_W + 1)'(1));
+  assign oldest_from_load = walk_take && ((context_count == '0)
+                                        || (head_complete && (context_count == (CONTEXT_W + 1)'(1))));
+
+  always_comb begin
+    oldest_left_next = oldest_left & ~write_lanes;
+    if (oldest_from_ring) begin
+      oldest_left_next = context_mask[head_context + CONTEXT_W'(1)];
+    end else if (oldest_from_load) begin
+      oldest_left_next = load_mask;
+    end
+  end
+
+  // With no live load left the registers are free, so they take any waiting load without the late walk decision
+  logic oldest_clk;
+  logic oldest_write;
+
+  assign oldest_write = oldest_from_ring
+                        || ((address_valid || next_valid)
+                            && ((context_count == '0) || (head_complete && (context_count == (CONTEXT_W + 1)'(1)))));
+
+  clock_gate u_oldest_gate (
+    .clk         (clk),
+    .enable      (oldest_write),
+    .test_enable (scan_en),
+    .gated_clk   (oldest_clk)
+  );
+
+  always_ff @(posedge oldest_clk) begin
+    oldest_wave <= oldest_from_ring ? context_wave[head_context + CONTEXT_W'(1)] : load_wave;
+    oldest_dword <= oldest_from_ring ? context_dword[head_context + CONTEXT_W'(1)] : load_dword;
+  end
 
   // The collection register is the result register. Once a result has been shown, the next write also clears
   // every lane it does not write, so inactive lanes of the next result read zero.
@@ -622,12 +671,12 @@ module divergent_engine
     if (head_complete) begin
       vres_wave <= context_wave[head_context];
       vres_dest <= context_dest[head_context];
-      vres_lanes <= head_mask_now;
+      vres_lanes <= context_mask[head_context];
     end
   end
 
   assign vres_done_valid = head_complete;
-  assign vres_done_wave = context_wave[head_context];
+  assign vres_done_wave = oldest_wave;
 
   // ---------------------------------------------------------------- control
 
@@ -640,12 +689,13 @@ module divergent_engine
       head_context <= '0;
       tail_context <= '0;
       context_count <= '0;
-      written <= '0;
+      oldest_left <= '0;
+      oldest_empty <= 1'b0;
       fresh <= 1'b1;
       vres_valid <= 1'b0;
     end else begin
       next_valid <= head_load || (next_valid && !next_take);
-      address_valid <= address_load || (address_valid && !walk_take);
+      address_valid <= (address_valid || next_valid) && !walk_take;
       walk_valid <= walk_take || (walk_valid && !(head_complete && (head_context == walk_context)));
       if (walk_take) begin
         walk_context <= tail_context;
@@ -655,7 +705,10 @@ module divergent_engine
         head_context <= head_context + CONTEXT_W'(1);
       end
       context_count <= context_count + (CONTEXT_W + 1)'(walk_take) - (CONTEXT_W + 1)'(head_complete);
-      written <= head_complete ? '0 : (written | write_lanes);
+      oldest_left <= oldest_left_next;
+      if (oldest_from_ring || oldest_from_load) begin
+        oldest_empty <= !(|oldest_left_next);
+      end
       fresh <= head_complete || (fresh && !(|write_lanes));
       vres_valid <= head_complete;
     end
@@ -671,11 +724,12 @@ module divergent_engine
   writes_for_oldest_load : assert property (@(posedge clk) disable iff (!rst_n)
     (d_valid && !d_empty) |-> (d_context == head_context) && (context_count != '0));
 
-  lane_written_once : assert property (@(posedge clk) disable iff (!rst_n)
-    (written & write_lanes) == '0);
+  active_lane_written_once : assert property (@(posedge clk) disable iff (!rst_n)
+    (write_lanes & ~oldest_left) == '0);
 
-  lanes_written_are_active : assert property (@(posedge clk) disable iff (!rst_n)
-    (write_lanes & ~head_mask_now) == '0);
+  oldest_registers_match_ring : assert property (@(posedge clk) disable iff (!rst_n)
+    (context_count != '0) |-> (oldest_wave == context_wave[head_context])
+                              && (oldest_dword == context_dword[head_context]));
 
   line_with_tag_result : assert property (@(posedge clk) disable iff (!rst_n)
     (t_valid && !t_empty) |-> engine_tag_valid);

@@ -53,6 +53,7 @@ module reissue_queue
   localparam int ENTRY_RAM_W = 28;
   localparam int ENTRY_BITS = ENTRY_RAMS * ENTRY_RAM_W;
   localparam int PENDING_W = 7;
+  localparam int NEAR_FULL_FREE = 8;
 
 
   // ---------------------------------------------------------------- pointers and port use
@@ -82,11 +83,19 @@ module reissue_queue
                      && (head_space_ahead || head_streaming);
   assign read_issue = want_read && !stage_d_valid;
 
+  // Near full, the credit rule lets loads in as bursts, so reads are claimed before a burst reaches stage D
+  logic nearly_full;
+
+  assign nearly_full = queue_free < (QUEUE_PTR_W + 1)'(NEAR_FULL_FREE);
+
   // A claim empties stage D five clocks later. While the engine streams, it is made before the head registers have
   // room, and already for a load now diverted past full head registers, so that the next head arrives in time.
   // Claims come at most every other clock.
-  assign queue_read_claim = stage_d_valid && !claim_last
-                            && (want_read || (divert_valid && !head_space_ahead && head_streaming));
+  logic divert_past_head;
+
+  assign divert_past_head = divert_valid && !head_space_ahead && head_streaming;
+  assign queue_read_claim = !claim_last
+                            && ((stage_d_valid && (want_read || divert_past_head)) || (want_read && nearly_full));
 
   // An entry read at the last edge is on the macro outputs now, so nothing may pass it
   assign bypass = divert_valid && (count == '0) && !read_pending && head_space;

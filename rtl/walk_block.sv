@@ -53,22 +53,39 @@ module walk_block
     return found;
   endfunction
 
-  // Compact lines and the common upper address bits, loaded with each new load
-  logic                      line_clk;
+  // Compact lines and the common upper address bits, loaded with each new load. The load decision comes late out of
+  // the walk loop, so every lane has its own clock gate, placed near its flops, which leaves the enable more time.
   logic [COMPACT_LINE_W-1:0] lane_line [LANES];
   logic [HIGH_W-1:0]         base_high;
 
-  clock_gate u_line_gate (
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_line
+    logic                      line_clk;
+    logic [COMPACT_LINE_W-1:0] line_bits;
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_bits <= load_line[COMPACT_LINE_W*lane +: COMPACT_LINE_W];
+    end
+
+    assign lane_line[lane] = line_bits;
+  end
+
+  logic base_clk;
+
+  clock_gate u_base_gate (
     .clk         (clk),
     .enable      (load),
     .test_enable (scan_en),
-    .gated_clk   (line_clk)
+    .gated_clk   (base_clk)
   );
 
-  always_ff @(posedge line_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_line[lane] <= load_line[COMPACT_LINE_W*lane +: COMPACT_LINE_W];
-    end
+  always_ff @(posedge base_clk) begin
     base_high <= load_base_high;
   end
 
@@ -136,7 +153,14 @@ module walk_block
 
   assign walked = step ? spread(match, group) : '0;
   assign left = not_walked & ~walked;
-  assign finishing = !(|left) && !(|parked) && (!empty_pending || step);
+
+  // Both outcomes are formed before the step is known, since the step waits for the slot grant
+  logic done_without_step;
+  logic done_with_step;
+
+  assign done_without_step = !(|not_walked) && !empty_pending;
+  assign done_with_step = !(|(not_walked & ~spread(match, group)));
+  assign finishing = !(|parked) && (done_without_step || (step && done_with_step));
 
   always_comb begin
     if (load) begin
