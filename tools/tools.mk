@@ -58,7 +58,7 @@ SYNTH_DONT_USE = *xp*_ASAP7* *x1p*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* $(VT_
 SYNTH_SETTINGS := $(shell $(GATESYN) --version 2>/dev/null) $(LIB_SS) $(LEF_FILES) $(SYNTH_DONT_USE)
 
 .PHONY: synth
-synth: $(SYNTH_NETLIST)
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	$(call content_stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl scripts/cell_counts.tcl,$(SYNTH_SETTINGS))
@@ -70,8 +70,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	  $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	echo "source $(abspath $(FLOW_SDC))" > $(SYNTH_SDC)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
-	tclsh scripts/cell_counts.tcl $@ > $(SYNTH_DIR)/cells.txt
-	cat $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) scripts/cell_counts.tcl
+	tclsh scripts/cell_counts.tcl $< > $@.new && mv $@.new $@
+	cat $@
 
 # Equivalence with the RTL, in functional mode: scan_en held at 0 and scan_out, which the RTL ties low and the
 # layout stitches, taken off both designs. The synthesized netlist is proved with the stages that synthesis wrote;
