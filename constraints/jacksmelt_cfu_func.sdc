@@ -6,7 +6,7 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 # only an inverted output, which reads 1.
 set_case_analysis 1 [get_pins {u_mbist.test_select$*/QN}]
 
-# Scan idle
+# No shift in this mode: scan_en is held low by the tester, so every flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
 set scan_shift 0
