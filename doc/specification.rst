@@ -83,18 +83,18 @@ Edge 0 is the ``clk`` edge at which a load is accepted. Every stage advances on 
      - Work
    * - P
      - 0 and 1
-     - Request in the input flops. Predictor read by ``req_pc_hash``. Each lane's set index from ``base[11:0]`` plus
-       its offset (DR-12). Both leader candidates gathered: the offset and set index of the predicted lane, with
-       whether that lane is active, and those of the lowest active lane.
+     - Request in the input flops, with ``req_pc_hash`` also decoded into a one-hot select of 256 flops as it is
+       registered. Predictor read through that select. Leader pick: the predicted lane if active, else the lowest
+       active lane. 32:1 gather of the leader's offset into the leader offset register.
    * - A
      - 1 and 2
-     - Leader picked from the two candidates (the predicted lane if active, else the lowest active lane). Tag macro
-       address from its set index. Full 48-bit address. The leader offset is registered in four copies, each feeding
-       eight lane comparators.
+     - 48-bit address from the base and the leader offset. Tag macro address from bits 11:6 of that sum. The leader
+       offset is registered again in four copies, each feeding eight lane comparators.
    * - T
      - 2 and 3
-     - Tag read, four-way compare, miss-slot match. Bank address ``{set, way}`` to the two banks of the quad. Each
-       lane's 32-bit offset compare against the leader copy, registered.
+     - Tag read, four-way compare, miss-slot match. The two banks of the quad are enabled from the registered slot
+       owner and addressed with ``{set, way}``, the way bits from the one-hot hit. Each lane's 32-bit offset compare
+       against the leader copy, registered.
    * - D
      - 3 and 4
      - Bank read and quad select into the result flops. Verdict from the 32 lane matches. Decision, divert into the
@@ -105,8 +105,12 @@ Edge 0 is the ``clk`` edge at which a load is accepted. Every stage advances on 
 
 A uniform hit returns after 5 clocks, against the limit of 7, and its verdict after 5, against the limit of 5. The
 verdict therefore has no spare clock, and paths on it are fixed in logic rather than by moving work into another stage.
-The 32-lane gathers of the leader candidates sit in stage P too, so stage A has only a 2:1 pick in front of the tag
-macro and the address adder (DR-12). The cycle behaviour is the same as with the leader chosen in stage A.
+The leader pick and the gather of its offset sit in stage P, so stage A starts from one registered offset (DR-12).
+The predictor read is one AND-OR level over the registered select, with no index decode in the cycle. The predicted
+lane's one-hot is masked by the active lanes before the gather, and the lowest active lane's offset is gathered beside
+it, so the late predictor read ends in a final OR. In stage A the set index is bits 11:6 of the full sum, which depend
+only on its low 12 bits, so the tag macro address waits for a 12-bit carry and not for the whole add. No per-lane set
+index is formed, and the cycle behaviour at the ports is the same as with the leader chosen in stage A.
 
 In stage D a load is delivered only if it was predicted uniform, every active offset equals the leader's, the tag hit,
 and its wave has no load in the reissue queue or the divergent engine. Otherwise it is diverted: it is written into the
@@ -138,6 +142,13 @@ The tag macro and the data banks are single-ported and have four users: the unif
 fill writer and, in memory test, the sequencer. A slot is one tag access, sampled at the end of the slot's stage A
 cycle, and one bank access one edge later, so consecutive slots never collide. We name a slot by its A cycle *s*: the
 tag address is driven in cycle *s*, tag data and the bank address in cycle *s*\ +1, and bank data in cycle *s*\ +2.
+
+The path from the tag read to the bank address is the tightest of stage T, so the banks do not wait for the hit. They
+are enabled from the registered slot owner alone: a lookup of the uniform pipeline reads the two banks of its quad, and
+an engine lookup all eight, whether it hits or not. Only the two way bits of the bank address come from the compare.
+They are an OR of the one-hot hit and the fill's registered victim, which never meet in one cycle, so a lookup that
+misses reads way 0. The scalar result flops take that quad with ``sres_valid`` low, and the engine ignores it. The bank
+address and the valid-bit read each have their own copy of the set flops, so neither waits for the other's load.
 
 A slot whose stage A holds no load, or a load predicted divergent, is free, and the engine or a fill takes it. This is
 known from flops at the start of the cycle, so the grant is an early signal. Otherwise the uniform pipeline owns the
@@ -184,6 +195,13 @@ tail has priority over a read of the head. The engine reads the head in a cycle 
 such a cycle through the load port: the claim drops ``req_ready`` for one cycle, so stage D is empty five clocks later.
 Claims come at most every other clock.
 
+Head reads are issued from flops only, because the macros stand at the ends of the block. An entry that arrives is taken
+if it is still the head and the next-head register has room, and is dropped otherwise. While the head registers have
+room, the next entry is read right behind the one on its way. While they are full but the engine streams, with no miss
+or retry holding its walk back, the head is read again in every free cycle and read cycles are claimed ahead, so the
+next head lands as soon as the engine takes a load. With fewer than eight free entries a read is claimed as soon as one
+is wanted, without waiting for a load in stage D, because the credit rule then lets loads in as bursts.
+
 The engine takes the next head, adds the base to each lane offset, and registers each lane's line address and dword
 index. Since the base is common, lanes can differ only in sum bits 31:6 and the carry out of bit 31. The walk block, a
 compact block of about 35 um square, compares only those 27 bits. For each group of ``VLANES`` lanes it repeats, one
@@ -203,13 +221,17 @@ addresses formed while the current one walks, so a steady stream of divergent hi
 
 As built, a line leaves the walk block through a send register into its cache slot. The tag result comes back late in
 the slot's T cycle and is registered before the engine acts on it, and a hit's bank line reaches the crossbar in the
-next cycle. Up to four loads are in flight in the engine, each with a context that holds its wave, destination, mask
-and dword indices, so the walk of the next load starts in the clock after the last line of the one before and does not
-wait for that load's data. Only the oldest load writes the collection register, so results leave in walk order. When an
-older load's line misses, lines of younger loads already in the send register or the T cycle are dropped and sent
-again, from the walk block when it still holds that load and otherwise from two retry entries. The engine fetches or
-waits on one missing line at a time. Its hand-over shares the crossbar with the bank line, so it waits for a clock
-without a hit, and a ready hand-over stops new slot requests so that such a clock comes within two clocks.
+next cycle. Up to four loads are in flight in the engine, each with a context that holds its wave, destination, mask and
+dword indices, so the walk of the next load starts in the clock after the last line of the one before and does not wait
+for that load's data. Only the oldest load writes the collection register, so results leave in walk order. When an older
+load's line misses, lines of younger loads already in the send register or the T cycle are dropped and sent again, from
+the walk block when it still holds that load and otherwise from two retry entries. The engine fetches or waits on one
+missing line at a time. Its hand-over shares the crossbar with the bank line, so it waits for a clock without a hit, and
+a ready hand-over stops new slot requests so that such a clock comes within two clocks. When the address registers are
+empty, the walk block takes a new load straight from the lane adders, a clock earlier. A load's context is written as
+soon as the load waits, ahead of the late walk decision. The oldest load's lanes still to be written, its wave and its
+dword selects are copied into flops of their own when it becomes the oldest, so the completion test is a plain 32-lane
+check and the crossbar selects come straight from flops.
 
 For example, a load whose 32 active lanes read four different lines, all cached, takes four clocks of walk. Lanes 0 to 7
 on line X go first, lanes 8 to 15 on line Y next, and so on; the vector result follows the last line's crossbar write.
@@ -315,9 +337,9 @@ rather than as a liveness property (the one-way set needs all nine).
 
 The models leave out the memory test, the resets and the register port, the address arithmetic (lanes name lines, not
 addresses) and lane groups. The pipeline model's engine holds one load at a time, so the RTL's four loads in flight, its
-retry entries and the resending of a younger load's lines behind a miss are covered by the testbench only. It also uses
-the exact credit count and a simpler queue read claim than the RTL, whose stricter credit rule is safe whenever the
-exact one is.
+retry entries, the resending of a younger load's lines behind a miss and the queue's read-ahead and repeated head reads
+are covered by the testbench only. It also uses the exact credit count and a simpler queue read and read claim than the
+RTL, whose stricter credit rule is safe whenever the exact one is.
 
 Clocks, resets and test
 -----------------------
@@ -398,20 +420,20 @@ fits as follows.
      - Kind
      - Budget
    * - P
-     - predictor 256:1 read, 32:1 select of the predicted lane's offset and set index (the set-index adds and the
-       lowest-lane gather run beside it)
+     - predictor read through the one-hot select, predicted lane masked by the active lanes, 32:1 gather of its
+       offset, final OR with the lowest active lane's offset, leader offset register
      - flop to flop
      - 543 ps
    * - A
-     - 2:1 leader pick, test multiplexer, tag macro address
+     - low 12 bits of the address add, test multiplexer, tag macro address
      - flop to macro
      - 533 ps
    * - A
-     - 2:1 leader pick, 48-bit address add, tag flops of stage T
+     - 48-bit address add, address and tag flops of stage T
      - flop to flop
      - 543 ps
    * - T
-     - tag read, four 36-bit compares, hit way, bank address ``{set, way}``
+     - tag read, four 36-bit compares, one-hot hit ORed into the two way bits of the bank address
      - macro to macro
      - 385 ps
    * - T
