@@ -298,6 +298,11 @@ For a delivered load with address *a*, ``sres_data[32*k+31:32*k]`` holds dword `
 from 0 to 3. ``sres_word`` is ``a[3:2]``, ``sres_lanes`` is the load's ``req_mask``, and ``sres_wave`` and ``sres_dest``
 are the load's. The compute unit writes dword ``sres_word`` of the block to every lane in ``sres_lanes``.
 
+These fields are defined only in a cycle in which ``sres_valid`` is high. In any other cycle they may change and carry
+no meaning. After a load that missed, for example, ``sres_data`` shows a read of way 0 of the load's set while
+``sres_valid`` stays low. The same holds for ``vres_*`` with ``vres_valid``, and for ``squash_wave`` and
+``squash_dest`` with ``squash_valid``.
+
 Vector result
 ~~~~~~~~~~~~~
 
