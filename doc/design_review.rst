@@ -4,7 +4,8 @@ Jacksmelt-CFU design review
 Before any design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked
 concrete cases through it, recomputed its budgets and reported only faults they could show, each with a failing case.
 The plan was then fixed, and the specification carries every fix. DR-14 was found later, when the specification's
-reset rules were worked through the memory test's crossing.
+reset rules were worked through the memory test's crossing. DR-12's fix was changed in the RTL to the one given below,
+with the same cycle behaviour at the ports.
 
 Each finding is covered by a testbench run (``+test=NAME``) or by a layout run recorded in runs/. Every bench run also
 carries the RTL assertions on one user of the tag macro and banks per clock, no reissue-queue overflow, at most one miss
@@ -91,8 +92,11 @@ runs that one alone. The other runs are started by name, for example ``make benc
      - Placed timing of the walk loop at SS (runs/)
    * - DR-12
      - minor
-     - Stage A came to about 838 ps in LVT with wire.
-     - Each lane's set index is formed in stage P, so stage A selects 6 bits.
+     - Stage A (leader decode, select across lanes, 12-bit add, test multiplexer, tag setup) came to about 838 ps in
+       LVT with wire.
+     - Stage P reads the predictor through a registered one-hot select of ``req_pc_hash``, picks the leader and
+       gathers its offset into one register. Stage A does the 48-bit add and takes the set index from bits 11:6 of
+       the sum, so no per-lane set adders are needed.
      - Placed timing of stage A at SS (runs/)
    * - DR-13
      - minor
