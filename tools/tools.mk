@@ -112,9 +112,10 @@ MACRO_MODELS := tb/models/sram_fault_pkg.sv $(foreach macro,$(MACROS),tb/models/
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) scripts/scan_shift_bench.tcl
 	mkdir -p $(SCAN_DIR)
 	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS) > $(SCAN_DIR)/cells_$$vt.v; done
+	for vt in L SL; do echo "module TAPCELL_ASAP7_75t_$$vt(); endmodule"; done > $(SCAN_DIR)/cells_tap.v
 	tclsh scripts/scan_shift_bench.tcl $(SCAN_CHAIN_LIST) $(SCAN_DIR)/scan_shift_tb.sv
 	printf '%s\n' $(SCAN_DIR)/scan_shift_tb.sv $(SCAN_NETLIST) $(MACRO_MODELS) > $(SCAN_DIR)/files.f
-	printf -- '-v\n%s\n' $(KIT_MODELS) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v >> $(SCAN_DIR)/files.f
+	printf -- '-v\n%s\n' $(KIT_MODELS) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v $(SCAN_DIR)/cells_tap.v >> $(SCAN_DIR)/files.f
 	$(SIMULATOR) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb --seed 1 --timescale 1ns/1ps -nospecify \
 	  > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; tail -n 3 $(SCAN_DIR)/scan_shift.log; \
 	  test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log
