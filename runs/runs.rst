@@ -34,7 +34,7 @@ this file give the paths and the cause of each change.
      - +2.7
      - 0
      - not routed
-     - 74% of the free core by the placer's count
+     - 25,481 um2 with the macros (placer report)
    * - place-2
      - ``e54b002``
      - placement
