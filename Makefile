@@ -15,3 +15,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+
+# SLVT share of the placed standard cells, held to the specification's 35%
+.PHONY: check-slvt
+check-slvt: $(BUILD)/place/$(TOP).def
+	tclsh scripts/check_slvt.tcl $<
