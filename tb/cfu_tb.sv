@@ -488,6 +488,39 @@ module cfu_tb;
     end
   endtask
 
+  // Each entry is stepped down to 0, up to 3 and down again, so that every counter state and both saturations are
+  // seen by the loads that follow. Loads of one entry are 256 clocks apart, so every update is visible to the next.
+  task automatic predictor_sweep(line_pool pool);
+    bit uniform_step [$] = '{0, 0, 0, 0, 1, 1, 1, 1, 0, 0, 0, 0};
+    int indices [$];
+    foreach (uniform_step[step]) begin
+      for (int pc = 0; pc < PRED_ENTRIES; pc++) begin
+        if (uniform_step[step]) begin
+          issue(factory.uniform(pc % WAVES, pc, pool, random.below(pool.lines), factory.pick_mask()));
+        end else begin
+          factory.pick_indices(pool, 2, indices);
+          issue(factory.divergent(pc % WAVES, pc, pool, indices, '1));
+        end
+      end
+    end
+    wait_drained();
+  endtask
+
+  // Lines of a pool whose first lines are cached, mostly cached ones
+  function automatic void pick_mixed(line_pool pool, int cached, int count, ref int indices [$]);
+    indices.delete();
+    while (indices.size() < count) begin
+      int index;
+      bit found;
+      index = random.chance(70) ? random.below(cached) : cached + random.below(pool.lines - cached);
+      found = 0;
+      foreach (indices[k]) begin
+        if (indices[k] == index) found = 1;
+      end
+      if (!found) indices.push_back(index);
+    end
+  endfunction
+
   // Bring a pool's lines into the cache with uniform loads
   task automatic warm(line_pool pool);
     for (int i = 0; i < pool.lines; i++) begin
@@ -551,6 +584,8 @@ module cfu_tb;
   // Misses in every window of the address space, with slow fills and miss_ready stalls
   task automatic test_misses();
     line_pool pools [3];
+    line_pool mixed;
+    line_pool cached;
     int indices [$];
     pools[0] = new(48'h0012_ffff_f000, 512);
     pools[1] = new(48'hffff_ffff_e000, 256);
@@ -576,6 +611,45 @@ module cfu_tb;
       end
     end
     wait_drained();
+
+    // Empty-mask loads back to back with divergent loads that miss, so that a miss kills an empty marker behind it
+    mixed = fresh_pool(512);
+    cached = new(mixed.start, 32);
+    warm(cached);
+    clocks(FILL_SETTLE_CLOCKS);
+    fabric.latency_min = 1;
+    fabric.latency_max = 40;
+    fabric.ready_percent = 90;
+    bubble_percent = 0;
+    for (int i = 0; i < 400; i++) begin
+      int wave;
+      wave = random.below(WAVES);
+      if (random.chance(35)) begin
+        issue(factory.empty(wave, random.below(PRED_ENTRIES), mixed));
+      end else begin
+        pick_mixed(mixed, 32, random.range(1, 4), indices);
+        issue(factory.divergent(wave, random.below(PRED_ENTRIES), mixed, indices, factory.pick_mask()));
+      end
+    end
+    wait_drained();
+
+    // A load whose second missing line is parked while its other lines finish, with younger loads right behind
+    for (int round = 0; round < 24; round++) begin
+      mixed = fresh_pool(64);
+      cached = new(mixed.start + 48'h800, 8);
+      warm(cached);
+      fabric.latency_min = 20;
+      fabric.latency_max = 60;
+      fabric.ready_percent = 100;
+      issue(factory.divergent(round % WAVES, 60, mixed, '{0, 1, 32, 33, 34}, '1));
+      for (int k = 0; k < 3; k++) begin
+        factory.pick_indices(cached, 2, indices);
+        foreach (indices[n]) indices[n] += 32;
+        issue(factory.divergent((round + 1 + k) % WAVES, 61 + k, mixed, indices, '1));
+      end
+      issue(factory.empty((round + 5) % WAVES, 64, mixed));
+      wait_drained();
+    end
   endtask
 
   task automatic test_order();
@@ -595,6 +669,9 @@ module cfu_tb;
       wait_issued();
     end
     wait_drained();
+
+    bubble_percent = 0;
+    predictor_sweep(hot_pool);
   endtask
 
   // Every load diverted at one per clock, while the engine takes many clocks for each
