@@ -569,6 +569,22 @@ module cfu_tb;
       fail($sformatf("a divergent stream of %0d distinct lines took %0d clocks", divergent_lines,
                      divergent_last_edge - divergent_first_edge));
 
+    // One line per load, so the engine takes a load every clock and each diverted load must pass the empty queue
+    divergent_first_edge = -1;
+    divergent_lines = 0;
+    divergent_phase_tag = 1;
+    for (int i = 0; i < 200; i++) begin
+      cfu_load load;
+      load = factory.divergent(random.below(WAVES), random.range(16, 23), hot_pool, '{random.below(hot_pool.lines)}, '1);
+      load.tag = 1;
+      issue(load);
+    end
+    wait_drained();
+    divergent_phase_tag = 0;
+    if (divergent_last_edge - divergent_first_edge > divergent_lines)
+      fail($sformatf("a divergent stream of %0d one-line loads took %0d clocks", divergent_lines,
+                     divergent_last_edge - divergent_first_edge));
+
     // Mixed traffic with misses
     cold_pool = fresh_pool(512);
     fabric.ready_percent = 80;
