@@ -87,7 +87,8 @@ space := $(subst x,,x x)
 EQ_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(LIB_SS),'$(lib)'))
 EQ_HINTS = $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),'in/stages')
 
-.PHONY: eqcheck
+.PHONY: eqcheck equiv
+equiv: eqcheck
 eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_SS),--lib $(lib)) --remove-port scan_out \
