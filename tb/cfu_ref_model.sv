@@ -285,8 +285,10 @@ package cfu_ref_model;
       string text;
       oldest = null;
       for (int w = 0; w < WAVES; w++) begin
-        if (outstanding[w].size() != 0 && (oldest == null || outstanding[w][0].accept_edge < oldest.accept_edge))
-          oldest = outstanding[w][0];
+        if (outstanding[w].size() != 0) begin
+          if (oldest == null) oldest = outstanding[w][0];
+          else if (outstanding[w][0].accept_edge < oldest.accept_edge) oldest = outstanding[w][0];
+        end
       end
       if (oldest == null) return "none";
       text = oldest.describe();
@@ -300,19 +302,26 @@ package cfu_ref_model;
       int age;
       age = 0;
       for (int w = 0; w < WAVES; w++) begin
-        if (outstanding[w].size() != 0 && int'(now - outstanding[w][0].accept_edge) > age)
-          age = int'(now - outstanding[w][0].accept_edge);
+        if (outstanding[w].size() != 0) begin
+          if (int'(now - outstanding[w][0].accept_edge) > age) age = int'(now - outstanding[w][0].accept_edge);
+        end
       end
       return age;
+    endfunction
+
+    // Predictor updates of the loads accepted at or before the given edge
+    function void apply_updates(longint last_edge);
+      while (unapplied.size() != 0) begin
+        if (unapplied[0].accept_edge > last_edge) break;
+        predictor.update(unapplied.pop_front());
+      end
     endfunction
 
     // A load accepted at this edge
     function void accept(cfu_load load, longint now);
       load.serial = next_serial++;
       load.accept_edge = now;
-      while (unapplied.size() != 0 && unapplied[0].accept_edge <= now - UPDATE_VISIBLE_CLOCKS) begin
-        predictor.update(unapplied.pop_front());
-      end
+      apply_updates(now - UPDATE_VISIBLE_CLOCKS);
       predictor.predict(load);
       pipeline.push_back(load);
       unapplied.push_back(load);
@@ -358,14 +367,16 @@ package cfu_ref_model;
       bit pending;
       bit expect_squash;
       load = null;
-      while (pipeline.size() != 0 && pipeline[0].accept_edge < now - DECISION_CLOCKS) begin
+      // The simulator may evaluate both sides of &&, so a queue head is read only inside a size test
+      while (pipeline.size() != 0) begin
+        if (pipeline[0].accept_edge >= now - DECISION_CLOCKS) break;
         fail($sformatf("%s was never decided", pipeline[0].describe()));
         void'(pipeline.pop_front());
       end
-      if (pipeline.size() != 0 && pipeline[0].accept_edge == now - DECISION_CLOCKS) load = pipeline.pop_front();
-      while (unapplied.size() != 0 && unapplied[0].accept_edge <= now - DECISION_CLOCKS) begin
-        predictor.update(unapplied.pop_front());
+      if (pipeline.size() != 0) begin
+        if (pipeline[0].accept_edge == now - DECISION_CLOCKS) load = pipeline.pop_front();
       end
+      apply_updates(now - DECISION_CLOCKS);
 
       if (sres_valid && squash_valid) fail("sres_valid and squash_valid in one cycle");
 
@@ -438,8 +449,10 @@ package cfu_ref_model;
     function cfu_load vector_result(longint now, logic [WAVE_W-1:0] wave, logic [DEST_W-1:0] dest,
                                     logic [LANES-1:0] lanes, logic [LANES*32-1:0] data);
       cfu_load load;
-      if (outstanding[wave].size() == 0 || !outstanding[wave][0].decided ||
-          outstanding[wave][0].decision_edge >= now) begin
+      bit unexpected;
+      unexpected = outstanding[wave].size() == 0;
+      if (!unexpected) unexpected = !outstanding[wave][0].decided || outstanding[wave][0].decision_edge >= now;
+      if (unexpected) begin
         fail($sformatf("vector result for wave %0d dest %0h with no diverted load outstanding", wave, dest));
         return null;
       end
