@@ -76,7 +76,8 @@
       "+test=reset_min",
       "+test=same_line",
       "+test=claims",
-      "+test=random"
+      "+test=random",
+      "+test=streams"
     ]
   },
   "spec": "doc/specification.rst",

@@ -154,6 +154,51 @@ package cfu_stimulus;
       return load;
     endfunction
 
+    // Lines that the engine walks in the given order: the lowest active lane takes the first line, and the lowest
+    // lane not on a line so far takes the next. Lanes after a line's first lane pick any line already started.
+    function cfu_load walk_ordered(int wave, int pc, line_pool pool, int indices [$], logic [LANES-1:0] mask);
+      cfu_load load;
+      logic [OFFSET_W-1:0] delta;
+      int active [$];
+      int first [$];
+      int started;
+      load = header(wave, pc, mask);
+      delta = pick_delta(pool);
+      load.base = pool.start - {{(ADDR_W-OFFSET_W){1'b0}}, delta};
+      for (int i = 0; i < LANES; i++) begin
+        if (mask[i]) active.push_back(i);
+      end
+
+      // Positions in the active list where each line first appears, the first at position 0
+      first.push_back(0);
+      while (first.size() < indices.size()) begin
+        int position;
+        bit taken;
+        position = 1 + random.below(active.size() - 1);
+        taken = 0;
+        foreach (first[k]) begin
+          if (first[k] == position) taken = 1;
+        end
+        if (!taken) first.push_back(position);
+      end
+      first.sort();
+
+      started = 0;
+      foreach (active[k]) begin
+        int choice;
+        if (started < first.size() && first[started] == k) begin
+          choice = indices[started];
+          started++;
+        end else begin
+          choice = indices[random.below(started)];
+        end
+        load.offset[active[k]] = delta + 32'(choice) * 64 + 32'(random.below(DWORDS_PER_LINE)) * 4 +
+                                 32'(random.below(4));
+      end
+      fill_inactive(load, load.offset[active[0]]);
+      return load;
+    endfunction
+
     function cfu_load empty(int wave, int pc, line_pool pool);
       cfu_load load;
       load = uniform(wave, pc, pool, 0, '1);

@@ -152,6 +152,7 @@ module cfu_tb;
   bit ready_before = 0;
   longint ready_rise_edge = -1;
   real ready_rise_time = 0.0;
+  real hclk_rise_time = 0.0;
   real done_latency_ns = 0.0;
   longint test_hold_edge = -1;
   longint test_length = 0;
@@ -174,8 +175,15 @@ module cfu_tb;
   longint divergent_first_edge = -1;
   longint divergent_last_edge = -1;
   int divergent_lines = 0;
+  int divergent_results = 0;
+  int divergent_skip = 0;
   int burst_tag = 0;
   longint burst_first_latency = -1;
+  bit record_stream = 0;
+  longint scalar_edges [$];
+  longint accept_edges [$];
+  int recovery_tag = 0;
+  longint recovery_vector_last = -1;
   int ready_low_clocks = 0;
 
   function automatic void fail(string text);
@@ -210,6 +218,7 @@ module cfu_tb;
     forever begin
       #(HCLK_PERIOD_NS / 2.0);
       hclk = 1'b1;
+      hclk_rise_time = $realtime;
       #(HCLK_PERIOD_NS / 2.0);
       hclk = 1'b0;
       u_ahb.drive();
@@ -263,6 +272,7 @@ module cfu_tb;
 
     model.decide(edge_number, sres_valid, sres_wave, sres_dest, sres_lanes, sres_word, sres_data,
                  squash_valid, squash_wave, squash_dest);
+    if (sres_valid && record_stream) scalar_edges.push_back(edge_number);
     if (sres_valid && measure_uniform) begin
       if (uniform_first_edge < 0) uniform_first_edge = edge_number;
       uniform_last_edge = edge_number;
@@ -280,6 +290,7 @@ module cfu_tb;
     if (squash_valid !== 1'b1 && squash_valid !== 1'b0) fail("squash_valid unknown");
 
     if (req_valid && req_ready) begin
+      if (record_stream) accept_edges.push_back(edge_number);
       model.accept(presented, edge_number);
       presented = null;
     end
@@ -298,7 +309,9 @@ module cfu_tb;
   endfunction
 
   function automatic void note_vector_result(cfu_load returned);
-    if (divergent_phase_tag != 0 && returned.tag == divergent_phase_tag) begin
+    if (recovery_tag != 0 && returned.tag == recovery_tag) recovery_vector_last = edge_number;
+    if (divergent_phase_tag != 0 && returned.tag == divergent_phase_tag) divergent_results++;
+    if (divergent_phase_tag != 0 && returned.tag == divergent_phase_tag && divergent_results > divergent_skip) begin
       if ($test$plusargs("trace"))
         $display("edge %0d: vector result of %0d lines, accepted at edge %0d", edge_number,
                  returned.distinct_lines(VLANES), returned.accept_edge);
@@ -597,6 +610,123 @@ module cfu_tb;
     print_figure("verdict_clocks", real'(model.max_verdict_clocks));
   endtask
 
+  // Uniform hits of one wave on every clock, one of which misses. The hits behind it are diverted while the wave has a
+  // load pending, and once the fill is in and they have drained, the wave must deliver one hit per clock again. The
+  // window starts a fixed number of clocks after the fill and ends with the stream's last result.
+  localparam int RECOVERY_CLOCKS = 128;
+  localparam int RECOVERY_STREAM_LOADS = 700;
+  localparam int RECOVERY_MIN_WINDOW = 300;
+
+  task automatic uniform_after_miss(int latency, output real rate);
+    line_pool cold;
+    logic [LINE_ADDR_W-1:0] missing;
+    longint start;
+    longint last;
+    int count;
+    int accepted;
+    cold = fresh_pool(1);
+    missing = cold.line(0);
+    fabric.line_latency[missing] = latency;
+    scalar_edges.delete();
+    accept_edges.delete();
+    recovery_tag = 3;
+    recovery_vector_last = -1;
+    record_stream = 1;
+    for (int i = 0; i < RECOVERY_STREAM_LOADS; i++) begin
+      cfu_load load;
+      if (i == 40) load = factory.uniform(3, 200 + random.below(8), cold, 0, factory.pick_mask());
+      else load = factory.uniform(3, 200 + random.below(8), hot_pool, random.below(hot_pool.lines), factory.pick_mask());
+      load.tag = 3;
+      issue(load);
+    end
+    wait_drained();
+    record_stream = 0;
+    recovery_tag = 0;
+    rate = 0.0;
+    if (!model.line_fill.exists(missing) || scalar_edges.size() == 0) begin
+      fail($sformatf("the stream with a missing line (fill latency %0d) had no fill or no scalar result", latency));
+      return;
+    end
+    start = model.line_fill[missing] + RECOVERY_CLOCKS;
+    last = scalar_edges[$] > recovery_vector_last ? scalar_edges[$] : recovery_vector_last;
+    count = 0;
+    foreach (scalar_edges[k]) begin
+      if (scalar_edges[k] >= start) count++;
+    end
+    accepted = 0;
+    foreach (accept_edges[k]) begin
+      if (accept_edges[k] >= start) accepted++;
+    end
+    if (last - start + 1 < RECOVERY_MIN_WINDOW) begin
+      fail($sformatf("only %0d clocks of results after the recovery window began (latency %0d)", last - start + 1,
+                     latency));
+      return;
+    end
+    rate = real'(count) / real'(last - start + 1);
+    $display("fill latency %0d: from %0d clocks after the fill, %0d clocks with %0d loads accepted and %0d hits delivered",
+             latency, RECOVERY_CLOCKS, last - start + 1, accepted, count);
+    if (recovery_vector_last >= start)
+      fail($sformatf("a hit of the wave was still diverted %0d clocks after the fill (latency %0d)",
+                     recovery_vector_last - model.line_fill[missing], latency));
+    if (rate < 1.0)
+      fail($sformatf("%0d hits in the %0d clocks from %0d clocks after the fill (latency %0d)", count, last - start + 1,
+                     RECOVERY_CLOCKS, latency));
+  endtask
+
+  // A steady stream of divergent hits in one group of lanes, measured from the vector result of its seventeenth load
+  // to its last, when the queue and the engine's head registers are full
+  task automatic divergent_stream(int loads, int multi_percent, int multi_low, int multi_high, output real per_line);
+    int indices [$];
+    divergent_first_edge = -1;
+    divergent_lines = 0;
+    divergent_results = 0;
+    divergent_skip = 16;
+    divergent_phase_tag = 4;
+    for (int i = 0; i < loads; i++) begin
+      cfu_load load;
+      factory.pick_indices(hot_pool, random.chance(multi_percent) ? random.range(multi_low, multi_high) : 1, indices);
+      load = factory.divergent(random.below(WAVES), random.range(16, 23), hot_pool, indices, '1);
+      load.tag = 4;
+      issue(load);
+    end
+    wait_drained();
+    divergent_phase_tag = 0;
+    divergent_skip = 0;
+    per_line = real'(divergent_last_edge - divergent_first_edge) / real'(divergent_lines);
+  endtask
+
+  task automatic test_streams();
+    int latency_set [3] = '{8, 40, 120};
+    real rate;
+    real worst;
+    real per_line;
+    hot_pool = new(48'h0000_0070_0000, 64);
+    fabric.latency_min = 8;
+    fabric.latency_max = 40;
+    fabric.ready_percent = 100;
+    bubble_percent = 0;
+    warm(hot_pool);
+    train_divergent(16, 23, hot_pool);
+    clocks(FILL_SETTLE_CLOCKS);
+
+    // Uniform hits after a miss, with short, medium and long fills
+    worst = 1.0;
+    foreach (latency_set[k]) begin
+      uniform_after_miss(latency_set[k], rate);
+      if (rate < worst) worst = rate;
+    end
+    print_figure("uniform_loads_per_clock_after_miss", worst);
+
+    // One-line loads with 15% of two- and three-line loads, then two-line loads
+    divergent_stream(400, 15, 2, 3, per_line);
+    print_figure("divergent_mixed_clocks_per_line", per_line);
+    if (per_line > 1.0)
+      fail($sformatf("one-line loads mixed with two- and three-line loads took %0.3f clocks per line", per_line));
+    divergent_stream(300, 100, 2, 2, per_line);
+    print_figure("divergent_two_line_clocks_per_line", per_line);
+    if (per_line > 1.0) fail($sformatf("two-line loads took %0.3f clocks per line", per_line));
+  endtask
+
   // Misses in every window of the address space, with slow fills and miss_ready stalls
   task automatic test_misses();
     line_pool pools [3];
@@ -742,6 +872,68 @@ module cfu_tb;
     end
   endtask
 
+  function automatic logic [LANES-1:0] mask_of_at_least(int lanes);
+    logic [LANES-1:0] mask;
+    mask = factory.pick_mask();
+    if ($countones(mask) < lanes) mask = '1;
+    return mask;
+  endfunction
+
+  // Two-line divergent loads back to back, the first one's last walked line missing, so its tag result comes while
+  // the next load already walks. Both loads must return every dword. Lines 0 to 63 of the pool are cached, and every
+  // missing line is new.
+  task automatic last_line_misses();
+    line_pool mixed;
+    line_pool cached;
+    int cold;
+    mixed = fresh_pool(192);
+    cached = new(mixed.start, 64);
+    warm(cached);
+    clocks(FILL_SETTLE_CLOCKS);
+    fabric.latency_min = 6;
+    fabric.latency_max = 50;
+    fabric.ready_percent = 100;
+    bubble_percent = 0;
+    cold = 64;
+    for (int round = 0; round < 6; round++) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        int first_wave;
+        int second_wave;
+        int a;
+        int c;
+        int d;
+        int kind;
+        first_wave = random.below(WAVES);
+        second_wave = random.chance(30) ? first_wave : random.below(WAVES);
+        a = random.below(64);
+        c = random.below(64);
+        d = random.below(64);
+        while (c == a) c = random.below(64);
+        while (d == a || d == c) d = random.below(64);
+        kind = (round + pair) % 6;
+
+        // X: a cached line, then the missing one (or a second cached line, then the missing one)
+        if (kind == 5) issue(factory.walk_ordered(first_wave, 40 + pair, mixed, '{a, d, cold}, mask_of_at_least(3)));
+        else issue(factory.walk_ordered(first_wave, 40 + pair, mixed, '{a, cold}, mask_of_at_least(2)));
+
+        // Y: two cached lines, X's cached line, a second missing line, or X's missing line first
+        case (kind)
+          0, 5: issue(factory.walk_ordered(second_wave, 40 + (pair + 1) % 8, mixed, '{c, d}, mask_of_at_least(2)));
+          1: issue(factory.walk_ordered(second_wave, 40 + (pair + 1) % 8, mixed, '{a, c}, mask_of_at_least(2)));
+          2: issue(factory.walk_ordered(second_wave, 40 + (pair + 1) % 8, mixed, '{c, cold + 1}, mask_of_at_least(2)));
+          3: issue(factory.walk_ordered(second_wave, 40 + (pair + 1) % 8, mixed, '{cold, c}, mask_of_at_least(2)));
+          default: begin
+            issue(factory.walk_ordered(second_wave, 40 + (pair + 1) % 8, mixed, '{c}, mask_of_at_least(1)));
+            issue(factory.walk_ordered(random.below(WAVES), 40 + (pair + 2) % 8, mixed, '{d, a}, mask_of_at_least(2)));
+          end
+        endcase
+        cold++;
+        if (kind == 2) cold++;
+      end
+      wait_drained();
+    end
+  endtask
+
   task automatic test_same_line();
     line_pool busy_pool;
     line_pool reuse_pool;
@@ -752,6 +944,8 @@ module cfu_tb;
     train_divergent(40, 47, hot_pool);
     bubble_percent = 0;
     fabric.ready_percent = 100;
+
+    last_line_misses();
 
     // One miss slot and one fill per line
     for (int gap = 0; gap < 4; gap++) same_line_burst(gap, 1);
@@ -1019,14 +1213,24 @@ module cfu_tb;
   endtask
 
   // Start a test, from an idle core or with loads still offered, which then wait for its end; faults go into the
-  // macros of the given set, each during its own turn
-  task automatic start_test(logic [16:0] faulty, bit fault_value_one, line_pool traffic = null);
+  // macros of the given set, each during its own turn. Wide loads read 32 cached lines each, on waves of their own,
+  // so the last of them are still walked or wait at the engine's head when the rest of the core has drained.
+  localparam int WIDE_WAVES = 4;
+
+  task automatic start_test(logic [16:0] faulty, bit fault_value_one, line_pool traffic = null, int wide_loads = 0);
     logic [31:0] data;
+    int indices [$];
     wait_drained();
     ahb_read(12'h000, data);
     if (data[0]) ahb_write(12'h000, 0);
+    for (int i = 0; i < wide_loads; i++) begin
+      factory.pick_indices(traffic, LANES, indices);
+      issue(factory.divergent(WAVES - WIDE_WAVES + i % WIDE_WAVES, 64 + i % 4, traffic, indices, '1));
+    end
     if (traffic != null) begin
-      for (int i = 0; i < 200; i++) issue(factory.uniform(i % WAVES, 200 + i % 8, traffic, i % traffic.lines, '1));
+      for (int i = 0; i < 200; i++) begin
+        issue(factory.uniform(i % (WAVES - WIDE_WAVES), 200 + i % 8, traffic, i % traffic.lines, '1));
+      end
     end
     run_may_hold = 1;
     ahb_write(12'h000, 1);
@@ -1041,6 +1245,8 @@ module cfu_tb;
     longint start;
     while (model.in_flight() != 0 || fabric.outstanding() != 0 || fabric.request_open) @(posedge clk);
     start = (last_busy_edge > test_hold_edge ? last_busy_edge : test_hold_edge) + 8;
+    if (last_busy_edge > test_hold_edge)
+      $display("memory test: the last load returned %0d clocks after the load port was held", last_busy_edge - test_hold_edge);
     sram_fault_pkg::fault_on = 1;
     sram_fault_pkg::fault_value = fault_value_one;
     sram_fault_pkg::fault_instance = "";
@@ -1072,11 +1278,11 @@ module cfu_tb;
     run_may_hold = 0;
   endtask
 
-  task automatic memory_test(logic [16:0] faulty, line_pool traffic = null);
+  task automatic memory_test(logic [16:0] faulty, line_pool traffic = null, int wide_loads = 0);
     logic [16:0] map;
     u_ahb.expected_fail = faulty;
     u_ahb.expected_fail_known = 1;
-    start_test(faulty, random.chance(50), traffic);
+    start_test(faulty, random.chance(50), traffic, wide_loads);
     wait_done(map);
     if (map !== faulty) fail($sformatf("fail map %h, expected %h", map, faulty));
   endtask
@@ -1092,10 +1298,13 @@ module cfu_tb;
     for (int i = 0; i < 100; i++) issue(random_load(pool, 0, WAVES - 1, 0, 255));
     wait_drained();
 
-    // Loads keep coming while RUN crosses, so the last ones enter just as the port is held
+    // Loads keep coming while RUN crosses, so the last ones enter just as the port is held. The wide loads ahead of
+    // them keep the engine walking for about 190 clocks after the queue has emptied.
     warm(pool);
+    train_divergent(64, 67, pool);
+    clocks(FILL_SETTLE_CLOCKS);
     faulty = ~faulty;
-    memory_test(faulty, pool);
+    memory_test(faulty, pool, 6);
     print_figure("done_readable_ns", done_latency_ns);
     print_figure("memory_test_clocks", real'(test_length));
 
@@ -1209,6 +1418,148 @@ module cfu_tb;
     wait_drained();
   endtask
 
+  // The first sample after the given one at which the memory test holds the load port
+  task automatic wait_hold_after(longint after, output longint hold);
+    int waited;
+    waited = 0;
+    while (ready_fall_edge <= after) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail("the memory test did not hold the load port after RUN or the core reset");
+        end_test();
+      end
+    end
+    hold = ready_fall_edge;
+  endtask
+
+  // Time from a point to the next hclk rising edge
+  function automatic real to_next_hclk(real point);
+    real gap;
+    gap = HCLK_PERIOD_NS - (point - hclk_rise_time - HCLK_PERIOD_NS * real'(int'($floor((point - hclk_rise_time) /
+                                                                                    HCLK_PERIOD_NS))));
+    return gap > HCLK_PERIOD_NS - 0.0005 ? gap - HCLK_PERIOD_NS : gap;
+  endfunction
+
+  // Core resets across the done crossing of a failing test. RUN stays high, so every reset restarts the test, and the
+  // next reset lands in another hclk cycle of the next crossing: from the clk cycle before done rises to the seventh
+  // hclk cycle after it. The resets of cycles 1 to 7 clear the core in that hclk cycle. A RUN write of 0 and 1 clears
+  // the copy before each crossing, and STATUS and FAIL are read in every hclk cycle around it. A reset after the
+  // commit at the sixth or seventh hclk edge must leave DONE set.
+  //
+  // Done is seen only when req_ready rises two edges later, which is too late for cycles -1 to 1. For those the done
+  // edge is taken from the length of the restarted tests before, and the reset ahead of each is lengthened by up to
+  // three clocks so that the first hclk edge comes within a clk cycle after done (or, for cycle 1, later), where a
+  // done pulse of one or two clocks is still captured.
+  task automatic done_crossing_sweep();
+    int cycles [9] = '{7, 6, 5, 4, 3, 2, 1, 0, -1};
+    logic [16:0] faulty;
+    int macro;
+    longint length;
+    longint hold_after_release;
+    longint after;
+    wait_drained();
+    macro = random.below(MACROS);
+    faulty = 17'(1) << macro;
+    sram_fault_pkg::fault_instance = macro_token(macro);
+    sram_fault_pkg::fault_addr = random.below(macro_words(macro));
+    sram_fault_pkg::fault_bit = random.below(macro_width(macro));
+    sram_fault_pkg::fault_value = random.chance(50);
+    sram_fault_pkg::fault_on = 1;
+    u_ahb.expected_fail = faulty;
+    u_ahb.expected_fail_known = 1;
+    run_may_hold = 1;
+    length = -1;
+    hold_after_release = -1;
+    after = edge_number;
+    ahb_write(12'h000, 1);
+    foreach (cycles[k]) begin
+      longint hold;
+      longint done_edge;
+      real done_time;
+      real edge_time;
+      real fall_time;
+      int extra;
+      wait_hold_after(after, hold);
+      if (k > 0) begin
+        // req_ready is high for the one cycle after edge r+2 and then held by the restarted test
+        if (hold - core_release_edge != 4)
+          fail($sformatf("a restarted memory test held the port from the sample %0d edges after the reset",
+                         hold - core_release_edge));
+        hold_after_release = hold - core_release_edge;
+        ahb_write(12'h000, 0);
+        ahb_write(12'h000, 1);
+      end
+      while (edge_number < hold + test_clocks() - 150) @(posedge clk);
+      u_ahb.post_status_reads(100);
+
+      if (cycles[k] >= 2) begin
+        // Done rose two edges before the first sample that sees req_ready high
+        while (ready_rise_edge <= hold) begin
+          @(posedge clk);
+          if (edge_number > hold + test_clocks() + TEST_SLACK_CLOCKS + 100) begin
+            fail("the memory test did not release the load port");
+            end_test();
+          end
+        end
+        if (k == 0 && (ready_rise_edge - hold < test_clocks() ||
+                       ready_rise_edge - hold > test_clocks() + TEST_SLACK_CLOCKS))
+          fail($sformatf("a memory test from an idle core held the port for %0d clocks", ready_rise_edge - hold));
+        if (k > 1 && ready_rise_edge - hold != length)
+          fail($sformatf("a restarted memory test held the port for %0d clocks, the one before for %0d",
+                         ready_rise_edge - hold, length));
+        if (k > 0) length = ready_rise_edge - hold;
+        done_edge = ready_rise_edge - 2;
+        done_time = ready_rise_time - 1.5 * clk_period_ns;
+        repeat (cycles[k] - (hclk_rise_time > done_time ? 1 : 0)) @(posedge hclk);
+        @(posedge clk);
+      end else begin
+        done_edge = hold + length - 2;
+        do @(posedge clk); while (edge_number < done_edge + (cycles[k] < 0 ? cycles[k] : 0));
+        done_time = $realtime - (cycles[k] < 0 ? real'(cycles[k]) * clk_period_ns : 0.0);
+        if (cycles[k] == 1) begin
+          @(posedge hclk);
+          @(posedge clk);
+        end
+      end
+
+      // rst_n falls in the first half of this clk cycle, at least 100 ps from either edge
+      edge_time = $realtime;
+      extra = 0;
+      if (k + 1 < $size(cycles) && cycles[k + 1] <= 1 && length >= 0) begin
+        for (int m = 3; m >= 0; m--) begin
+          real gap;
+          gap = to_next_hclk(edge_time + real'(5 + m + hold_after_release + length - 2) * clk_period_ns);
+          if (cycles[k + 1] == 1 ? gap > clk_period_ns + 0.05 : (gap > 0.05 && gap < clk_period_ns - 0.05)) extra = m;
+        end
+      end
+      #(0.1 + real'(random.below(1000)) / 1000.0 * (clk_period_ns / 2.0 - 0.2));
+      fall_time = $realtime;
+      rst_n = 1'b0;
+      #(clk_period_ns * real'(CORE_RESET_MIN_CLOCKS + extra));
+      rst_n = 1'b1;
+      after = edge_number;
+      u_ahb.drain();
+      $display("done crossing: first hclk edge %0.3f ns after done, core reset in hclk cycle %0d (%0.3f ns after done, %0d clocks long): DONE %0d FAIL %h",
+               to_next_hclk(done_time), cycles[k], fall_time - done_time, CORE_RESET_MIN_CLOCKS + extra,
+               u_ahb.observed_done, u_ahb.observed_fail);
+      if (cycles[k] == 7 && (u_ahb.observed_done != 1 || u_ahb.observed_fail !== faulty))
+        fail($sformatf("STATUS.DONE %0d FAIL %h after a core reset seven hclk edges after done, expected 1 and %h",
+                       u_ahb.observed_done, u_ahb.observed_fail, faulty));
+    end
+
+    // The last reset restarted the test; RUN falls and a core reset ends it
+    ahb_write(12'h000, 0);
+    clocks(20);
+    if (req_ready !== 1'b1) core_reset(CORE_RESET_MIN_CLOCKS);
+    wait_ready(100);
+    sram_fault_pkg::fault_on = 0;
+    sram_fault_pkg::fault_instance = "";
+    run_may_hold = 0;
+    model.invalidate_cache();
+    u_ahb.expected_fail_known = 0;
+  endtask
+
   // Resets at their minimum lengths from random states and across the RUN and done crossings
   task automatic test_reset_min();
     line_pool pools [2];
@@ -1276,8 +1627,12 @@ module cfu_tb;
     end
     wait_drained();
 
-    // A finished test's done crossing to hclk, with a core reset and then a fabric reset as it starts
-    for (int step = 0; step < 2; step++) begin
+    done_crossing_sweep();
+    for (int i = 0; i < 20; i++) issue(random_load(pools[0], 0, WAVES - 1, 0, 64));
+    wait_drained();
+
+    // A finished test's done crossing to hclk, with a fabric reset as it starts
+    begin
       logic [16:0] faulty;
       faulty = 17'(1) << random.below(MACROS);
       u_ahb.expected_fail = faulty;
@@ -1285,22 +1640,12 @@ module cfu_tb;
       start_test(faulty, 1);
       wait_ready(TEST_SLACK_CLOCKS + 100);
       u_ahb.post_status_reads(60);
-      if (step == 0) core_reset(CORE_RESET_MIN_CLOCKS);
-      else fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
+      fabric_reset_pulse(FABRIC_RESET_MIN_CLOCKS);
       u_ahb.drain();
-      if (step == 0) begin
-        // The copy holds the finished test's map, or the done was not seen and the restarted test will load it
-        if (u_ahb.observed_done == 1 && u_ahb.observed_fail !== faulty)
-          fail($sformatf("FAIL %h after a core reset in the done crossing, expected %h", u_ahb.observed_fail, faulty));
-        ahb_write(12'h000, 0);
-        clocks(20);
-        if (req_ready !== 1'b1) core_reset(CORE_RESET_MIN_CLOCKS);
-      end else begin
-        if (u_ahb.observed_done != 0 || u_ahb.observed_fail !== '0)
-          fail($sformatf("STATUS %0d FAIL %h after hresetn in the done crossing", u_ahb.observed_done,
-                         u_ahb.observed_fail));
-        ahb_write(12'h000, 0);
-      end
+      if (u_ahb.observed_done != 0 || u_ahb.observed_fail !== '0)
+        fail($sformatf("STATUS %0d FAIL %h after hresetn in the done crossing", u_ahb.observed_done,
+                       u_ahb.observed_fail));
+      ahb_write(12'h000, 0);
       wait_ready(100);
       run_may_hold = 0;
       model.invalidate_cache();
@@ -1354,6 +1699,7 @@ module cfu_tb;
       "same_line": test_same_line();
       "claims": test_claims();
       "random": test_random();
+      "streams": test_streams();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
