@@ -1,7 +1,9 @@
 # Standard-cell utilization of a layout: cell area over the core area left beside the macros
-# openroad -exit scripts/utilization.tcl, with LAYOUT_LEFS and LAYOUT_DEF in the environment,
-# or sourced by another script for the proc alone.
+# openroad -exit scripts/utilization.tcl, with LAYOUT_LEFS, LAYOUT_DEF and LAYOUT_DIR (the flow folder) in the
+# environment, judges it against the target and tolerance of the flow's settings. Sourced by another script, it
+# gives the proc alone.
 
+# Taps count as cells. Filler and decap cells (CORE SPACER) are left out, since they only fill what is free.
 proc utilization {block} {
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
@@ -14,7 +16,7 @@ proc utilization {block} {
     set area [expr {[$master getWidth] / $units * [$master getHeight] / $units}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }
@@ -23,14 +25,25 @@ proc utilization {block} {
     utilization [expr {$cell_area / ($core_area - $macro_area)}]]
 }
 
-# Run on its own, it reads the layout and prints the figures.
-if {[[ord::get_db] getChip] eq "NULL"} {
-  foreach lef $::env(LAYOUT_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(LAYOUT_DEF)
-  set figures [utilization [ord::get_db_block]]
-  puts [format "cells %d, cell area %.1f um2, macro area %.1f um2, core area %.1f um2, utilization %.1f%%" \
-    [dict get $figures cells] [dict get $figures cell_area] [dict get $figures macro_area] \
-    [dict get $figures core_area] [expr {100 * [dict get $figures utilization]}]]
+if {[[ord::get_db] getChip] ne "NULL"} {
+  return
 }
+
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+source [file join $::env(LAYOUT_DIR) settings.tcl]
+
+set figures [utilization [ord::get_db_block]]
+if {[dict get $figures cells] == 0} {
+  puts "utilization: FAIL, no standard cells in $::env(LAYOUT_DEF)"
+  exit 1
+}
+set used [dict get $figures utilization]
+set pass [expr {abs($used - $target_utilization) <= $utilization_tolerance + 1e-9}]
+puts [format "utilization: %s, %.1f%% (%d cells, %.0f um2, beside %.0f um2 of macros in %.0f um2 of core), target %.0f%% within %.0f points" \
+  [expr {$pass ? "pass" : "FAIL"}] [expr {100 * $used}] [dict get $figures cells] [dict get $figures cell_area] \
+  [dict get $figures macro_area] [dict get $figures core_area] [expr {100 * $target_utilization}] \
+  [expr {100 * $utilization_tolerance}]]
+exit [expr {$pass ? 0 : 1}]
