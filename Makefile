@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include scripts/checks.mk
 
 # SLVT share of the placed standard cells, held to the specification's 35%
 .PHONY: check-slvt

@@ -1,0 +1,99 @@
+# The project's own checks of the layout, and `make check`, which runs every own check on the routed design
+
+# A check reads the routed layout once it exists, and the placed one before. No check rebuilds its input, so a
+# damaged copy is read as it is; `make check` builds the routed layout first.
+CHECK_STAGE ?= $(if $(wildcard $(BUILD)/route/$(TOP).def),route,place)
+CHECK_DEF = $(BUILD)/$(CHECK_STAGE)/$(TOP).def
+CHECK_LOGS = $(BUILD)/checks
+
+# The chains as the last layout stage that ordered them left them
+CHECK_CHAINS = $(lastword $(wildcard $(foreach stage,place cts route,$(BUILD)/$(stage)/scan_chains.txt)))
+CHECK_ROUTED = $(BUILD)/route/$(TOP)
+
+# Liberty of the layout gate at SS, with the clock gates' arcs unconditioned (see the awk script)
+CHECK_LIBS = $(foreach lib,$(LIB_SS),$(if $(findstring _SEQ_,$(lib)),$(CHECK_LOGS)/liberty/$(notdir $(lib)),$(lib)))
+
+$(CHECK_LOGS)/liberty/%.lib: $(LIB_DIR)/%.lib scripts/clock_gate_liberty.awk
+	@mkdir -p $(dir $@)
+	awk -f scripts/clock_gate_liberty.awk $< > $@
+
+# $(call need_file,FILE): a missing input fails the check
+need_file = @test -f $(1) || { echo "$(1): missing, so the check can't run"; exit 1; }
+
+.PHONY: check check-utilization check-slvt check-floorplan check-layout check-eco
+
+# Standard-cell utilization against the settings' target and tolerance
+check-utilization:
+	$(call need_file,$(CHECK_DEF))
+	@mkdir -p $(CHECK_LOGS)
+	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $(CHECK_DEF)) LAYOUT_DIR=$(CURDIR)/flow \
+	  openroad -exit scripts/utilization.tcl > $(CHECK_LOGS)/utilization.log 2>&1; status=$$?; \
+	  grep '^utilization:' $(CHECK_LOGS)/utilization.log || tail -5 $(CHECK_LOGS)/utilization.log; \
+	  test $$status -eq 0 && grep -q '^utilization: pass' $(CHECK_LOGS)/utilization.log
+
+# SLVT share of the standard cells, at most 35%
+check-slvt:
+	$(call need_file,$(CHECK_DEF))
+	tclsh scripts/check_slvt.tcl $(CHECK_DEF)
+
+# Floorplan and scan targets
+check-floorplan:
+	$(call need_file,$(CHECK_DEF))
+	@mkdir -p $(CHECK_LOGS)
+	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $(CHECK_DEF)) LAYOUT_DIR=$(CURDIR)/flow \
+	  LAYOUT_LIMITS=$(CURDIR)/signoff/$(TOP).limits.toml \
+	  openroad -exit scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan.log 2>&1; status=$$?; \
+	  grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components of' $(CHECK_LOGS)/floorplan.log; \
+	  test $$status -eq 0 && grep -q '^floorplan check: 0 failed' $(CHECK_LOGS)/floorplan.log
+
+# Gate on the routed layout: the constraints of every mode in a session each, and the macros, supply pins,
+# wiring, router violations and routed timing in one more
+LAYOUT_CHECK_ENV = LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_LIBS="$(abspath $(CHECK_LIBS))" LAYOUT_DEF=$(abspath $(CHECK_ROUTED).def)
+check-layout: $(filter $(CHECK_LOGS)/%,$(CHECK_LIBS))
+	$(call need_file,$(CHECK_ROUTED).def)
+	@mkdir -p $(CHECK_LOGS)
+	@status=0; \
+	for mode in $(MODES); do \
+	  $(LAYOUT_CHECK_ENV) LAYOUT_MODE=$$mode LAYOUT_MODE_SDC=$(abspath constraints/$(TOP)_$$mode.sdc) \
+	    openroad -exit scripts/check_layout.tcl > $(CHECK_LOGS)/layout_$$mode.log 2>&1 & \
+	done; \
+	$(LAYOUT_CHECK_ENV) LAYOUT_REPORTS=$(abspath $(BUILD)/route) LAYOUT_MODES="$(MODES)" \
+	  LAYOUT_PENDING=$(CURDIR)/signoff/pending \
+	  openroad -exit scripts/check_layout.tcl > $(CHECK_LOGS)/layout_wiring.log 2>&1 || status=1; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	failed=0; \
+	for part in $(MODES) wiring; do \
+	  log=$(CHECK_LOGS)/layout_$$part.log; \
+	  grep '^\(ok\|FAIL\|open\) ' $$log; \
+	  grep -q '^layout check, .*: 0 failed' $$log || { status=1; grep -q '^layout check' $$log || tail -3 $$log; }; \
+	  failed=$$((failed + $$(grep -c '^FAIL ' $$log))); \
+	done; \
+	echo "layout check: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$failed failed"; \
+	exit $$status
+
+# Changed instances of the ECO against the frozen routed layout
+ECO_REFERENCE ?= $(CHECK_ROUTED).def
+ECO_DEF ?= $(BUILD)/eco/$(TOP).def
+check-eco:
+	python3 scripts/eco_changes.py $(addprefix --lef ,$(LEF_FILES)) $(ECO_REFERENCE) $(ECO_DEF)
+
+# Every own check on the routed design, one line each, with the logs in the checks folder. The scan shift runs on
+# the netlist without filler and tap cells, through the chains as the last stage ordered them.
+CHECKS := check-utilization check-slvt check-floorplan scan-sim xcheck clock-report check-layout
+CHECK_VERDICT := ^(utilization:|check_slvt:|floorplan check:|SCAN (PASS|FAIL)|XCHECK (PASS|FAIL)|layout check:)
+check: route $(CHECK_ROUTED).def
+	@mkdir -p $(CHECK_LOGS)
+	@status=0; \
+	for target in $(CHECKS); do \
+	  log=$(CHECK_LOGS)/$$target.out; \
+	  if $(MAKE) --no-print-directory $$target CHECK_STAGE=route SCAN_NETLIST=$(CHECK_ROUTED)_logic.v \
+	      SCAN_CHAIN_LIST=$(CHECK_CHAINS) > $$log 2>&1; \
+	  then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  if [ $$target = clock-report ]; then \
+	    line="$$(grep -c ': pass$$' $$log) of $$(grep -c ' skew .* limit ' $$log) clock skews (clock and corner) within their limits"; \
+	  else \
+	    line=$$(grep -E '$(CHECK_VERDICT)' $$log | tail -1); \
+	  fi; \
+	  printf '%-18s %-5s %s\n' $$target $$verdict "$${line:-$$(tail -1 $$log)}"; \
+	done; \
+	exit $$status
