@@ -95,8 +95,8 @@ set entry_width [width_of [lindex $entries 0]]
 set entry_height [height_of [lindex $entries 0]]
 set stack_top $core_height
 set stack_upper_y [expr {$stack_top - $offset_height}]
-set stack_lower_y [expr {$stack_top - 2 * $offset_height}]
-set entry_y [expr {$stack_lower_y - $entry_height}]
+set stack_lower_y [expr {$stack_upper_y - $stack_gap - $offset_height}]
+set entry_y [expr {$stack_lower_y - $stack_gap - $entry_height}]
 set east_x [expr {$core_width - $offset_width}]
 
 put_macro [lindex $offsets 0] 0 $stack_upper_y MY east

@@ -42,8 +42,8 @@ set bumps_of(VDD) [bumps [expr {$centre_x - $quarter}] [expr {$centre_y - $quart
 set bumps_of(VSS) [bumps [expr {$centre_x + $quarter}] [expr {$centre_y + $quarter}]]
 
 # Mesh under the bumps
-# M8 and M9 straps are as wide as the kit allows (2 um), and those of each net repeat every 5 um,
-# so three or four straps of a net run under each 16 um bump. The M9 pattern starts on the
+# M8 and M9 straps of each net repeat every 5 um, so three or four straps of a net run under each
+# 16 um bump. The M9 pattern starts on the
 # first VDD bump. Strap offsets are centre lines from the core's corner.
 proc mesh_offset {bump_centre} {
   set offset [expr {fmod($bump_centre - $::core_margin, $::mesh_pitch)}]

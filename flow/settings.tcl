@@ -33,6 +33,10 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 set bank_channel 5.0
 set tag_channel 6.0
+
+# Macros of an end stack stand two M4 pitches apart, one above the other, since a pin at the
+# bottom of the upper macro can't be reached on M4 beside an abutting macro below.
+set stack_gap 0.096
 set min_row_piece 5.0
 
 # Pins
@@ -44,6 +48,7 @@ set pin_depth 0.40
 set pin_order_file [file join [file dirname [info script]] pin_order.txt]
 
 # Routing layers
+# M1 serves pin access only, and clock nets keep to M4 and up, as in the platform's own flow.
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_top_layer M9
@@ -52,8 +57,10 @@ set supply_top_layer M9
 set density_margin 0.04
 
 # Power grid
-# M5 and M6 straps are sparse; M8 and M9 carry no signals and form the main mesh. The M5
-# pitch sets most of the drop: at 10.8 um a trial layout read twice the drop of 5.4 um.
+# M5 and M6 straps are sparse; M8 and M9 carry no signals and form the main mesh. A VDD and a VSS
+# strap on M8 or M9 stand 2.5 um apart, centre to centre, and straps 1 um wide or more need 1 um
+# of space on those layers, so the mesh straps are 1.44 um wide. The M5 pitch sets most of the
+# drop: at 10.8 um a trial layout read twice the drop of 5.4 um.
 # Stacked vias from M5 up keep their cuts 0.114 um apart, since the grid generator's default
 # arrays break the deck's V6 and V8 spacing.
 # Bumps are one per rail every 50 um each way, VSS offset from VDD by half the pitch both ways.
@@ -66,13 +73,51 @@ set m6_pitch 10.0
 set macro_m5_pitch 5.4
 set macro_m5_offset 1.35
 set stack_cut_pitch 0.114
-set mesh_width 2.0
+set mesh_width 1.44
 set mesh_pitch 5.0
 set bump_pitch 50.0
 set bump_size 16.0
+
+# Static drop
+# The platform gives M8 and M9 no resistance; these are the kit's extraction rules' values. The
+# macros count with the power that the specification gives them (mW), and each feed point is a
+# square of the M9 strap's width.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set macro_power_mw {fakeram7_64x256 3.0 fakeram_256x64 3.0 fakeram7_64x28 1.0}
+set feed_size 2.0
 
 # Taps
 # The kit's rule is 30 um from a tap along both wells of every cell.
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tap_rule 30
+
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 (19 ohm/um).
+# Tree buffers are LVT like the flops. The skew bound leaves room inside the project's limit of
+# 5% of the period (36 ps on clk) for routing: at 25 ps the tree read 25 ps at SS before routing,
+# at 15 ps it read 16 ps, for 11 ps more latency.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 15
+set skew_limit_share 0.05
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Timing repair after the tree
+# Setup is repaired at SS and hold at SS and FF, with 5 ps of hold kept in hand. Hold repair may
+# add buffers up to this share of the instances.
+set repair_corners {SS FF}
+set hold_margin 5
+set hold_buffer_percent 40
+
+# Filler cells
+# They go in before detailed routing, so that the router sees the decaps' M1 shapes. Each
+# threshold voltage has its own, since a filler must match the implant of its neighbours.
+set fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

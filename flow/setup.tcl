@@ -25,6 +25,22 @@ proc read_stage {name} {
   read_kit_views 0
 }
 
+# Liberty of several corners (SS, TT, FF), each in its own timing corner
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(LAYOUT_LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*} $::env(LAYOUT_DONT_USE)]
+}
+
+proc read_stage_corners {name corners} {
+  read_db [file join $::env(LAYOUT_BUILD) $name $::top.odb]
+  read_corner_views $corners
+}
+
 proc write_stage {} {
   write_db [file join $::stage_dir $::top.odb]
   write_def [file join $::stage_dir $::top.def]
