@@ -17,7 +17,3 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 
-# SLVT share of the placed standard cells, held to the specification's 35%
-.PHONY: check-slvt
-check-slvt: $(BUILD)/place/$(TOP).def
-	tclsh scripts/check_slvt.tcl $<

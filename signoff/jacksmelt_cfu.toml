@@ -1,5 +1,5 @@
 # Jacksmelt-CFU, one flat level
-include = ["signoff/jacksmelt_cfu.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/jacksmelt_cfu.limits.toml", "signoff/power_sources.toml", "signoff/jacksmelt_cfu.faults.toml"]
 design = "design.json"
 
 [files]
