@@ -47,7 +47,7 @@ set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    dict set macros [$inst getName] 1
+    dict set macros [[$inst getMaster] getName] 1
   }
 }
 set sinks {}
@@ -56,7 +56,8 @@ foreach clock [all_clocks] {
   dict set sinks $name [dict create flop {} gate {} macro {}]
   foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
-    if {![dict exists $macros [get_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
+    set master [get_property $cell ref_name]
+    if {![dict exists $macros $master] && ![string match ICG* $master]} {
       add_sink $name flop $pin
     }
   }
