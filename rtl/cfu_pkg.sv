@@ -49,6 +49,11 @@ package cfu_pkg;
   localparam int ENGINE_CONTEXTS = 4;
   localparam int CONTEXT_W = 2;
 
+  // Loads that wait in registers ahead of the engine's next head, and the divergent loads let in while it streams
+  localparam int HEAD_BUFFER_PTR_W = 2;
+  localparam int HEAD_BUFFER = 1 << HEAD_BUFFER_PTR_W;
+  localparam int STREAM_LOADS = 8;
+
   // Lane groups of the walk, up to eight at VLANES of 4
   localparam int LANE_GROUP_W = 3;
 

@@ -23,6 +23,7 @@ module divergent_engine
   output logic                     head_space,
   output logic                     head_space_ahead,
   output logic                     head_streaming,
+  output logic [2:0]               head_waiting,
 
   // Cache slots
   output logic                     engine_slot_request,
@@ -74,19 +75,87 @@ module divergent_engine
   logic [LANES-1:0]     next_mask;
   logic [LANES*32-1:0]  next_offset;
 
+  // Head buffer: loads that arrive while the next head is held wait here in arrival order, so that a stream of
+  // diverted loads rides over a multi-line load without a write and a read of the queue
+  logic [HEAD_BUFFER_PTR_W:0]   buffer_count;
+  logic [HEAD_BUFFER_PTR_W-1:0] buffer_read;
+  logic [HEAD_BUFFER_PTR_W-1:0] buffer_write;
+  logic                         buffer_empty;
+  logic                         next_free;
+  logic                         next_refill;
+  logic                         head_to_next;
+  logic                         head_to_buffer;
+
+  logic [WAVE_W-1:0]    buffer_wave [HEAD_BUFFER];
+  logic [DEST_W-1:0]    buffer_dest [HEAD_BUFFER];
+  logic [ADDR_W-1:0]    buffer_base [HEAD_BUFFER];
+  logic [LANES-1:0]     buffer_mask [HEAD_BUFFER];
+  logic [LANES*32-1:0]  buffer_offset [HEAD_BUFFER];
+
+  assign buffer_empty = buffer_count == '0;
+  assign next_free = !next_valid || next_take;
+  assign next_refill = next_free && !buffer_empty;
+  assign head_to_next = head_load && next_free && buffer_empty;
+  assign head_to_buffer = head_load && !head_to_next;
+
+  for (genvar entry = 0; entry < HEAD_BUFFER; entry++) begin : g_buffer
+    logic buffer_clk;
+
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (head_to_buffer && (buffer_write == HEAD_BUFFER_PTR_W'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_wave[entry] <= head_wave;
+      buffer_dest[entry] <= head_dest;
+      buffer_base[entry] <= head_base;
+      buffer_mask[entry] <= head_mask;
+      buffer_offset[entry] <= head_offset;
+    end
+  end
+
+  // The next head takes the oldest buffered load, or the arriving one when the buffer is empty; the choice comes
+  // from flops, so the queue's read data only meets one more select
   clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (next_refill || head_to_next),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
 
   always_ff @(posedge next_clk) begin
-    next_wave <= head_wave;
-    next_dest <= head_dest;
-    next_base <= head_base;
-    next_mask <= head_mask;
-    next_offset <= head_offset;
+    if (buffer_empty) begin
+      next_wave <= head_wave;
+      next_dest <= head_dest;
+      next_base <= head_base;
+      next_mask <= head_mask;
+      next_offset <= head_offset;
+    end else begin
+      next_wave <= buffer_wave[buffer_read];
+      next_dest <= buffer_dest[buffer_read];
+      next_base <= buffer_base[buffer_read];
+      next_mask <= buffer_mask[buffer_read];
+      next_offset <= buffer_offset[buffer_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_count <= '0;
+      buffer_read <= '0;
+      buffer_write <= '0;
+    end else begin
+      buffer_count <= buffer_count + (HEAD_BUFFER_PTR_W + 1)'(head_to_buffer) - (HEAD_BUFFER_PTR_W + 1)'(next_refill);
+      if (next_refill) begin
+        buffer_read <= buffer_read + HEAD_BUFFER_PTR_W'(1);
+      end
+      if (head_to_buffer) begin
+        buffer_write <= buffer_write + HEAD_BUFFER_PTR_W'(1);
+      end
+    end
   end
 
   // ---------------------------------------------------------------- lane addresses
@@ -368,8 +437,10 @@ module divergent_engine
   assign next_take = next_valid && !address_valid;
   assign address_load = next_take;
 
-  assign head_space = !next_valid || !address_valid;
-  assign head_space_ahead = !next_valid || !address_valid;
+  // Room for one more load at the coming edge: the buffer has a free entry, or the next head moves on and frees one
+  assign head_space = (buffer_count != (HEAD_BUFFER_PTR_W + 1)'(HEAD_BUFFER)) || next_take;
+  assign head_space_ahead = head_space;
+  assign head_waiting = 3'(next_valid) + 3'(address_valid) + 3'(buffer_count);
 
   // No miss or retry holds the walk back, so the head registers will drain within a few clocks
   assign head_streaming = miss_idle && !retry_any;
@@ -694,7 +765,7 @@ module divergent_engine
       fresh <= 1'b1;
       vres_valid <= 1'b0;
     end else begin
-      next_valid <= head_load || (next_valid && !next_take);
+      next_valid <= next_refill || head_to_next || (next_valid && !next_take);
       address_valid <= (address_valid || next_valid) && !walk_take;
       walk_valid <= walk_take || (walk_valid && !(head_complete && (head_context == walk_context)));
       if (walk_take) begin
@@ -714,12 +785,15 @@ module divergent_engine
     end
   end
 
-  assign engine_idle = !next_valid && !address_valid && (context_count == '0);
+  assign engine_idle = buffer_empty && !next_valid && !address_valid && (context_count == '0);
 
   // ---------------------------------------------------------------- checks
 
   load_into_full_next_head : assert property (@(posedge clk) disable iff (!rst_n)
     head_load |-> head_space);
+
+  buffer_behind_next_head : assert property (@(posedge clk) disable iff (!rst_n)
+    !buffer_empty |-> next_valid);
 
   writes_for_oldest_load : assert property (@(posedge clk) disable iff (!rst_n)
     (d_valid && !d_empty) |-> (d_context == head_context) && (context_count != '0));

@@ -86,6 +86,8 @@ module jacksmelt_cfu
   logic                    test_hold;
   logic [QUEUE_PTR_W:0]    queue_free;
   logic [WAVES-1:0]        wave_pending;
+  logic [2:0]              head_waiting;
+  logic                    head_streaming;
 
   // Cache slots
   logic                    slot_owned;
@@ -171,6 +173,8 @@ module jacksmelt_cfu
     .test_hold                (test_hold),
     .queue_free               (queue_free),
     .wave_pending             (wave_pending),
+    .engine_waiting           (head_waiting),
+    .engine_streaming         (head_streaming),
     .slot_owned               (slot_owned),
     .lookup_set               (lookup_set),
     .lookup_tag               (lookup_tag),
@@ -302,7 +306,6 @@ module jacksmelt_cfu
   // Engine's next head and its finished loads
   logic                    head_space;
   logic                    head_space_ahead;
-  logic                    head_streaming;
   logic                    head_load;
   logic [WAVE_W-1:0]       head_wave;
   logic [DEST_W-1:0]       head_dest;
@@ -357,6 +360,7 @@ module jacksmelt_cfu
     .head_space          (head_space),
     .head_space_ahead    (head_space_ahead),
     .head_streaming      (head_streaming),
+    .head_waiting        (head_waiting),
     .engine_slot_request (engine_slot_request),
     .engine_slot_line    (engine_slot_line),
     .engine_slot_grant   (engine_slot_grant),

@@ -26,6 +26,8 @@ module uniform_pipe
   input  logic                     test_hold,
   input  logic [QUEUE_PTR_W:0]     queue_free,
   input  logic [WAVES-1:0]         wave_pending,
+  input  logic [2:0]               engine_waiting,
+  input  logic                     engine_streaming,
 
   // Cache slot in stage A, tag result in stage T
   output logic                     slot_owned,
@@ -286,7 +288,10 @@ module uniform_pipe
   logic deliver;
   logic divert;
 
-  assign deliver = d_valid && d_predicted_uniform && verdict_uniform && d_owned && d_hit && !wave_pending[d_wave];
+  logic deliverable;
+
+  assign deliverable = d_valid && d_predicted_uniform && verdict_uniform && d_owned && d_hit;
+  assign deliver = deliverable && !wave_pending[d_wave];
   assign divert = d_valid && !deliver;
 
   assign stage_d_valid = d_valid;
@@ -359,7 +364,65 @@ module uniform_pipe
 
   // The late divert only picks between two early compares
   assign credit_ok = divert ? (queue_free > credit_needed) : (queue_free >= credit_needed);
-  assign ready_next = credit_ok && !slot_claim && !queue_read_claim && !test_hold;
+
+  // Divergent backlog: while the engine streams, loads are let in only as fast as it takes them, so that they pass
+  // through the head registers and not through the queue's single port, which would need a write and a read each.
+  // The count covers the loads in P to D that may go to the engine (a load in A to D that owns its cache slot is
+  // most likely delivered), the one on the port now, those waiting for the engine and the queue.
+  logic [2:0]             engine_bound;
+  logic [QUEUE_PTR_W+1:0] divergent_loads;
+  logic                   divergent_hold;
+
+  assign engine_bound = 3'(p_valid) + 3'(a_valid && !a_owned) + 3'(t_valid && !t_owned) + 3'(d_valid && !d_owned);
+  assign divergent_loads = (QUEUE_PTR_W + 2)'(QUEUE_DEPTH) - (QUEUE_PTR_W + 2)'(queue_free)
+                           + (QUEUE_PTR_W + 2)'(engine_waiting) + (QUEUE_PTR_W + 2)'(engine_bound)
+                           + (QUEUE_PTR_W + 2)'(1);
+  assign divergent_hold = engine_streaming && (divergent_loads >= (QUEUE_PTR_W + 2)'(STREAM_LOADS));
+
+  // Order drain. A hit that is diverted only because an older load of its wave is pending costs the engine a second
+  // cache slot, and a wave that issues every clock would keep its count above zero for good. So when a wave has such
+  // a load diverted a second time before its count returns to zero, the port is held, while the engine streams,
+  // until that wave has nothing pending. A single one of these diverts holds nothing.
+  logic              order_divert_seen;
+  logic [WAVE_W-1:0] last_d_wave;
+  logic [WAVES-1:0]  order_repeat;
+  logic              order_trigger;
+  logic              order_hold;
+  logic [WAVE_W-1:0] order_wave;
+
+  assign order_trigger = order_divert_seen && order_repeat[last_d_wave];
+
+  always_ff @(posedge clk) begin
+    last_d_wave <= d_wave;
+    if (order_trigger) begin
+      order_wave <= last_d_wave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_divert_seen <= 1'b0;
+      order_repeat <= '0;
+      order_hold <= 1'b0;
+    end else begin
+      order_divert_seen <= deliverable && wave_pending[d_wave];
+      for (int wave = 0; wave < WAVES; wave++) begin
+        if (order_divert_seen && (last_d_wave == WAVE_W'(wave))) begin
+          order_repeat[wave] <= 1'b1;
+        end else if (!wave_pending[wave]) begin
+          order_repeat[wave] <= 1'b0;
+        end
+      end
+      if (order_trigger) begin
+        order_hold <= 1'b1;
+      end else if (!wave_pending[order_wave]) begin
+        order_hold <= 1'b0;
+      end
+    end
+  end
+
+  assign ready_next = credit_ok && !slot_claim && !queue_read_claim && !test_hold && !divergent_hold
+                      && !(order_hold && engine_streaming);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
