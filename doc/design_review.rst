@@ -4,7 +4,10 @@ Jacksmelt-CFU design review
 Before any design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked
 concrete cases through it, recomputed its budgets and reported only faults they could show, each with a failing case.
 The plan was then fixed, and the specification carries every fix. DR-14 was found later, when the specification's
-reset rules were worked through the memory test's crossing. DR-12's fix was changed in the RTL to the one given below,
+reset rules were worked through the memory test's crossing. A second review of the plan, made in the same way, gave
+DR-15 to DR-18; the design as built already handled three of them, and DR-16 was fixed in the RTL. DR-18 is DR-14's
+case seen from the first synchronizer stage. DR-19 came from a throughput probe of the RTL, not from a review, and
+changed the divergent path, so it is kept here with the others. DR-12's fix was changed in the RTL to the one given below,
 with the same cycle behaviour at the ports.
 
 Each finding is covered by a testbench run (``+test=NAME``) or by a layout run recorded in runs/. Every bench run also
@@ -113,6 +116,41 @@ runs that one alone. The other runs are started by name, for example ``make benc
        1 commits STATUS and FAIL three edges later, if the synchronized done stayed high. A reset that clears the map
        drops done early enough to cancel the commit.
      - ``test=reset_min`` (core resets across the done crossing), ``test=mbist``
+   * - DR-15
+     - serious
+     - Loads X and Y of two lines each: the walk sends X's last line in clock 0 and Y's first in clock 1, and X's line
+       misses after X has left the walk. Returning "its" lanes to not walked marked Y's, and Y's hits wrote the one
+       collection register while X waited for its fill.
+     - As built: each load in flight has its own context. A miss drops the younger loads' lines in flight and walks
+       them again, and only the oldest load writes the collection register.
+     - ``test=same_line`` (walk-ordered two-line loads whose last line misses, back to back), ``test=misses``
+   * - DR-16
+     - serious
+     - A wave issues a hit every clock after one of its loads misses. Every later hit is diverted for order and takes a
+       second cache slot in the engine, which costs a claim, so the wave runs at half a load per clock and its
+       pending count never reaches zero.
+     - A second divert for order of a wave before its count returns to zero holds ``req_ready``, while the engine
+       streams, until the wave has drained.
+     - ``test=streams`` (``FIGURE uniform_loads_per_clock_after_miss``, at least 1.0)
+   * - DR-17
+     - serious
+     - The memory test waited only for stages P to D, the queue and the miss slots. A 32-line load still walking in
+       the engine would have read test patterns, or missed and started fills, during the test.
+     - As built: the core counts as empty only with the engine's head registers, walk and every context empty.
+     - ``test=mbist`` (wide divergent loads still walking when the test starts)
+   * - DR-18
+     - serious
+     - As DR-14, with the core reset landing just after the first ``hclk`` synchronizer stage captured done.
+     - DR-14's sample and confirmed commit: the synchronized done falls before the commit, which is then dropped.
+     - ``test=reset_min`` (a core reset in every ``hclk`` cycle of a failing test's done crossing)
+   * - DR-19
+     - serious
+     - One-line divergent loads mixed with 15% two- or three-line loads took 1.4 to 1.6 clocks per line. Once the head
+       registers filled, every diverted load took a write and a read on the queue's single port, so the queue carried
+       at most one load every two clocks.
+     - A head buffer of four loads ahead of the next head, and ``req_ready`` held while the streaming engine has eight
+       or more loads on their way, so a stream passes through registers.
+     - ``test=streams`` (mixed and two-line streams at 1.0 clock per line)
 
 The reviewers also worked these cases without finding a fault: back-to-back uniform hits from one and from several
 waves, a squash followed one clock later by a hit of the same wave, the pending count against the scalar port, a

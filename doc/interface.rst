@@ -353,10 +353,28 @@ cycle *c*-1 all of these held:
   entry at edge *c*, and the two extra entries cover the transfer at edge *c* and the one that this ``req_ready``
   allows at edge *c*\ +1. An entry that a head read frees at edge *c* is not counted, so the rule can hold
   ``req_ready`` low one cycle earlier than an exact count would, but never lets the queue overflow. A diverted load
-  that goes straight to the engine's next-head register counts as diverted here.
+  that goes straight to the engine's head registers counts as diverted here.
 * no cache-slot claim and no queue read claim was made (each claim takes one cycle of ``req_ready``),
+* the engine was waiting on a missing line or a retry, or Q + H + B + 1 < 8. Q is the number of reissue-queue
+  entries (64 - F), H the number of loads in the engine's head registers (head buffer, next head and address stage,
+  0 to 6), and B the number of loads in stage P plus those in stages A, T and D that own no cache slot, that is, were
+  predicted divergent or have an empty mask. The one covers the transfer at edge *c*.
+* no wave drain holds the port (see below),
 * the memory test does not hold the port,
 * the core is out of reset.
+
+A wave drain starts when a load that was predicted uniform, is uniform and hit is diverted only because an older load
+of its wave is pending, and an earlier load of that wave was diverted for the same reason since the wave's pending
+count was last zero. If that load was accepted at edge *e*, ``req_ready`` is low from cycle *e*\ +6 while the engine
+is not waiting on a missing line or a retry, until the wave has nothing pending. The cycle in which the wave's last
+pending vector result is on ``vres_valid`` is the last one that holds, so ``req_ready`` can be high again two cycles
+later. The first divert of a wave for order starts no drain.
+
+H, B and the engine's waiting are internal, so the testbench cannot predict these two holds cycle by cycle. Both only
+lower ``req_ready``, and neither lasts beyond the work that the engine already holds. What the testbench checks is
+their effect: a stream of divergent hits costs one clock per distinct line, and a wave that keeps issuing hits after
+one of its loads missed is back on the scalar port at one load per clock once the line has returned and the wave has
+drained.
 
 ``req_ready`` is also forced low, without waiting for a clock edge, while ``rst_n`` is low. The compute unit must treat
 ``req_ready`` as able to fall in any cycle. With no misses, no divergent loads and an empty queue, ``req_ready`` stays
@@ -594,7 +612,8 @@ Same set, fill against hits
 
 Same wave
     Results of one wave come in request order (see Order). A scalar hit of a wave with an older load pending is
-    diverted.
+    diverted. The second such divert of a wave before its pending count returns to zero starts a wave drain (see Load
+    port and credits), after which the wave's hits return on the scalar port again.
 
 Same miss slot
     When the engine finds its line already held by a miss slot, it becomes that slot's waiter in the same clock. A slot
@@ -608,11 +627,16 @@ Fills against lookups
 
 Queue full
     The credit rule under Load port and credits keeps the reissue queue from overflowing whatever the divert pattern.
-    For example, with six free entries and four loads in P to D, ``req_ready`` stays high (6 ≥ 4 + 2), unless the load
-    in stage D is being diverted, when it needs seven. With five, it falls.
+    For example, with six free entries and four loads in P to D, the credit rule keeps ``req_ready`` high (6 ≥ 4 + 2),
+    unless the load in stage D is being diverted, when it needs seven. With five, it falls. While the engine streams,
+    the divergent bound holds ``req_ready`` low long before the queue is this full, so the queue fills only while the
+    engine waits on misses.
 
 Memory test against traffic
-    The test drains the core first and holds ``req_ready`` low until it ends. No load is lost or reordered.
+    The test drains the core first and holds ``req_ready`` low until it ends. The core counts as drained only when the
+    engine's head registers, its walk and every line it has in flight are empty, so a divergent load that is still
+    walking when the hold begins completes from the cache before the test takes the macros. No load is lost or
+    reordered.
 
 Predictor read against update
     The read sees the old value, as given under Predictor.

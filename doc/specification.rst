@@ -125,8 +125,9 @@ same entry in the same clock sees the old value, because the write lands at the 
 the interface document, so that the reference model matches the predictor cycle for cycle.
 
 ``req_ready`` is registered. It is low in a cycle when the reissue queue is short of credit (DR-1), when a slot or
-queue read claim was made in the cycle before, while the memory test holds the port, and in reset. Its flop is followed
-by an AND with the raw ``rst_n``, so no transfer completes once a reset has begun (DR-8).
+queue read claim was made in the cycle before, while the divergent path holds a stream back or a wave drains (DR-19,
+DR-16, both under Divergent path), while the memory test holds the port, and in reset. Its flop is followed by an AND
+with the raw ``rst_n``, so no transfer completes once a reset has begun (DR-8).
 
 The credit check takes the queue's registered free count *F* and the number *N* of loads in stages P to D, and asks for
 *F* ≥ *N* + 2, or *F* > *N* + 2 when the load in stage D is being diverted, since its write at the coming edge takes an
@@ -189,18 +190,46 @@ Divergent path
 
 The reissue queue is a FIFO of 64 entries. Offset macro *k* holds lanes 8\ *k* to 8\ *k*\ +7 (256 bits). The four 28-bit
 macros hold the other 103 bits: wave (6), destination (8), PC hash (8), base (48), active mask (32) and a
-predicted-uniform flag (1), which leaves 9 bits spare. A diverted load goes straight into the engine's next-head
-register when the queue is empty and that register is free, and into the queue otherwise (DR-6, DR-13). A write at the
-tail has priority over a read of the head. The engine reads the head in a cycle whose stage D holds no load, or claims
+predicted-uniform flag (1), which leaves 9 bits spare. A diverted load goes straight into the engine's head registers
+when the queue is empty and they have room, and into the queue otherwise (DR-6, DR-13). A write at the tail has
+priority over a read of the head. The engine reads the head in a cycle whose stage D holds no load, or claims
 such a cycle through the load port: the claim drops ``req_ready`` for one cycle, so stage D is empty five clocks later.
 Claims come at most every other clock.
 
 Head reads are issued from flops only, because the macros stand at the ends of the block. An entry that arrives is taken
-if it is still the head and the next-head register has room, and is dropped otherwise. While the head registers have
+if it is still the head and the head registers have room, and is dropped otherwise. While the head registers have
 room, the next entry is read right behind the one on its way. While they are full but the engine streams, with no miss
 or retry holding its walk back, the head is read again in every free cycle and read cycles are claimed ahead, so the
 next head lands as soon as the engine takes a load. With fewer than eight free entries a read is claimed as soon as one
 is wanted, without waiting for a load in stage D, because the credit rule then lets loads in as bursts.
+
+The queue's port limits what it can carry. A load that passes through the queue is written once and read once, 2,048
+bits on a port that moves 1,024 bits per clock, so the queue alone delivers at most one load every two clocks. That is
+enough for loads of two or more lines, but a stream of mostly one-line loads needs a load nearly every clock (DR-19).
+Such a stream must therefore pass beside the queue, through registers, and the load port must let loads in only as
+fast as the engine takes them. Two things do this.
+
+* The head registers hold up to six loads: a head buffer of four loads in arrival order, the next head, and the address
+  stage. A load arriving at the head goes into the next head when that is free and the buffer is empty, and into the
+  buffer otherwise. The next head refills from the oldest buffered load, a choice made from flops, so the queue's read
+  data meets only one more select. Each buffered load is 1,118 bits (offsets, base, mask, wave and destination).
+* While the engine streams, with no missing line or retry holding its walk back, ``req_ready`` falls when the loads
+  that may reach the engine number eight or more. These are the loads in stage P, the loads in stages A to D that own
+  no cache slot (a load that owns one is predicted uniform and most likely delivered), one for the transfer on the
+  port, the loads in the head registers and the entries in the queue.
+
+The count follows from the loop's length. A load let in by the ``req_ready`` decided in cycle *c* is accepted at edge
+*c*\ +2, reaches stage D in cycle *c*\ +5 and can be taken by the walk in cycle *c*\ +6, so about seven loads must
+be on their way to keep a stream of one-line loads fed. When a long load stops the engine's intake, those loads arrive
+anyway and must find a register. In the RTL, a bound of seven starves the walk by up to 4.5% in mixed streams, and ten
+sends loads through the queue, up to 1.6 clocks per line. Eight and nine both give exactly one clock per line with
+four buffered loads. With three buffered loads only eight works, and not in every mix, so the buffer has four. While
+the engine waits on a miss the bound does not apply, so loads keep coming, their misses start early, and the queue
+takes them.
+
+For example, in a stream of one-line loads with one three-line load, the walk stays on the long load for two extra
+clocks. The two loads behind it wait in the buffer, the bound holds back two transfers, and the walk catches up a few
+clocks later without the queue being used.
 
 The engine takes the next head, adds the base to each lane offset, and registers each lane's line address and dword
 index. Since the base is common, lanes can differ only in sum bits 31:6 and the carry out of bit 31. The walk block, a
@@ -236,6 +265,23 @@ check and the crossbar selects come straight from flops.
 For example, a load whose 32 active lanes read four different lines, all cached, takes four clocks of walk. Lanes 0 to 7
 on line X go first, lanes 8 to 15 on line Y next, and so on; the vector result follows the last line's crossbar write.
 
+The contexts also settle a miss on a load's last line when the next load has already entered the walk (DR-15). Say
+loads X and Y have two lines each, the walk sends X's last line in clock 0 and Y's first line in clock 1, and X's last
+line misses. Y's lines in the send register and the T cycle are dropped, Y's lanes return to not walked in the walk
+block (or go to a retry entry once the walk holds a later load), and X's missing lanes wait for the hand-over. Y's
+lines go out again only after X has no lanes left to fetch, and Y writes the collection register only after X has
+returned, so neither load ever takes the other's dwords.
+
+A load that was predicted uniform, proved uniform and hit is still diverted when an older load of its wave is pending,
+and the engine then spends a second cache slot on it. A wave that issues such a load every clock after a miss would
+stay at that rate for good, because its pending count never reaches zero and every cache slot in stage A is owned, so
+each of the engine's lookups costs a claim: half a load per clock (DR-16). The pipeline therefore keeps a flag per wave
+that is set when one of the wave's loads is diverted only for order and cleared when the wave's pending count is zero.
+When a second such load of a flagged wave is diverted, ``req_ready`` is held low, while the engine streams, until that
+wave has nothing pending. The held loads are already in the queue or the head registers, so the drain takes about one
+clock per line, and the wave's next hit is delivered on the fast path. A single divert for order holds nothing, so a
+wave that issues a divergent load and then one hit costs no drain.
+
 Memory test and register port
 -----------------------------
 
@@ -245,7 +291,10 @@ registers a sticky fail flag per macro. The operations take 26,240 clocks, 18.7 
 
 When the run request rises, the sequencer raises ``test_hold``, which holds ``req_ready`` low, and clears its fail
 flags. It waits at least four clocks, because a load can still enter just after the hold rises, and then until a
-registered ``core_empty`` shows stages P to D, the reissue queue, the engine and the miss slots empty. Then it takes
+registered ``core_empty`` shows stages P to D, the reissue queue, the engine and the miss slots empty. The engine is
+empty only when its head buffer, next head, address stage and every context are, and a context is freed only when its
+load's last dword is written, so a load still walking, with lines in flight or waiting to be sent, keeps the test off
+the macros (DR-17). Then it takes
 the macros. Once the run request has been seen, the test always runs to the end, whatever the request does meanwhile.
 At the end the sequencer clears every valid bit, because the test overwrote the cache, raises done and releases the load
 port. It holds done and the fail map until the run request falls.
@@ -338,7 +387,8 @@ rather than as a liveness property (the one-way set needs all nine).
 The models leave out the memory test, the resets and the register port, the address arithmetic (lanes name lines, not
 addresses) and lane groups. The pipeline model's engine holds one load at a time, so the RTL's four loads in flight, its
 retry entries, the resending of a younger load's lines behind a miss and the queue's read-ahead and repeated head reads
-are covered by the testbench only. It also uses the exact credit count and a simpler queue read and read claim than the
+are covered by the testbench only, as are the head buffer and the two holds on ``req_ready`` that keep a stream out
+of the queue and let a wave drain, since they only lower ``req_ready``. It also uses the exact credit count and a simpler queue read and read claim than the
 RTL, whose stricter credit rule is safe whenever the exact one is.
 
 Clocks, resets and test
