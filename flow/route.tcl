@@ -29,7 +29,7 @@ foreach corner $repair_corners {
 }
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize what the repair moved, and route the nets it touched
 global_route -start_incremental

@@ -112,6 +112,10 @@ set repair_corners {SS FF}
 set hold_margin 5
 set hold_buffer_percent 40
 
+# Repair on the global routes keeps 10 ps of hold in hand, since the extracted wires read hold
+# at FF up to 6 ps worse than the global-route estimate.
+set route_hold_margin 10
+
 # Filler cells
 # They go in before detailed routing, so that the router sees the decaps' M1 shapes. Each
 # threshold voltage has its own, since a filler must match the implant of its neighbours.

@@ -4,7 +4,7 @@ route-1: clock trees, routing and GDS
 The layout now goes on from placement through ``make cts``, ``make route`` and ``make gds``: clock trees for ``clk``
 and ``hclk``, repair at SS and FF, a global route that must end without overflow, filler cells, detailed routing,
 netlists, SPEF, the merged GDS, and the own reports ``make clock-report`` and ``make ir``. The flow is at commit
-``ac3d495``. The last full run, whose figures stand in the table below, took the RTL of the working tree while the
+``ac3d495``, the clock report at ``6336dba``. The last full run, whose figures stand in the table below, took the RTL of the working tree while the
 engine and the uniform pipeline were being reworked (74,588 synthesized cells with 20,839 registers, against 66,582
 cells at place-2), so its netlist belongs to no commit. The trial runs before it took the RTL of ``d17c018`` and, later,
 the same reworked RTL.
