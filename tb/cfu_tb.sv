@@ -663,8 +663,8 @@ module cfu_tb;
       return;
     end
     rate = real'(count) / real'(last - start + 1);
-    $display("fill latency %0d: from %0d clocks after the fill, %0d clocks with %0d loads accepted and %0d hits delivered",
-             latency, RECOVERY_CLOCKS, last - start + 1, accepted, count);
+    $display("fill latency %0d: last diverted hit %0d clocks after the fill; from %0d clocks after it, %0d clocks with %0d loads accepted and %0d hits delivered",
+             latency, recovery_vector_last - model.line_fill[missing], RECOVERY_CLOCKS, last - start + 1, accepted, count);
     if (recovery_vector_last >= start)
       fail($sformatf("a hit of the wave was still diverted %0d clocks after the fill (latency %0d)",
                      recovery_vector_last - model.line_fill[missing], latency));
