@@ -374,7 +374,6 @@ module divergent_engine
   ) u_walk (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .load           (walk_take),
     .load_line      (load_line),
     .load_mask      (load_mask),

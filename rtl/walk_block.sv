@@ -10,7 +10,6 @@ module walk_block
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              scan_en,
 
   // New load
   input  logic                              load,
@@ -54,39 +53,27 @@ module walk_block
   endfunction
 
   // Compact lines and the common upper address bits, loaded with each new load. The load decision comes late out of
-  // the walk loop, so every lane has its own clock gate, placed near its flops, which leaves the enable more time.
+  // the walk loop, so these registers take it as a data enable rather than through clock gates: a gate sits one tree
+  // level above its flops and asks twice a flop's setup on its enable, which cost 85 ps after routing.
   logic [COMPACT_LINE_W-1:0] lane_line [LANES];
   logic [HIGH_W-1:0]         base_high;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_line
-    logic                      line_clk;
     logic [COMPACT_LINE_W-1:0] line_bits;
 
-    clock_gate u_line_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (line_clk)
-    );
-
-    always_ff @(posedge line_clk) begin
-      line_bits <= load_line[COMPACT_LINE_W*lane +: COMPACT_LINE_W];
+    always_ff @(posedge clk) begin
+      if (load) begin
+        line_bits <= load_line[COMPACT_LINE_W*lane +: COMPACT_LINE_W];
+      end
     end
 
     assign lane_line[lane] = line_bits;
   end
 
-  logic base_clk;
-
-  clock_gate u_base_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (base_clk)
-  );
-
-  always_ff @(posedge base_clk) begin
-    base_high <= load_base_high;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      base_high <= load_base_high;
+    end
   end
 
   // Walk state
