@@ -611,15 +611,21 @@ module cfu_tb;
   endtask
 
   // Uniform hits of one wave on every clock, one of which misses. The hits behind it are diverted while the wave has a
-  // load pending, and once the fill is in and they have drained, the wave must deliver one hit per clock again. The
-  // window starts a fixed number of clocks after the fill and ends with the stream's last result.
+  // load pending, and a second such divert starts a wave drain. The drain holds req_ready until the cycle in which the
+  // wave's last pending vector result is shown, so req_ready can be high two cycles later, a load is accepted at the
+  // edge after and its hit comes five clocks after that: from the seventh edge after the last vector result the wave
+  // must deliver one hit per clock. The drain itself must end within RECOVERY_CLOCKS of the fill, which covers the
+  // most that the engine can hold ahead of it (64 queue entries and six head registers of one-line loads, at about a
+  // clock each) with the fill write and hand-over.
   localparam int RECOVERY_CLOCKS = 128;
+  localparam int DRAIN_TO_HIT_CLOCKS = 7;
   localparam int RECOVERY_STREAM_LOADS = 700;
   localparam int RECOVERY_MIN_WINDOW = 300;
 
   task automatic uniform_after_miss(int latency, output real rate);
     line_pool cold;
     logic [LINE_ADDR_W-1:0] missing;
+    longint drained_edge;
     longint start;
     longint last;
     int count;
@@ -643,12 +649,14 @@ module cfu_tb;
     record_stream = 0;
     recovery_tag = 0;
     rate = 0.0;
-    if (!model.line_fill.exists(missing) || scalar_edges.size() == 0) begin
-      fail($sformatf("the stream with a missing line (fill latency %0d) had no fill or no scalar result", latency));
+    if (!model.line_fill.exists(missing) || scalar_edges.size() == 0 || recovery_vector_last < 0) begin
+      fail($sformatf("the stream with a missing line (fill latency %0d) had no fill, no hit or no diverted load",
+                     latency));
       return;
     end
-    start = model.line_fill[missing] + RECOVERY_CLOCKS;
-    last = scalar_edges[$] > recovery_vector_last ? scalar_edges[$] : recovery_vector_last;
+    drained_edge = recovery_vector_last;
+    start = drained_edge + DRAIN_TO_HIT_CLOCKS;
+    last = scalar_edges[$];
     count = 0;
     foreach (scalar_edges[k]) begin
       if (scalar_edges[k] >= start) count++;
@@ -657,20 +665,19 @@ module cfu_tb;
     foreach (accept_edges[k]) begin
       if (accept_edges[k] >= start) accepted++;
     end
+    $display("fill latency %0d: the wave drained %0d clocks after the fill; from %0d clocks later, %0d clocks with %0d loads accepted and %0d hits delivered",
+             latency, drained_edge - model.line_fill[missing], DRAIN_TO_HIT_CLOCKS, last - start + 1, accepted, count);
+    if (drained_edge - model.line_fill[missing] > RECOVERY_CLOCKS)
+      fail($sformatf("a hit of the wave was still diverted %0d clocks after the fill (latency %0d)",
+                     drained_edge - model.line_fill[missing], latency));
     if (last - start + 1 < RECOVERY_MIN_WINDOW) begin
-      fail($sformatf("only %0d clocks of results after the recovery window began (latency %0d)", last - start + 1,
-                     latency));
+      fail($sformatf("only %0d clocks of hits after the wave drained (latency %0d)", last - start + 1, latency));
       return;
     end
     rate = real'(count) / real'(last - start + 1);
-    $display("fill latency %0d: last diverted hit %0d clocks after the fill; from %0d clocks after it, %0d clocks with %0d loads accepted and %0d hits delivered",
-             latency, recovery_vector_last - model.line_fill[missing], RECOVERY_CLOCKS, last - start + 1, accepted, count);
-    if (recovery_vector_last >= start)
-      fail($sformatf("a hit of the wave was still diverted %0d clocks after the fill (latency %0d)",
-                     recovery_vector_last - model.line_fill[missing], latency));
     if (rate < 1.0)
-      fail($sformatf("%0d hits in the %0d clocks from %0d clocks after the fill (latency %0d)", count, last - start + 1,
-                     RECOVERY_CLOCKS, latency));
+      fail($sformatf("%0d hits in the %0d clocks from %0d clocks after the wave drained (latency %0d)", count,
+                     last - start + 1, DRAIN_TO_HIT_CLOCKS, latency));
   endtask
 
   // A steady stream of divergent hits in one group of lanes, measured from the vector result of its seventeenth load
