@@ -805,6 +805,54 @@ module cfu_tb;
     end
   endtask
 
+  // Every wave's pending count through a run of the wave's own one-line divergent loads, whose diverts and vector
+  // results meet in some clocks, and then a hit of the wave, which must be delivered. For every fourth wave the run
+  // starts with a miss and is longer than the queue, so the count passes 64 while the engine waits.
+  task automatic wave_pending_sweep();
+    line_pool cold;
+    cold = fresh_pool(WAVES / 4);
+    train_divergent(24, 27, hot_pool);
+    fabric.latency_min = 150;
+    fabric.latency_max = 200;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      int run;
+      run = 2 + random.below(8);
+      if (wave % 4 == 3) begin
+        issue(factory.divergent(wave, 24, cold, '{wave / 4}, '1));
+        run = QUEUE_DEPTH + 8;
+      end
+      for (int i = 0; i < run; i++) issue(factory.divergent(wave, 24 + i % 4, hot_pool, '{random.below(64)}, '1));
+      wait_drained();
+      issue(factory.uniform(wave, 200 + random.below(8), hot_pool, random.below(64), factory.pick_mask()));
+    end
+    wait_drained();
+  endtask
+
+  // Every predictor entry learns a leader other than lane 0 from two uniform hits, and then sees a load predicted
+  // uniform whose lane 0 and leader read two different cold lines: the pipeline's miss request, checked by the model,
+  // must be for the leader's line
+  task automatic leader_sweep();
+    line_pool cold;
+    int leader [PRED_ENTRIES];
+    cold = fresh_pool(2 * PRED_ENTRIES);
+    fabric.latency_min = 4;
+    fabric.latency_max = 12;
+    foreach (leader[pc]) leader[pc] = 1 + random.below(LANES - 1);
+    repeat (2) begin
+      for (int pc = 0; pc < PRED_ENTRIES; pc++) begin
+        logic [LANES-1:0] mask;
+        mask = (random.next32() | (LANES'(1) << leader[pc])) & ~((LANES'(1) << leader[pc]) - LANES'(1));
+        issue(factory.uniform(pc % WAVES, pc, hot_pool, random.below(hot_pool.lines), mask));
+      end
+    end
+    wait_drained();
+    for (int pc = 0; pc < PRED_ENTRIES; pc++) begin
+      issue(factory.walk_ordered(pc % WAVES, pc, cold, '{2 * pc, 2 * pc + 1}, LANES'(1) | (LANES'(1) << leader[pc])));
+      repeat (6) issue(null);
+    end
+    wait_drained();
+  endtask
+
   task automatic test_order();
     hot_pool = new(48'h0000_0004_0000, 64);
     cold_pool = fresh_pool(256);
@@ -824,6 +872,11 @@ module cfu_tb;
     wait_drained();
 
     bubble_percent = 0;
+    fabric.ready_percent = 100;
+    wave_pending_sweep();
+    leader_sweep();
+    fabric.latency_min = 2;
+    fabric.latency_max = 30;
     predictor_sweep(hot_pool);
   endtask
 
