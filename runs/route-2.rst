@@ -69,6 +69,21 @@ The routed netlist was proved equal to the RTL (``make equiv EQ_NETLIST=build/ro
 macros compared at their pins, scan_en held at 0), and the scan shift simulation passed all 33 leaf-ordered chains
 (longest 650). The merged GDS is 171 MB.
 
+Tried and left out
+------------------
+
+Each was judged on the tree stage's or the global route's estimate of the RTL of route-1, from one placement.
+
+* Double width and spacing on every tree level (``-apply_ndr full``) read the skew 7 ps lower on global routes (43.6
+  against 50.4 ps) but setup 24 ps worse, from the tracks it took. Clock trunks on M6 and M7 alone changed the skew
+  by 1 ps.
+* The router's own command marks clock gates as leaves of the tree, so that a gate drives its registers directly and
+  takes its clock with them. With every gate of 32 registers or fewer so marked, setup after the tree went from
+  -33.4 ps to +1.8 ps, because the walk's line gates then clock 100 ps later. But the skew at SS rose from 15 to 50 ps,
+  and repair then shrank the line gates until their registers saw 208 ps of clock slew at SS, far over sign-off's
+  60 ps at TT. It would need a clock slew limit for repair and the leaf marking as a hook of the router's own, so it
+  was not taken into the flow.
+
 Not passed or not checked
 -------------------------
 
