@@ -35,7 +35,7 @@ package cfu_pkg;
   localparam int LANE_W = 5;
 
   // Scan chains, all flops of one clock domain per chain
-  localparam int SCAN_CHAINS = 33;
+  localparam int SCAN_CHAINS = 43;
 
   // Memory test: one fail flag per macro, in this order
   localparam int MACROS = 17;
