@@ -413,7 +413,7 @@ proc driver_of {net} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc input_of {inst} {
