@@ -101,11 +101,11 @@ eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 2 eqcheck.log; [ $$status -eq 0 ]
 
-# Scan shift through every chain of the stitched netlist, in four states with the kit's cell models. The kit models
+# Scan shift through every chain of the routed netlist, in four states with the kit's cell models. The kit models
 # only RVT, so the LVT and SLVT models are copies renamed.
 SCAN_DIR := $(BUILD)/scan
-SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
-SCAN_CHAIN_LIST ?= $(BUILD)/place/scan_chains.txt
+SCAN_NETLIST ?= $(BUILD)/route/$(TOP)_logic.v
+SCAN_CHAIN_LIST ?= $(BUILD)/route/scan_chains.txt
 KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 MACRO_MODELS := tb/models/sram_fault_pkg.sv $(foreach macro,$(MACROS),tb/models/$(macro).sv)
 
