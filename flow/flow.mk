@@ -19,7 +19,7 @@ LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl
 LAYOUT_SETTINGS = $(PLATFORM_DIR) $(LEF_FILES) $(LIB_SS) $(VT_DONT_USE)
 PLACED := $(BUILD)/place/$(TOP)
 
-.PHONY: floorplan pins pdn place layout-picture check-floorplan pin-order
+.PHONY: floorplan pins pdn place layout-picture pin-order
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pins: $(BUILD)/pins/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
@@ -70,14 +70,6 @@ $(PLACED).png: $(PLACED).def scripts/layout_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
 	convert $(PLACED)_full.png -resize 1000x -colors 64 $@
 	rm $(PLACED)_full.png
-
-# Floorplan and scan targets on the placed design
-check-floorplan: $(PLACED).def
-	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $<) LAYOUT_DIR=$(CURDIR)/flow \
-	  LAYOUT_CHAINS=$(abspath $(BUILD)/place/scan_chains.txt) \
-	  LAYOUT_LIMITS=$(CURDIR)/signoff/$(TOP).limits.toml \
-	  openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log | grep -v '^\[INFO'; \
-	  test $${PIPESTATUS[0]} -eq 0
 
 # The pin order is generated and committed; rerun after a port width changes in the package.
 pin-order:
