@@ -46,12 +46,23 @@ $(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb flow/scan_stitch.tcl $(
 $(PLACED).def: $(PLACED).odb
 $(SYNTH_SDC): $(SYNTH_NETLIST)
 
-# Timing in each mode, one session a mode, since a second SDC would add to the first.
+# Timing in each mode, one session a mode, since a second SDC would add to the first. Shift mode reads the
+# sequential Liberty with the clock gates' arcs unconditioned: the kit's arcs pass no rising clock while scan_en
+# is held at 1, which leaves every register behind a gate untimed (see the awk script).
+GATE_LIB_DIR := $(LAYOUT_BUILD)/liberty
+gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+GATE_LIBS := $(filter $(GATE_LIB_DIR)/%,$(call gate_libs,$(LIB_SS) $(LIB_FF)))
+
+$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/clock_gate_liberty.awk
+	mkdir -p $(dir $@)
+	awk -f scripts/clock_gate_liberty.awk $< > $@
+
 # $(call stage_timing,STAGE,INPUTS)
 define stage_timing
-$(BUILD)/$(1)/timing_%.rpt: $(2) flow/timing.tcl $(LAYOUT_COMMON) constraints/$(TOP)_%.sdc $(SDC_FILES)
-	LAYOUT_STAGE=$(1) LAYOUT_MODE=$$* LAYOUT_MODE_SDC=$$(abspath constraints/$(TOP)_$$*.sdc) $$(PNR) flow/timing.tcl \
-	  > $(BUILD)/$(1)/timing_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/timing_$$*.log; exit 1; }
+$(BUILD)/$(1)/timing_%.rpt: $(2) flow/timing.tcl $(LAYOUT_COMMON) constraints/$(TOP)_%.sdc $(SDC_FILES) $(GATE_LIBS)
+	LAYOUT_STAGE=$(1) LAYOUT_MODE=$$* LAYOUT_MODE_SDC=$$(abspath constraints/$(TOP)_$$*.sdc) \
+	  $$(if $$(filter shift,$$*),LAYOUT_LIBS_SS="$$(call gate_libs,$$(LIB_SS))" LAYOUT_LIBS_FF="$$(call gate_libs,$$(LIB_FF))") \
+	  $$(PNR) flow/timing.tcl > $(BUILD)/$(1)/timing_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/timing_$$*.log; exit 1; }
 	head -1 $$@
 endef
 
