@@ -12,8 +12,8 @@ with the same cycle behaviour at the ports.
 
 Each finding is covered by a testbench run (``+test=NAME``) or by a layout run recorded in runs/. Every bench run also
 carries the RTL assertions on one user of the tag macro and banks per clock, no reissue-queue overflow, at most one miss
-slot per line and a one-hot tag hit. The design description's bench arguments name only ``test=workload``, so sign-off
-runs that one alone. The other runs are started by name, for example ``make bench BENCH_PLUSARGS=+test=mbist``.
+slot per line and a one-hot tag hit. Sign-off runs all twelve runs that the design description lists, and ``make bench``
+runs the same list; one run is started by name with, for example, ``make bench BENCH_PLUSARGS=+test=mbist``.
 
 .. list-table::
    :header-rows: 1
