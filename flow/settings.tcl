@@ -6,14 +6,14 @@ set row_height 0.27
 set site_width 0.054
 
 # Outline
-# The core is 2.5 to 1: 294.3 x 117.72 um, 34,645 um2, of which the macros take 13,750. The
-# placed cells of the first full netlist (10,960 um2 after the scan swap, 11,660 after repair)
-# fill 56% of the rest. The end stacks (99.6 um) leave 17 um of rows under them. The top edge
-# lies on a multiple of 2.16 um, where rows (0.27 um) meet M4 tracks (0.048 um), so the north
-# macros sit flush with it and still have their pins on track.
+# The core is 2.5 to 1: 311.472 x 124.2 um, 38,685 um2, of which the macros take 13,750. The
+# placed cells of the frozen netlist (13,962 um2 after placement repair, taps included) fill 56%
+# of the rest. The end stacks (99.6 um) leave 24 um of rows under them. The top edge lies on a
+# multiple of 2.16 um, where rows (0.27 um) meet M4 tracks (0.048 um), so the north macros sit
+# flush with it and still have their pins on track.
 set core_margin 1.08
-set core_width 294.3
-set core_height 117.72
+set core_width 311.472
+set core_height 124.2
 set target_utilization 0.56
 set utilization_tolerance 0.02
 
