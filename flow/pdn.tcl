@@ -70,7 +70,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Macros
@@ -80,9 +80,30 @@ define_pdn_grid -name macros -macro -cells {fakeram.*} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 
 pdngen
+
+# M6 height
+# The deck allows M6 shapes at most 0.64 um tall. The stacks from M5 to M8 would give M6 a
+# pad as tall as the M8 strap, so they keep to a few rows of cuts, and this checks the result.
+set tallest 0.0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+      foreach shape $shapes {
+        if {[[$shape getTechLayer] getName] eq "M6"} {
+          set tallest [expr {max($tallest, [um [expr {[$shape yMax] - [$shape yMin]}]])}]
+        }
+      }
+    }
+  }
+}
+if {$tallest > $m6_max_height} {
+  error "supply shapes on M6 up to $tallest um tall, the limit is $m6_max_height um"
+}
+puts "tallest M6 supply shape $tallest um"
 
 # Feed points
 # Each rail is fed at points on its M9 straps under its bumps, three along each strap.

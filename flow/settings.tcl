@@ -62,7 +62,8 @@ set density_margin 0.04
 # of space on those layers, so the mesh straps are 1.44 um wide. The M5 pitch sets most of the
 # drop: at 10.8 um a trial layout read twice the drop of 5.4 um.
 # Stacked vias from M5 up keep their cuts 0.114 um apart, since the grid generator's default
-# arrays break the deck's V6 and V8 spacing.
+# arrays break the deck's V6 and V8 spacing. A stack from M5 to M8 has at most five rows of cuts:
+# its M6 pad then stands 0.51 um tall, where the deck allows 0.64.
 # Bumps are one per rail every 50 um each way, VSS offset from VDD by half the pitch both ways.
 set rail_width 0.018
 set m5_width 0.12
@@ -73,6 +74,8 @@ set m6_pitch 10.0
 set macro_m5_pitch 5.4
 set macro_m5_offset 1.35
 set stack_cut_pitch 0.114
+set stack_rows 5
+set m6_max_height 0.64
 set mesh_width 1.44
 set mesh_pitch 5.0
 set bump_pitch 50.0
