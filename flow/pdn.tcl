@@ -76,11 +76,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 # Macros
 # The fakerams carry VDD and VSS as M4 stripes across their full width. Their own M5 straps
 # start clear of the pin edge and meet every stripe, the core's M6 straps and the M8 mesh.
-define_pdn_grid -name macros -macro -cells {fakeram.*} -grid_over_boundary
+define_pdn_grid -name macros -macro -cells [list $tag_master $bank_master] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
+
+# The 64x28 entry macros draw 5 mW on 88 um2 through M4 stripes 0.096 um wide, so their own
+# M5 straps stand closer and wider than the others'.
+define_pdn_grid -name entries -macro -cells $entry_master -grid_over_boundary
+add_pdn_stripe -grid entries -layer M5 -width $entry_m5_width -pitch $entry_m5_pitch -offset $macro_m5_offset
+add_pdn_connect -grid entries -layers {M4 M5}
+add_pdn_connect -grid entries -layers {M5 M6}
+add_pdn_connect -grid entries -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 
 pdngen
 

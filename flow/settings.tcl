@@ -73,6 +73,8 @@ set m6_width 0.288
 set m6_pitch 10.0
 set macro_m5_pitch 5.4
 set macro_m5_offset 1.35
+set entry_m5_width 0.216
+set entry_m5_pitch 1.8
 set stack_cut_pitch 0.114
 set stack_rows 5
 set m6_max_height 0.64
@@ -83,11 +85,12 @@ set bump_size 16.0
 
 # Static drop
 # The platform gives M8 and M9 no resistance; these are the kit's extraction rules' values. The
-# macros count with the power that the specification gives them (mW), and each feed point is a
-# square of the M9 strap's width.
+# macros count with 7 mW (5 mW for the 64x28 entry macros), what sign-off's power check gives
+# them at the workload and well over the specification's 3 and 1 mW. Each feed point is a square
+# of the M9 strap's width.
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
-set macro_power_mw {fakeram7_64x256 3.0 fakeram_256x64 3.0 fakeram7_64x28 1.0}
+set macro_power_mw {fakeram7_64x256 7.0 fakeram_256x64 7.0 fakeram7_64x28 5.0}
 set feed_size 2.0
 
 # Taps
