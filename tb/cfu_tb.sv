@@ -185,6 +185,8 @@ module cfu_tb;
   int recovery_tag = 0;
   longint recovery_vector_last = -1;
   int ready_low_clocks = 0;
+  int latency_tag = 0;
+  longint latency_edge = -1;
 
   function automatic void fail(string text);
     bench_errors++;
@@ -324,6 +326,7 @@ module cfu_tb;
     end
     if (burst_tag != 0 && returned.tag == burst_tag && burst_first_latency < 0)
       burst_first_latency = edge_number - returned.accept_edge;
+    if (latency_tag != 0 && returned.tag == latency_tag) latency_edge = edge_number;
   endfunction
 
   function automatic void clk_drive();
@@ -994,6 +997,57 @@ module cfu_tb;
     end
   endtask
 
+
+  // One diverted load into an idle engine, with every line cached. Its vector result must be sampled exactly
+  // 9 + L clocks after its accept edge, L being its distinct lines summed over groups and an empty mask counting one.
+  task automatic idle_vector_load(cfu_load load, bit predicted_uniform);
+    int lines;
+    int pc;
+    pc = load.pc_hash;
+    if (predicted_uniform) begin
+      while (model.predictor.counter[pc] < 2) begin
+        issue(factory.uniform(random.below(WAVES), pc, hot_pool, random.below(hot_pool.lines), '1));
+        wait_drained();
+      end
+    end else if (model.predictor.counter[pc] >= 2) begin
+      train_divergent(pc, pc, hot_pool);
+    end
+    wait_drained();
+    clocks(FILL_SETTLE_CLOCKS);
+
+    latency_tag++;
+    latency_edge = -1;
+    load.tag = latency_tag;
+    issue(load);
+    wait_drained();
+
+    lines = load.distinct_lines(VLANES);
+    if (lines == 0) lines = 1;
+    if (load.predicted_uniform != predicted_uniform || !load.diverted || (predicted_uniform && !load.squashed))
+      fail($sformatf("idle-engine load not diverted as intended: %s", load.describe()));
+    else if (latency_edge - load.accept_edge != 9 + lines)
+      fail($sformatf("vector result of %0d lines from an idle engine %0d clocks after its accept edge, expected %0d; %s",
+                     lines, latency_edge - load.accept_edge, 9 + lines, load.describe()));
+  endtask
+
+  task automatic idle_engine_latency();
+    int counts [$] = '{1, 2, 4, 32};
+    int indices [$];
+    hot_pool = fresh_pool(32);
+    warm(hot_pool);
+    latency_tag = 1000;
+    repeat (2) begin
+      foreach (counts[k]) begin
+        factory.pick_indices(hot_pool, counts[k], indices);
+        idle_vector_load(factory.divergent(random.below(WAVES), 48, hot_pool, indices, mask_of_at_least(counts[k])), 0);
+        factory.pick_indices(hot_pool, counts[k], indices);
+        idle_vector_load(factory.divergent(random.below(WAVES), 49, hot_pool, indices, '1), 1);
+      end
+      idle_vector_load(factory.empty(random.below(WAVES), 48, hot_pool), 0);
+      idle_vector_load(factory.empty(random.below(WAVES), 49, hot_pool), 1);
+    end
+  endtask
+
   task automatic test_same_line();
     line_pool busy_pool;
     line_pool reuse_pool;
@@ -1068,6 +1122,8 @@ module cfu_tb;
       issue(factory.divergent(24, 41, busy_pool, '{1, 2, 3, 0}, '1));
       wait_drained();
     end
+
+    idle_engine_latency();
   endtask
 
   task automatic test_claims();
