@@ -311,9 +311,19 @@ dword at lane *i*'s address, and for an inactive lane it is zero. A load with an
 = 0 and all-zero data. The vector result of a squashed load comes at least one cycle after its squash. There is no
 back-pressure on the result ports, and the compute unit takes every result.
 
-The time from a divert to its vector result is not fixed. It depends on the queue ahead of it, on misses and on how many
-distinct lines the load touches. A steady stream of divergent hits costs one clock per distinct line in each group of
-``VLANES`` lanes (``FIGURE divergent_clocks_per_line``, at most 1.0).
+The time from a divert to its vector result is not fixed in general. It depends on the queue ahead of it, on misses and
+on how many distinct lines the load touches. A steady stream of divergent hits costs one clock per distinct line in each
+group of ``VLANES`` lanes (``FIGURE divergent_clocks_per_line``, at most 1.0).
+
+The latency from an idle engine is exact, and chip integration can rely on it. Take a diverted load that is accepted at
+edge 0 while the divergent engine, its head buffer, the reissue queue and every miss slot are idle, whose active lanes
+read *L* distinct lines that are all cached, and after which no other load is accepted and no fill arrives before its
+result. Its ``vres_valid`` is then sampled high at edge 9 + *L*, exactly once. *L* runs from 1 to 32, since
+``VLANES`` is 32 and the lanes form one group. A load with an empty mask counts as one line and returns at edge 10.
+The figure holds for a load predicted divergent and for one predicted uniform and squashed by its verdict or its empty
+mask. For example, a load whose lanes read four cached lines returns at edge 13, and one whose 32 lanes each read a
+line of their own returns at edge 41. A load squashed for a miss or for a pending load of its wave is outside this case,
+because a miss slot or the engine is then busy.
 
 Order
 ~~~~~

@@ -264,6 +264,11 @@ check and the crossbar selects come straight from flops.
 
 For example, a load whose 32 active lanes read four different lines, all cached, takes four clocks of walk. Lanes 0 to 7
 on line X go first, lanes 8 to 15 on line Y next, and so on; the vector result follows the last line's crossbar write.
+When that load is the only one in the unit, it is sampled on ``vres_*`` at edge 13, counting its accept edge as edge 0.
+From an idle engine a diverted load with *L* cached lines returns at edge 9 + *L*, the latency that the interface
+document states with its conditions. A load with an empty mask counts as one line. Its walk sends one pass without
+lanes through the send register, T and D, which takes no cache slot but keeps the load's result behind those of older
+loads.
 
 The contexts also settle a miss on a load's last line when the next load has already entered the walk (DR-15). Say
 loads X and Y have two lines each, the walk sends X's last line in clock 0 and Y's first line in clock 1, and X's last
