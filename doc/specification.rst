@@ -423,9 +423,17 @@ Every flop is a scan flop (``SDFH*``, inverting output) except the two ``reset_s
 clear that the scan flops lack, and the first stage of each synchronizer. The flops are stitched by location after the
 first global placement into chains of about 500 flops, and no chain mixes the two clock domains. ``scan_en`` is
 distributed on a buffer tree. The stitch gives the last scan port to the ``hclk`` flops and cuts the ``clk`` flops into
-strips of equal count from west to east, one per remaining port. Of the 15,923 flops of the first synthesis, 15,872 are
-``clk`` scan flops and 47 ``hclk`` scan flops, so chains of about 500 need 32 core chains and one fabric chain, 33 ports
-in all (``SCAN_CHAINS`` = 33 in the package). A shift at 100 MHz loads a 500-flop chain in 5 us.
+strips of equal count from west to east, one per remaining port. Of the 20,838 flops of the frozen RTL, 20,791 are
+``clk`` flops and 47 ``hclk`` flops, so chains of about 500 need 42 core chains and one fabric chain, 43 ports in all
+(``SCAN_CHAINS`` = 43 in the package). After the clock tree is built, each chain is put in the order of the clock
+leaves it passes, keeping its flops and ports, which cuts the hold buffers on scan inputs. A shift at 100 MHz loads a
+500-flop chain in 5 us.
+
+The clock trees hang the macros' clock pins on the register tree, through a buffer of their own at each channel's mouth.
+Neither the requirements nor the plan give a skew limit, so we hold our own: at each corner the latencies of a clock's
+registers and macro clock pins may spread over at most 5% of its period (35.7 ps on ``clk``, 125 ps on ``hclk``). That
+keeps each of them within 5% of the period of the mean, the window that the port budgets allow registers on port
+paths. ``make clock-report`` measures it at SS, TT and FF on the routed layout.
 
 The ``mbist`` timing mode holds the memory-test select register at 1 by case analysis and ``func`` holds it at 0, so every
 macro path is timed in one of the two. ``shift`` holds ``scan_en`` at 1, and the other modes hold it at 0.
@@ -645,6 +653,22 @@ um2 of cells after the scan swap and 11,660 um2 after repair, so the trial layou
 56%. The top edge sits on the 2.16 um grid where rows and M4 tracks meet. The outline is fixed at RTL freeze from the
 trial layout's cell area, snapped to the 0.27 um rows and the 0.054 um sites, and the long side faces south, toward the
 compute unit. The figures below are worked for the trial outline.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``96e8c79``. Any later change to rtl/ needs a reason from a report, a review finding or a
+failing test, named in its commit. The changes since the first synthesis grew the design to about 74,400 cells with
+20,838 flops: the divergent engine's head buffer and per-load contexts (DR-15, DR-19), the wave drain on ``req_ready``
+(DR-16), the walk block's data enables in place of its 33 clock gates (route-1), and 43 scan chains for the larger flop
+count (42 on ``clk`` and one on ``hclk``, about 495 flops each).
+
+The outline is fixed from the frozen netlist's placed cells, 13,962 um2 after placement repair with the taps. At 56%
+they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 124.2 um (38,685 um2, 2.51 to 1). The
+width is a whole number of sites and the height a multiple of 2.16 um. With the 1.08 um margin on every side, the die
+is 313.632 by 126.36 um, or 39,631 um2. These figures join the specification's limits. The clock tree, hold repair
+and timing repair add cells after placement, so the routed layout reads higher than 56%, and runs/ gives that figure
+for each run.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
