@@ -112,15 +112,16 @@ set skew_limit_share 0.05
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair after the tree
-# Setup is repaired at SS and hold at SS and FF, with 5 ps of hold kept in hand. Hold repair may
+# Setup is repaired at SS and hold at SS and FF, with 10 ps of hold kept in hand. Hold repair may
 # add buffers up to this share of the instances.
 set repair_corners {SS FF}
-set hold_margin 5
+set hold_margin 10
 set hold_buffer_percent 40
 
-# Repair on the global routes keeps 10 ps of hold in hand, since the extracted wires read hold
-# at FF up to 6 ps worse than the global-route estimate.
-set route_hold_margin 10
+# Repair on the global routes keeps 15 ps of hold in hand, since the extracted wires read hold
+# at FF up to 8 ps worse than the global-route estimate, and the repair leaves some ends short of
+# its margin.
+set route_hold_margin 15
 
 # Filler cells
 # They go in before detailed routing, so that the router sees the decaps' M1 shapes. Each
