@@ -1,10 +1,10 @@
 route-3: outline at 56%, grid for the end macros and M6
 =======================================================
 
-``make route`` and ``make gds`` on eight threads at commit ``ed5398b``, whose RTL is that of ``96e8c79`` (43 scan chains, the walk block's line
-and base bits on data enables), followed by ``make ir``, ``make clock-report`` and the own utilization and SLVT
-checks. The flow changed in four ways since route-2: the outline, the via stacks into M6, the entry macros' grid
-with the drop estimate's macro power, and the hold margins.
+``make route`` and ``make gds`` on eight threads at commit ``ed5398b``, whose RTL is that of ``96e8c79`` (43 scan
+chains, the walk block's line and base bits on data enables), followed by ``make ir``, ``make clock-report`` and the
+own utilization and SLVT checks. The flow changed in four ways since route-2: the outline, the via stacks into M6, the
+entry macros' grid with the drop estimate's macro power, and the hold margins.
 
 Outline
 -------
