@@ -17,3 +17,11 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 
+
+# Everything from the checkout to the GDS, the sign-off command, and the project's own checks. Its failures are the
+# next work; it runs outside CI.
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS); status=$$?; \
+	  $(MAKE) --no-print-directory check || status=1; exit $$status
