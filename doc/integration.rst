@@ -96,5 +96,5 @@ Scan
 ----
 
 The scan ports carry one chain each, with no chain mixing ``clk`` and ``hclk`` flops: chains of about 500 flops need
-32 core chains and one fabric chain, 33 in all. ``scan_en`` high opens every clock gate. The chain order is set by the
-flow after placement and is recorded with the netlist.
+42 core chains and one fabric chain, 43 in all. ``scan_en`` high opens every clock gate. The chain order is set by the
+flow after the clock tree, in the order of the clock leaves, and is recorded with the netlist (``scan_chains.txt``).

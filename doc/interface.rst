@@ -228,7 +228,7 @@ north edge 157.
      - One bit per scan chain. The last chain holds the ``hclk`` flops and the others the ``clk`` flops.
 
 Unused AHB-Lite signals (``hburst``, ``hprot``, ``hmastlock``) are not brought in. In the ``shift`` mode every port has
-a 20% budget of the 10 ns period. ``SCAN_CHAINS`` is 33, set in the package for chains of about 500 flops: 32 core
+a 20% budget of the 10 ns period. ``SCAN_CHAINS`` is 43, set in the package for chains of about 500 flops: 42 core
 chains and one fabric chain.
 
 Addresses

@@ -668,7 +668,8 @@ they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 
 width is a whole number of sites and the height a multiple of 2.16 um. With the 1.08 um margin on every side, the die
 is 313.632 by 126.36 um, or 39,631 um2. These figures join the specification's limits. The clock tree, hold repair
 and timing repair add cells after placement, so the routed layout reads higher than 56%, and runs/ gives that figure
-for each run.
+for each run. The macro arrangement and the pin figures below were worked for the trial outline. The frozen
+outline keeps the arrangement and adds 17.2 um of width and 6.5 um of height, which go to the rows beside the macros.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
