@@ -658,7 +658,7 @@ RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit ``96e8c79``. Any later change to rtl/ needs a reason from a report, a review finding or a
-failing test, named in its commit. The changes since the first synthesis grew the design to about 74,400 cells with
+failing test, named in its commit. The changes since the first synthesis grew the design to 75,364 cells with
 20,838 flops: the divergent engine's head buffer and per-load contexts (DR-15, DR-19), the wave drain on ``req_ready``
 (DR-16), the walk block's data enables in place of its 33 clock gates (route-1), and 43 scan chains for the larger flop
 count (42 on ``clk`` and one on ``hclk``, about 495 flops each).
