@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow at full size (``VLANES`` = 32). Timing is at SS in the functional mode with ideal
-clocks until the clock tree exists; overflow is that of the trial global route after placement. The records beside
+Each row is one run of the flow at full size (``VLANES`` = 32). Timing is at SS in the functional mode, with ideal
+clocks until the clock tree exists and extracted after routing; hold is at FF once the tree exists. Overflow is that of
+the trial global route after placement, and of the global route itself after the tree. DRC is the router's own count. The records beside
 this file give the paths and the cause of each change.
 
 .. list-table::
@@ -44,3 +45,30 @@ this file give the paths and the cause of each change.
      - 0
      - not routed
      - 11,848 um2 placed (56.7%), 66,582 cells synthesized
+   * - route-1
+     - ``ac3d495`` (working-tree RTL)
+     - detailed route, GDS
+     - -85.3
+     - -5.70
+     - -1.1 (FF)
+     - 0
+     - 0
+     - 15,585 um2 routed (74.6%), 74,588 cells synthesized
+   * - route-2
+     - ``ec500c4`` (RTL ``ad61085``)
+     - detailed route, GDS
+     - -72.2
+     - -6.37
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 74.8% routed, 75,347 cells synthesized
+   * - route-3
+     - ``ed5398b`` (RTL ``96e8c79``, frozen)
+     - detailed route, GDS, whole sign-off run
+     - -47.8
+     - -21.1
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 14,197 um2 placed (56.9%), 16,188 um2 routed (64.9%), 75,364 cells synthesized, 105,789 routed
