@@ -8,9 +8,9 @@ Sign-off's electrical check on the route-2 layout passed slew, capacitance and f
    fail port_buffers: 43 ports meet logic with no buffer or pad between: fill_id[0], fill_id[1], fill_valid, haddr[10],
    haddr[11] and 38 more
 
-We traced where the flow gives a port its buffer and tried a fix in a scratch route of the frozen RTL on four threads
-(``make route`` with a build folder of its own). The fix put a buffer on every port and held it through every repair,
-but the routed timing came out worse than route-3's, so the flow stays as it was.
+We traced where the flow gives a port its buffer and tried fixes in scratch routes of the frozen RTL on four threads
+(``make route`` with a build folder of its own). The best trial kept a buffer on every port to the end of routing and
+gained 14 ps of setup, but read less hold at FF than route-3 (+3.9 against +5.7 ps), so the flow stays as it was.
 
 Cause
 -----
@@ -72,75 +72,106 @@ which is ``scan_en`` in every mode's constraints.
 Fix tried
 ---------
 
-* Placement, after scan stitching: the clock inputs are marked as clock nets, since the tree's root buffer will stand
-  on them. ``buffer_ports -inputs -outputs`` with ``BUFx2_ASAP7_75t_L`` then put 1,703 buffers on inputs and 1,371 on
-  outputs, and ``insert_buffer`` put one on ``scan_en``. The 3,093 nets between ports and their buffers are set
+* Placement, after its own repair: the clock inputs are marked as clock nets, since the tree's root buffer will stand
+  on them. ``buffer_ports -inputs -outputs`` with ``BUFx2_ASAP7_75t_L`` then puts 1,703 buffers on inputs and 1,371
+  on outputs, and ``insert_buffer`` puts one on ``scan_en``. The 3,093 nets between ports and their buffers are set
   dont_touch.
 * The tree stage restitches each chain behind its ``scan_in`` buffer.
 * A port check after the repair of each stage (placement, tree, and global route, before filler cells) stops the
   make and lists every input that drives anything but exactly one buffer and every output that is not driven by a
   buffer of its own. Inputs that drive nothing pass.
+* Repair on global routes keeps 20 ps of hold in hand, 15 before. With 15 ps it left +13.0 ps at FF on global-route
+  wires, and the extracted wires read +0.9 ps on a scan input of ``u_engine.buffer_offset``.
 
-The dont_touch setting is needed. Without it, the placement's setup repair replaced the buffer on ``req_pc_hash[7]``
-with an inverter, and the check stopped the stage:
+The dont_touch setting is needed. Without it, setup repair replaced the buffer on ``req_pc_hash[7]`` with an inverter,
+and the check stopped the stage:
 
 .. code-block:: text
 
    port without buffer: req_pc_hash[7] (input) on rebuffer12256/A (INVx2_ASAP7_75t_SL)
 
-With it, every port kept its buffer to the end. In the first trial, the dont_touch port nets also showed that the
-restitching needed the change above, since it stopped on connecting a scan input to the ``scan_in[0]`` port's net
-(``ODB-0373``).
+With dont_touch, the restitching needed its change too: it stopped on connecting a scan input to the net of the
+``scan_in[0]`` port (``ODB-0373``). In every trial that ran through, the check passed at all three stages.
 
 Results
 -------
 
-.. list-table:: Route-3 against the trial with port buffers (SS unless stated)
+Trial A puts the buffers in before the placement's own repair, B after it, and C is B with 20 ps of hold margin on
+global routes.
+
+.. list-table:: Route-3 against the trials (SS unless stated)
    :header-rows: 1
 
    * - Figure
      - route-3
-     - trial
+     - A
+     - B
+     - C
    * - ports failing the flow's port check
      - 1,415
+     - 0
+     - 0
      - 0
    * - placed setup WNS / TNS (ideal clocks)
      - -70.7 ps / -7.48 ns
      - -85.2 ps / -2.39 ns
-   * - after the tree: setup WNS / TNS, hold SS / FF
-     - -39.9 ps / -27.3 ns, +13.5 / +0.1 ps
-     - -35.7 ps / -20.4 ns, +10.1 / -1.0 ps
-   * - global route, repaired: setup WNS / TNS, hold FF
-     - -56.0 ps / -39.8 ns, +2.8 ps
-     - -89.3 ps / -45.6 ns, +3.0 ps
+     - -67.4 ps / -7.73 ns
+     - -67.4 ps / -7.73 ns
+   * - after the tree: setup WNS / TNS
+     - -39.9 ps / -27.3 ns
+     - -35.7 ps / -20.4 ns
+     - -34.9 ps / -16.3 ns
+     - -34.9 ps / -16.3 ns
+   * - after the tree: hold SS / FF
+     - +13.5 / +0.1 ps
+     - +10.1 / -1.0 ps
+     - +10.1 / +1.5 ps
+     - +10.1 / +1.5 ps
+   * - global route, repaired: setup WNS, hold FF
+     - -56.0 ps, +2.8 ps
+     - -89.3 ps, +3.0 ps
+     - -33.3 ps, +13.0 ps
+     - -34.4 ps, +12.1 ps
    * - global route overflow, router violations
      - 0, 0
      - 0, 0
-   * - routed func setup WNS / TNS / failing ends
-     - -47.8 ps / -21.1 ns / 1,013
-     - -53.7 ps / -27.1 ns / 1,029
-   * - routed hold WNS SS / FF (func)
+     - 0, 0
+     - 0, 0
+   * - routed func setup WNS / TNS
+     - -47.8 ps / -21.1 ns
+     - -53.7 ps / -27.1 ns
+     - -36.0 ps / -17.0 ns
+     - -33.8 ps / -17.2 ns
+   * - routed func failing ends
+     - 1,013
+     - 1,029
+     - 955
+     - 969
+   * - routed func hold SS / FF
      - +22.8 / +5.7 ps
      - +9.0 / +1.8 ps
-   * - routed shift setup WNS, hold FF
-     - +442.8 ps, +5.7 ps
-     - +469.2 ps, -0.1 ps
+     - +22.5 / +0.9 ps
+     - +28.7 / +3.9 ps
+   * - routed shift setup WNS, hold SS / FF
+     - +442.8 ps, +22.8 / +5.7 ps
+     - +469.2 ps, +9.0 / -0.1 ps
+     - +493.6 ps, +22.2 / +0.9 ps
+     - +496.5 ps, +19.0 / +3.1 ps
 
-None of the worst paths in the trial's timing reports runs through a port buffer. The worst setup end moved from the walk block's line
-bits to ``u_pipe.a_leader_offset[15]`` (-53.7 ps), and the walk's ends improved to -44.0 ps. The setup repair on
-global routes was taken back since it cost hold slack, and the hold repair there reported rows packed where 1,660
-fixes wanted cells. The worst hold ends are scan inputs in the predictor entries (``p_predictor_select`` into
-``g_entry[*]``), whose launch and capture flops hang on different leaves of the tree. We found no single cause.
-The 3,075 port buffers change what every later repair does, and the trial ended 6 ps worse in setup and 4 to 14 ps
-worse in hold than route-3.
+In A the setup repair worked on the buffered netlist and placed the design differently, and its repair on global
+routes was taken back because it cost hold slack. None of the worst paths in any trial's timing reports runs through
+a port buffer. The worst hold ends are scan inputs whose launch and capture flops hang on different leaves of the
+tree (``p_predictor_select`` into the predictor entries in A, ``u_engine.buffer_offset`` in B and C). Raising the
+margin on global routes from 15 to 20 ps took hold at FF from +0.9 to +3.9 ps, although the repair itself read
++12.1 ps at FF, under either margin.
 
 Not passed or not checked
 -------------------------
 
-* The trial's routed timing is worse than route-3's in setup (-53.7 against -47.8 ps) and in hold (+1.8 against
-  +5.7 ps at FF, and -0.1 ps at FF in shift mode), so the change is not in the flow and sign-off's ``port_buffers``
+* The best trial (C) misses route-3's hold at FF, +3.9 against +5.7 ps in func and +3.1 against +5.7 ps in shift,
+  and shift hold at SS (+19.0 against +22.8 ps). So the change is not in the flow, and sign-off's ``port_buffers``
   item still fails on the current layout.
-* Sign-off was not run on the trial layout. Neither were equivalence of its routed netlist, the scan shift
+* Sign-off was not run on any trial layout. Neither were equivalence of their routed netlists, the scan shift
   simulation, the clock report, the drop estimate or the GDS merge.
 * Whether sign-off counts an inverter as a port's buffer is read only from which ports it listed. The flow's check
   does not count one.
