@@ -73,6 +73,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement
+check_port_buffers 1
 
 estimate_parasitics -placement
 foreach corner $repair_corners {

@@ -33,13 +33,50 @@ global_placement -timing_driven -density $density
 set scan_chain_file [file join $stage_dir scan_chains.txt]
 source [file join $::env(LAYOUT_DIR) scan_stitch.tcl]
 
-# Electrical repair, setup repair with ideal clocks, and legalization
+# Electrical repair and setup repair with ideal clocks
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Port buffers
+# They go in after this stage's repair, which then works on the netlist it had without them.
+# Clock inputs are marked as clock nets first, since the tree's root buffer stands on them.
+# buffer_ports leaves out inputs under case analysis (scan_en), so any input still without a
+# buffer of its own gets one by hand. The nets between ports and their buffers are then held
+# as they are: without that, setup repair replaced the buffer on req_pc_hash[7] with an
+# inverter of its own.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL"} {
+      [$bterm getNet] setSigType CLOCK
+    }
+  }
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach port [ports_without_buffer 0] {
+  lassign $port name direction
+  if {$direction eq "input"} {
+    insert_buffer -net [[[[ord::get_db_block] findBTerm $name] getNet] getName] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer -net_name port_net
+    puts "port buffer by hand: $name"
+  }
+}
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [llength [$net getITerms]] > 0} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "$held port nets held"
+
+# Legalization
 detailed_placement
 optimize_mirroring
 check_placement
+check_port_buffers 0
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -38,6 +38,7 @@ if {[catch {global_route -end_incremental -congestion_report_file $congestion_fi
   error "global route after repair left overflow ($message); markers in $congestion_file"
 }
 check_placement
+check_port_buffers 1
 estimate_parasitics -global_routing
 foreach corner $repair_corners {
   puts [format "repaired, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \

@@ -65,7 +65,12 @@ foreach chain [lsort -integer [dict keys $chains]] {
   incr leaf_changes [expr {[dict size $leaves] - 1}]
 
   # Scan inputs on the new predecessors
+  # A chain starts behind its scan_in port's own buffer, so the port keeps exactly that one load.
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_loads [$previous getITerms]
+  if {[llength $port_loads] == 1 && [is_port_buffer [lindex $port_loads 0]]} {
+    set previous [[[[lindex $port_loads 0] getInst] getFirstOutput] getNet]
+  }
   set position 0
   foreach inst $order {
     set scan_input [$inst findITerm SI]

@@ -56,6 +56,10 @@ set supply_top_layer M9
 # Placement
 set density_margin 0.04
 
+# Port buffers
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set port_buffer_pattern {BUFx*_ASAP7_75t_*}
+
 # Power grid
 # M5 and M6 straps are sparse; M8 and M9 carry no signals and form the main mesh. A VDD and a VSS
 # strap on M8 or M9 stand 2.5 um apart, centre to centre, and straps 1 um wide or more need 1 um
@@ -118,10 +122,10 @@ set repair_corners {SS FF}
 set hold_margin 10
 set hold_buffer_percent 40
 
-# Repair on the global routes keeps 15 ps of hold in hand, since the extracted wires read hold
-# at FF up to 8 ps worse than the global-route estimate, and the repair leaves some ends short of
-# its margin.
-set route_hold_margin 15
+# Repair on the global routes keeps 20 ps of hold in hand, since the extracted wires read hold
+# at FF up to 12 ps worse than the global-route estimate, and the repair leaves some ends short
+# of its margin.
+set route_hold_margin 20
 
 # Filler cells
 # They go in before detailed routing, so that the router sees the decaps' M1 shapes. Each

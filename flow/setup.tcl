@@ -93,3 +93,57 @@ proc box_of {inst} {
   set box [$inst getBBox]
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
+
+# Port buffers
+# An input port must drive exactly one buffer and nothing else, and an output port must be driven
+# by a buffer that drives nothing else. Inputs that drive nothing pass. Clock inputs are left out
+# until the tree's root buffer stands on them.
+proc is_port_buffer {iterm} {
+  return [string match $::port_buffer_pattern [[[$iterm getInst] getMaster] getName]]
+}
+
+proc ports_without_buffer {with_clocks} {
+  set failing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {!$with_clocks && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set direction [$bterm getIoType]
+    if {$direction eq "INPUT"} {
+      if {[llength $iterms] == 0} {
+        continue
+      }
+      set ok [expr {[llength $iterms] == 1 && [is_port_buffer [lindex $iterms 0]]}]
+    } elseif {$direction eq "OUTPUT"} {
+      set ok [expr {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] \
+        && [is_port_buffer [lindex $iterms 0]]}]
+    } else {
+      set ok 0
+    }
+    if {!$ok} {
+      set loads {}
+      foreach iterm $iterms {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+      }
+      lappend failing [list [$bterm getName] [string tolower $direction] $loads]
+    }
+  }
+  return $failing
+}
+
+proc check_port_buffers {with_clocks} {
+  set failing [ports_without_buffer $with_clocks]
+  foreach port $failing {
+    lassign $port name direction cells
+    puts "port without buffer: $name ($direction) on [join $cells {, }]"
+  }
+  if {[llength $failing] > 0} {
+    error "[llength $failing] ports without a buffer of their own"
+  }
+  puts "port buffers: every port has a buffer of its own"
+}

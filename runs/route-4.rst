@@ -1,5 +1,5 @@
-route-4: a buffer on every port (trial, not taken into the flow)
-=================================================================
+route-4: a buffer on every port
+===============================
 
 Sign-off's electrical check on the route-2 layout passed slew, capacitance and fanout, and failed one item:
 
@@ -10,7 +10,8 @@ Sign-off's electrical check on the route-2 layout passed slew, capacitance and f
 
 We traced where the flow gives a port its buffer and tried fixes in scratch routes of the frozen RTL on four threads
 (``make route`` with a build folder of its own). The best trial kept a buffer on every port to the end of routing and
-gained 14 ps of setup, but read less hold at FF than route-3 (+3.9 against +5.7 ps), so the flow stays as it was.
+gained 14 ps of setup, and read less hold at FF than route-3 (+3.9 against +5.7 ps). Hold is still met with margin
+at every corner, and the change mends a sign-off failure, so trial C is the flow from now on.
 
 Cause
 -----
@@ -168,9 +169,9 @@ margin on global routes from 15 to 20 ps took hold at FF from +0.9 to +3.9 ps, a
 Not passed or not checked
 -------------------------
 
-* The best trial (C) misses route-3's hold at FF, +3.9 against +5.7 ps in func and +3.1 against +5.7 ps in shift,
-  and shift hold at SS (+19.0 against +22.8 ps). So the change is not in the flow, and sign-off's ``port_buffers``
-  item still fails on the current layout.
+* Trial C, now the flow, keeps less hold in hand than route-3: +3.9 against +5.7 ps at FF in func, +3.1 against
+  +5.7 ps in shift, and +19.0 against +22.8 ps in shift at SS. The whole sign-off run was made on route-3, so its
+  ``port_buffers`` failure stands until the next whole run on this flow.
 * Sign-off was not run on any trial layout. Neither were equivalence of their routed netlists, the scan shift
   simulation, the clock report, the drop estimate or the GDS merge.
 * Whether sign-off counts an inverter as a port's buffer is read only from which ports it listed. The flow's check
