@@ -72,3 +72,21 @@ this file give the paths and the cause of each change.
      - 0
      - 0
      - 14,197 um2 placed (56.9%), 16,188 um2 routed (64.9%), 75,364 cells synthesized, 105,789 routed
+   * - route-4
+     - ``4853eae`` (scratch trials, frozen RTL)
+     - detailed route
+     - -33.8
+     - -17.2
+     - +3.9 (FF)
+     - 0
+     - 0
+     - trial C: a buffer on every port; adopted as the flow in ``98e9b40``
+   * - route-5
+     - ``98e9b40`` (RTL ``96e8c79``, frozen)
+     - detailed route, GDS, whole sign-off run signoff-2
+     - -33.8
+     - -17.2
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 14,421 um2 placed (57.8%), 17,008 um2 routed (68.2%), 119,245 cells routed

@@ -26,12 +26,13 @@ command = "make check-floorplan CHECK_STAGE=place"
 says = 'FAIL  u_data.g_bank\[3\].u_bank_ram.u_macro stands on the north edge'
 
 # Scan shift through every chain (make scan-sim): two flops of chain 0 trade their scan inputs in the routed
-# netlist. The netlist is taken as it is (-o), since make would otherwise write it again from the routed database.
+# netlist. The netlist and the chain list are taken as they are (-o), since make would otherwise write both again
+# from the routed database, which the copy of a large project lacks.
 [[fault]]
 name = "reordered_scan_chain"
 needs = ["build/route/jacksmelt_cfu_logic.v", "build/route/scan_chains.txt"]
 build = "python3 tests/faults/reordered_scan_chain.py build/route/jacksmelt_cfu_logic.v build/route/scan_chains.txt"
-command = "make scan-sim SCAN_NETLIST=build/route/jacksmelt_cfu_logic.v SCAN_CHAIN_LIST=build/route/scan_chains.txt -o build/route/jacksmelt_cfu_logic.v"
+command = "make scan-sim SCAN_NETLIST=build/route/jacksmelt_cfu_logic.v SCAN_CHAIN_LIST=build/route/scan_chains.txt -o build/route/jacksmelt_cfu_logic.v -o build/route/scan_chains.txt"
 says = "SCAN FAIL"
 
 # Four-state reset check (make xcheck): squash_valid left out of the core reset

@@ -2,6 +2,9 @@
 include = ["signoff/jacksmelt_cfu.limits.toml", "signoff/power_sources.toml", "signoff/jacksmelt_cfu.faults.toml"]
 design = "design.json"
 
+# The timing audit of one mode at SS takes over an hour at this size
+patience = 6
+
 [files]
 synth = "build/synth/jacksmelt_cfu.v"
 def = "build/route/jacksmelt_cfu.def"

@@ -1,0 +1,22 @@
+name,figure,value
+jacksmelt_cfu,bench_claim_stall_clocks,123
+jacksmelt_cfu,bench_divergent_clocks_per_line,1
+jacksmelt_cfu,bench_divergent_mixed_clocks_per_line,1
+jacksmelt_cfu,bench_divergent_two_line_clocks_per_line,1
+jacksmelt_cfu,bench_divert_first_clocks,11
+jacksmelt_cfu,bench_done_readable_ns,12.695
+jacksmelt_cfu,bench_memory_test_clocks,26441
+jacksmelt_cfu,bench_queue_peak_loads,73
+jacksmelt_cfu,bench_uniform_hit_clocks,5
+jacksmelt_cfu,bench_uniform_loads_per_clock,1
+jacksmelt_cfu,bench_uniform_loads_per_clock_after_miss,1
+jacksmelt_cfu,bench_verdict_clocks,5
+jacksmelt_cfu,cell_area_um2,16927.4
+jacksmelt_cfu,core_area_um2,38684.8
+jacksmelt_cfu,die_area_um2,39630.5
+jacksmelt_cfu,hold_slack_ns,0.00113
+jacksmelt_cfu,period_ns,0.714
+jacksmelt_cfu,power_mw,137.793
+jacksmelt_cfu,setup_slack_ns,-0.026458
+jacksmelt_cfu,synth_cells,75360
+jacksmelt_cfu,wire_length_um,1.09615e+06
