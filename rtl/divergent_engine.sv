@@ -172,14 +172,13 @@ module divergent_engine
     assign sum_dword[DWORD_W*lane +: DWORD_W] = sum[5:2];
   end
 
+  // The lines and upper base bits of the address stage are kept in the walk block's idle bank
   logic                            address_valid;
   logic                            address_clk;
-  logic [LANES*COMPACT_LINE_W-1:0] address_line;
   logic [LANES*DWORD_W-1:0]        address_dword;
   logic [WAVE_W-1:0]               address_wave;
   logic [DEST_W-1:0]               address_dest;
   logic [LANES-1:0]                address_mask;
-  logic [HIGH_W-1:0]               address_base_high;
 
   logic address_load;
 
@@ -191,28 +190,22 @@ module divergent_engine
   );
 
   always_ff @(posedge address_clk) begin
-    address_line <= sum_line;
     address_dword <= sum_dword;
     address_wave <= next_wave;
     address_dest <= next_dest;
     address_mask <= next_mask;
-    address_base_high <= next_base[ADDR_W-1:32];
   end
 
   // When the address stage is empty the walk block loads straight from the adders, a clock earlier
-  logic [LANES*COMPACT_LINE_W-1:0] load_line;
   logic [LANES*DWORD_W-1:0]        load_dword;
   logic [WAVE_W-1:0]               load_wave;
   logic [DEST_W-1:0]               load_dest;
   logic [LANES-1:0]                load_mask;
-  logic [HIGH_W-1:0]               load_base_high;
 
-  assign load_line = address_valid ? address_line : sum_line;
   assign load_dword = address_valid ? address_dword : sum_dword;
   assign load_wave = address_valid ? address_wave : next_wave;
   assign load_dest = address_valid ? address_dest : next_dest;
   assign load_mask = address_valid ? address_mask : next_mask;
-  assign load_base_high = address_valid ? address_base_high : next_base[ADDR_W-1:32];
 
   // ---------------------------------------------------------------- load contexts
 
@@ -372,23 +365,25 @@ module divergent_engine
   walk_block #(
     .LANES_PER_CLOCK (LANES_PER_CLOCK)
   ) u_walk (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .load           (walk_take),
-    .load_line      (load_line),
-    .load_mask      (load_mask),
-    .load_base_high (load_base_high),
-    .offer_valid    (offer_valid),
-    .offer_empty    (offer_empty),
-    .offer_line     (offer_line),
-    .offer_mask     (offer_mask),
-    .offer_group    (offer_group),
-    .step           (walk_step),
-    .finishing      (walk_finishing),
-    .return_lanes   (return_lanes),
-    .return_empty   (return_empty),
-    .park_lanes     (park_lanes),
-    .release_parked (handover_take)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .stage_write     (address_load),
+    .stage_line      (sum_line),
+    .stage_base_high (next_base[ADDR_W-1:32]),
+    .load            (walk_take),
+    .load_mask       (load_mask),
+    .offer_valid     (offer_valid),
+    .offer_empty     (offer_empty),
+    .offer_line      (offer_line),
+    .offer_mask      (offer_mask),
+    .offer_group     (offer_group),
+    .step            (walk_step),
+    .finishing       (walk_finishing),
+    .return_lanes    (return_lanes),
+    .return_empty    (return_empty),
+    .park_lanes      (park_lanes),
+    .release_parked  (handover_take)
   );
 
   // ---------------------------------------------------------------- issue
@@ -678,10 +673,12 @@ module divergent_engine
   assign head_complete = (context_count != '0)
                          && (oldest_empty ? head_empty_done : !(|(oldest_left & ~write_lanes)));
 
-  // A new oldest load comes from the ring, or straight from the load that the walk block takes into an empty ring
+  // A new oldest load comes from the ring, or from the waiting load when the ring is or becomes empty. Nothing reads
+  // the oldest registers while the ring is empty, so the waiting load is written whether or not the walk block takes
+  // it in this clock, which keeps the late walk decision off these registers.
   assign oldest_from_ring = head_complete && (context_count > (CONTEXT_W + 1)'(1));
-  assign oldest_from_load = walk_take && ((context_count == '0)
-                                        || (head_complete && (context_count == (CONTEXT_W + 1)'(1))));
+  assign oldest_from_load = (address_valid || next_valid)
+                            && ((context_count == '0) || (head_complete && (context_count == (CONTEXT_W + 1)'(1))));
 
   always_comb begin
     oldest_left_next = oldest_left & ~write_lanes;
@@ -692,13 +689,10 @@ module divergent_engine
     end
   end
 
-  // With no live load left the registers are free, so they take any waiting load without the late walk decision
   logic oldest_clk;
   logic oldest_write;
 
-  assign oldest_write = oldest_from_ring
-                        || ((address_valid || next_valid)
-                            && ((context_count == '0) || (head_complete && (context_count == (CONTEXT_W + 1)'(1)))));
+  assign oldest_write = oldest_from_ring || oldest_from_load;
 
   clock_gate u_oldest_gate (
     .clk         (clk),
@@ -750,6 +744,11 @@ module divergent_engine
 
   // ---------------------------------------------------------------- control
 
+  // The walk decision comes last, so it only selects between two counts formed without it
+  logic [CONTEXT_W:0] count_after_complete;
+
+  assign count_after_complete = context_count - (CONTEXT_W + 1)'(head_complete);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
@@ -774,7 +773,7 @@ module divergent_engine
       if (head_complete) begin
         head_context <= head_context + CONTEXT_W'(1);
       end
-      context_count <= context_count + (CONTEXT_W + 1)'(walk_take) - (CONTEXT_W + 1)'(head_complete);
+      context_count <= walk_take ? count_after_complete + (CONTEXT_W + 1)'(1) : count_after_complete;
       oldest_left <= oldest_left_next;
       if (oldest_from_ring || oldest_from_load) begin
         oldest_empty <= !(|oldest_left_next);

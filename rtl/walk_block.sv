@@ -10,12 +10,16 @@ module walk_block
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // Lines of the load behind the current one, written with the engine's address stage
+  input  logic                              stage_write,
+  input  logic [LANES*COMPACT_LINE_W-1:0]   stage_line,
+  input  logic [ADDR_W-33:0]                stage_base_high,
 
   // New load
   input  logic                              load,
-  input  logic [LANES*COMPACT_LINE_W-1:0]   load_line,
   input  logic [LANES-1:0]                  load_mask,
-  input  logic [ADDR_W-33:0]                load_base_high,
 
   // Line offered this clock, taken when step is high
   output logic                              offer_valid,
@@ -52,29 +56,43 @@ module walk_block
     return found;
   endfunction
 
-  // Compact lines and the common upper address bits, loaded with each new load. The load decision comes late out of
-  // the walk loop, so these registers take it as a data enable rather than through clock gates: a gate sits one tree
-  // level above its flops and asks twice a flop's setup on its enable, which cost 85 ps after routing.
+  // Two banks of compact lines and upper address bits. The walk reads one, and the other holds the load behind it
+  // as the engine's address stage, written on the same clocks. Taking a load only flips the bank select, which keeps
+  // the late walk decision off the 880 line flops.
+  logic                            walk_bank;
+  logic [LANES*COMPACT_LINE_W-1:0] bank_line [2];
+  logic [HIGH_W-1:0]               bank_base_high [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic                            bank_clk;
+    logic [LANES*COMPACT_LINE_W-1:0] line_bits;
+    logic [HIGH_W-1:0]               base_bits;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (stage_write && (walk_bank != 1'(bank))),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      line_bits <= stage_line;
+      base_bits <= stage_base_high;
+    end
+
+    assign bank_line[bank] = line_bits;
+    assign bank_base_high[bank] = base_bits;
+  end
+
   logic [COMPACT_LINE_W-1:0] lane_line [LANES];
   logic [HIGH_W-1:0]         base_high;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_line
-    logic [COMPACT_LINE_W-1:0] line_bits;
-
-    always_ff @(posedge clk) begin
-      if (load) begin
-        line_bits <= load_line[COMPACT_LINE_W*lane +: COMPACT_LINE_W];
-      end
-    end
-
-    assign lane_line[lane] = line_bits;
+    assign lane_line[lane] = walk_bank ? bank_line[1][COMPACT_LINE_W*lane +: COMPACT_LINE_W]
+                                       : bank_line[0][COMPACT_LINE_W*lane +: COMPACT_LINE_W];
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      base_high <= load_base_high;
-    end
-  end
+  assign base_high = walk_bank ? bank_base_high[1] : bank_base_high[0];
 
   // Walk state
   logic [LANES-1:0]        not_walked;
@@ -162,6 +180,7 @@ module walk_block
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      walk_bank <= 1'b0;
       not_walked <= '0;
       parked <= '0;
       empty_pending <= 1'b0;
@@ -170,6 +189,7 @@ module walk_block
       not_walked <= not_walked_next;
       group <= lowest_group(not_walked_next);
       if (load) begin
+        walk_bank <= !walk_bank;
         parked <= '0;
         empty_pending <= !(|load_mask);
       end else begin
