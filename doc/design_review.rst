@@ -151,6 +151,17 @@ runs the same list; one run is started by name with, for example, ``make bench B
      - A head buffer of four loads ahead of the next head, and ``req_ready`` held while the streaming engine has eight
        or more loads on their way, so a stream passes through registers.
      - ``test=streams`` (mixed and two-line streams at 1.0 clock per line)
+   * - DR-20
+     - serious
+     - The whole sign-off run on route-3 missed setup at SS by 39.1 ps on 922 endpoints, nearly all of them the walk
+       block's line registers. The walk decision leaves the one-clock walk loop (lowest open lane, line select,
+       27-bit compare, finishing) late and then had to reach the data enables of about 900 line flops. The oldest
+       load's lane mask and the context counters also waited for it.
+     - The line registers are two banks with a registered bank select. The idle bank is the engine's address stage
+       and is written on that stage's clocks, so taking a load only flips the select, which is the one flop added.
+       The oldest load's lane mask takes the waiting load whenever the ring empties, and the context count takes the
+       walk decision as its last select.
+     - All twelve bench runs, unchanged; placed timing of the walk loop at SS
 
 The reviewers also worked these cases without finding a fault: back-to-back uniform hits from one and from several
 waves, a squash followed one clock later by a hit of the same wave, the pending count against the scalar port, a

@@ -663,6 +663,10 @@ failing test, named in its commit. The changes since the first synthesis grew th
 (DR-16), the walk block's data enables in place of its 33 clock gates (route-1), and 43 scan chains for the larger flop
 count (42 on ``clk`` and one on ``hclk``, about 495 flops each).
 
+After the freeze the walk block's line registers became two banks with a registered select, one of them the engine's
+address stage, because the walk decision reached those registers 39.1 ps too late at SS in the whole sign-off run on
+route-3 (DR-20). Synthesis then gives 74,922 cells with 20,839 flops.
+
 The outline is fixed from the frozen netlist's placed cells, 13,962 um2 after placement repair with the taps. At 56%
 they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 124.2 um (38,685 um2, 2.51 to 1). The
 width is a whole number of sites and the height a multiple of 2.16 um. With the 1.08 um margin on every side, the die
