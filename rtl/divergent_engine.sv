@@ -108,13 +108,27 @@ module divergent_engine
       .gated_clk   (buffer_clk)
     );
 
+    // Each entry's registers are declared here rather than as array words, since an array whose words are
+    // written on different gated clocks is read as a memory by some tools.
+    logic [WAVE_W-1:0]   wave;
+    logic [DEST_W-1:0]   dest;
+    logic [ADDR_W-1:0]   base;
+    logic [LANES-1:0]    mask;
+    logic [LANES*32-1:0] offset;
+
     always_ff @(posedge buffer_clk) begin
-      buffer_wave[entry] <= head_wave;
-      buffer_dest[entry] <= head_dest;
-      buffer_base[entry] <= head_base;
-      buffer_mask[entry] <= head_mask;
-      buffer_offset[entry] <= head_offset;
+      wave <= head_wave;
+      dest <= head_dest;
+      base <= head_base;
+      mask <= head_mask;
+      offset <= head_offset;
     end
+
+    assign buffer_wave[entry] = wave;
+    assign buffer_dest[entry] = dest;
+    assign buffer_base[entry] = base;
+    assign buffer_mask[entry] = mask;
+    assign buffer_offset[entry] = offset;
   end
 
   // The next head takes the oldest buffered load, or the arriving one when the buffer is empty; the choice comes
