@@ -665,7 +665,9 @@ count (42 on ``clk`` and one on ``hclk``, about 495 flops each).
 
 After the freeze the walk block's line registers became two banks with a registered select, one of them the engine's
 address stage, because the walk decision reached those registers 39.1 ps too late at SS in the whole sign-off run on
-route-3 (DR-20). Synthesis then gives 74,922 cells with 20,839 flops.
+route-3 (DR-20). The engine's head buffer now declares each entry's registers in the entry's own scope, since
+sign-off's RTL check read the array words, written on four gated clocks, as a memory it could not map. Synthesis then
+gives 74,939 cells with 20,839 flops.
 
 The outline is fixed from the frozen netlist's placed cells, 13,962 um2 after placement repair with the taps. At 56%
 they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 124.2 um (38,685 um2, 2.51 to 1). The
