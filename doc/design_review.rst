@@ -161,7 +161,7 @@ runs the same list; one run is started by name with, for example, ``make bench B
        and is written on that stage's clocks, so taking a load only flips the select, which is the one flop added.
        The oldest load's lane mask takes the waiting load whenever the ring empties, and the context count takes the
        walk decision as its last select.
-     - All twelve bench runs, unchanged; placed timing of the walk loop at SS
+     - All twelve bench runs, unchanged; sign-off's slack check on route-6 (setup +22.6 ps at SS, run signoff-3)
 
 The reviewers also worked these cases without finding a fault: back-to-back uniform hits from one and from several
 waves, a squash followed one clock later by a hit of the same wave, the pending count against the scalar port, a
@@ -171,3 +171,44 @@ memory-test entry with misses in flight and ``miss_ready`` low, the outline arit
 budget, and the March C- length. The static IR drop could not be checked from the plan, which gives no strap widths. The
 power grid run checks it. The first synthesis later gave 9,671 um2 of cells, within the 10,500 um2 that the outline
 arithmetic started from.
+
+Mutants that survive the bench
+------------------------------
+
+Sign-off's mutant check on the RTL with DR-20 catches 27 of 30 drawn mutants and 18 of 20 in control logic, above its
+bars of 26 and 14. Each survivor was run side by side with the real RTL under every bench run and extra stream,
+miss and contention mixes, comparing every output on every clock whether valid or not. None of them changes a
+behaviour that the specification or the interface defines at the ports, so no test written from those documents can
+catch them. Line numbers are those of the frozen RTL.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no port check catches it
+   * - ``reissue_queue.sv:96``, ``!head_space_ahead`` stuck at 0 in ``divert_past_head``
+     - One queue read claim comes a clock later, so ``req_ready`` drops one edge later (``test=workload``, seed 1,
+       edge 2704).
+     - The interface lists a queue read claim among the reasons for a low ``req_ready`` but leaves its clock to the
+       head registers' state. Throughput stays at 1.000 clocks per line in every stream.
+   * - ``data_array.sv:36``, bank 3's enable stuck at 1
+     - Bank 3 also reads in idle clocks, which costs power only.
+     - Every reader of bank 3 enables it anyway. No port differed on any clock over every run and seeds 1 to 3.
+   * - ``divergent_engine.sv:359``, ``kill_t_to_walk && t_empty`` stuck or inverted in ``return_empty``
+     - The walk block gets a spurious empty pass, so under slot contention a later load's vector result comes one
+       clock late (a directed case: edge 2337 for 2336).
+     - The interface fixes the divergent latency only from an idle engine with no later load, which these mutants
+       leave unchanged. Throughput stays at 1.000.
+   * - ``walk_block.sv:150``, ``!(|parked)`` stuck at 1 in ``finishing``
+     - Nothing at the ports. Lanes are parked only while the miss register is busy, and it goes idle only at the
+       hand-over that releases them, so the walk is already held whenever ``parked`` is set.
+     - The term is redundant. The invariant held on about 26,000 parked clocks.
+   * - ``divergent_engine.sv:769``, ``head_context == walk_context`` stuck at 0 in ``walk_valid``
+     - ``walk_valid`` stays set after the youngest load in flight completes, when nothing else is in flight, so the
+       next load is taken as before.
+     - No port difference. The condition held in over 1,000 such clocks.
+
+A mutant of the retry group field (``divergent_engine.sv:564``) survived on the frozen RTL too. Every group field is
+constant 0 when ``VLANES`` is 32, and sign-off proved it equivalent on the RTL with DR-20. With fewer lanes it becomes
+reachable and needs a run that retries lines in groups other than 0.
