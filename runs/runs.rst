@@ -90,3 +90,12 @@ this file give the paths and the cause of each change.
      - 0
      - 0
      - 14,421 um2 placed (57.8%), 17,008 um2 routed (68.2%), 119,245 cells routed
+   * - route-6
+     - ``98e9b40`` flow (RTL with DR-20 and the head buffer's per-entry registers)
+     - detailed route, GDS, sign-off's slack, electrical and RTL checks (signoff-3)
+     - +14.7
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 14,343 um2 placed (57.5%), 17,496 um2 routed (70.2%), 74,939 cells synthesized, 124,109 routed
