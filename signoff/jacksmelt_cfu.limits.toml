@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is 78,000 cells; this ceiling lets synthesis reach 1.5 times it, twice the plan
-cells = 104000
+# planned size
+cells = 78000
 
 [limits]
 ir_drop_pct = 3
@@ -114,3 +114,8 @@ max = 7
 [[goal]]
 figure = "bench_max_verdict_clocks"
 max = 5
+
+# outline at 56% standard-cell utilization, fixed at RTL freeze: die 313.632 x 126.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 39631
