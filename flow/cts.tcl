@@ -44,8 +44,17 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "$index macro clock pins on buffers of their own"
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# Tree on the extraction rules
+# The layer values leave out the layers and spacing that the router gives each clock net, and read
+# the macro pin nets 17 ps slower than extracted. The rules are dropped again after the tree, so
+# repair keeps its own estimate.
+set_extraction_rules_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -apply_ndr $clock_ndr_levels
 report_cts -out_file [file join $stage_dir cts.rpt]
+source [file join $::env(PLATFORM_DIR) setRC.tcl]
+set_wire_rc -clock -layer $clock_wire_layer
 
 # Scan chains in the order of the tree's leaves
 set scan_chains_placed [file join $::env(LAYOUT_BUILD) place scan_chains.txt]

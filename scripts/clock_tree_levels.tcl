@@ -1,6 +1,6 @@
 # Wire and cell delay of every net of one clock tree, level by level, as a CSV table
-# CLOCK_LEVELS_STAGE picks the parasitics: cts (the tree stage estimated from the placement, as the tree
-# builder sees it), global (the tree stage global-routed with the route stage's layers) or route (the
+# CLOCK_LEVELS_STAGE picks the parasitics: cts (the tree stage estimated from the placement on the extraction
+# rules, as the tree builder sees it), global (the tree stage global-routed with the route stage's layers) or route (the
 # extracted SPEF). CLOCK_LEVELS_OUT names the table; CLOCK_LEVELS_CORNER (SS) and CLOCK_LEVELS_CLOCK (clk)
 # are optional. scripts/clock_tree_levels.py compares two tables.
 
@@ -25,6 +25,7 @@ switch $mode {
   cts {
     source [file join $::env(PLATFORM_DIR) setRC.tcl]
     set_wire_rc -clock -layer $clock_wire_layer
+    set_extraction_rules_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
     estimate_parasitics -placement
   }
   global {
