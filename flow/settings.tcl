@@ -105,9 +105,9 @@ set tap_rule 30
 
 # Clock tree
 # The tree is built on the extraction rules (flow/cts.tcl). Estimates ignore set_wire_rc -clock,
-# so the clock wire layer below changes nothing that we measured. Every trunk level gets the
-# tree's non-default rule, twice the spacing, since the estimate prices every trunk with it:
-# trunks left without it read up to 14 ps later extracted than estimated.
+# so the clock wire layer below changes nothing that we measured. The upper half of the trunk
+# levels gets the tree's non-default rule (twice the spacing). On the rules the tree reads the
+# trunks without it as extracted, and the rule on every level gave no less skew.
 # Tree buffers are LVT like the flops. The skew bound leaves room inside the project's limit of
 # 5% of the period (36 ps on clk) for routing: at 25 ps the tree read 25 ps at SS before routing,
 # at 15 ps it read 16 ps, for 11 ps more latency.
@@ -115,7 +115,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 15
-set clock_ndr_levels full
+set clock_ndr_levels half
 set skew_limit_share 0.05
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
