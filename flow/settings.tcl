@@ -106,8 +106,8 @@ set tap_rule 30
 # Clock tree
 # The tree is built on the extraction rules (flow/cts.tcl). Estimates ignore set_wire_rc -clock,
 # so the clock wire layer below changes nothing that we measured. The upper half of the trunk
-# levels gets the tree's non-default rule (twice the spacing). On the rules the tree reads the
-# trunks without it as extracted, and the rule on every level gave no less skew.
+# levels gets the tree's non-default rule (twice the spacing). A tree built on the rules reads
+# the trunks without it within 6 ps of extraction, and the rule on every level gave no less skew.
 # Tree buffers are LVT like the flops. The skew bound leaves room inside the project's limit of
 # 5% of the period (36 ps on clk) for routing: at 25 ps the tree read 25 ps at SS before routing,
 # at 15 ps it read 16 ps, for 11 ps more latency.
