@@ -99,3 +99,12 @@ this file give the paths and the cause of each change.
      - 0
      - 0
      - 14,343 um2 placed (57.5%), 17,496 um2 routed (70.2%), 74,939 cells synthesized, 124,109 routed
+   * - clock-1
+     - ``7509dc7`` (route-6's placement, the tree built on the extraction rules)
+     - detailed route, clock report (19.9 ps skew at SS), sign-off's faults check
+     - +16.5
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 17,358 um2 routed (69.6%), 121,168 routed
