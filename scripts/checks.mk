@@ -22,11 +22,12 @@ need_file = @test -f $(1) || { echo "$(1): missing, so the check can't run"; exi
 
 .PHONY: check check-utilization check-slvt check-floorplan check-layout check-eco
 
-# Standard-cell utilization against the settings' target and tolerance
+# Standard-cell utilization of the placed design against the settings' target and tolerance
+UTILIZATION_DEF ?= $(BUILD)/place/$(TOP).def
 check-utilization:
-	$(call need_file,$(CHECK_DEF))
+	$(call need_file,$(UTILIZATION_DEF))
 	@mkdir -p $(CHECK_LOGS)
-	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $(CHECK_DEF)) LAYOUT_DIR=$(CURDIR)/flow \
+	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $(UTILIZATION_DEF)) LAYOUT_DIR=$(CURDIR)/flow \
 	  openroad -exit scripts/utilization.tcl > $(CHECK_LOGS)/utilization.log 2>&1; status=$$?; \
 	  grep '^utilization:' $(CHECK_LOGS)/utilization.log || tail -5 $(CHECK_LOGS)/utilization.log; \
 	  test $$status -eq 0 && grep -q '^utilization: pass' $(CHECK_LOGS)/utilization.log
@@ -97,3 +98,20 @@ check: route $(CHECK_ROUTED).def
 	  printf '%-18s %-5s %s\n' $$target $$verdict "$${line:-$$(tail -1 $$log)}"; \
 	done; \
 	exit $$status
+
+# Hold slack per endpoint of the routed layout on the placement and global-route estimates and on the extracted
+# wires, at SS and FF, and the cells that the layout stages add, by kind, with the hold buffers by endpoint class
+HOLD_STUDY = $(BUILD)/hold
+.PHONY: hold-correlation cell-breakdown
+hold-correlation: $(CHECK_ROUTED).spef scripts/hold_correlation.tcl
+	@mkdir -p $(HOLD_STUDY)
+	for corner in SS FF; do \
+	  HOLD_CORNER=$$corner HOLD_TABLE=$(abspath $(HOLD_STUDY))/hold_$$corner.csv \
+	    $(PNR) scripts/hold_correlation.tcl > $(HOLD_STUDY)/hold_$$corner.log 2>&1 || exit 1; \
+	done
+
+cell-breakdown: scripts/cell_breakdown.py
+	$(call need_file,$(HOLD_STUDY)/hold_FF.csv)
+	python3 scripts/cell_breakdown.py $(addprefix --lef ,$(LEF_FILES)) --synthesized $(SYNTH_NETLIST) \
+	  $(foreach stage,place cts route,--stage $(stage)=$(BUILD)/$(stage)/$(TOP).def) \
+	  $(foreach corner,SS FF,--slacks $(corner)=$(HOLD_STUDY)/hold_$(corner).csv) | tee $(HOLD_STUDY)/breakdown.txt
