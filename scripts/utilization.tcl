@@ -1,7 +1,7 @@
 # Standard-cell utilization of a layout: cell area over the core area left beside the macros
 # openroad -exit scripts/utilization.tcl, with LAYOUT_LEFS, LAYOUT_DEF and LAYOUT_DIR (the flow folder) in the
-# environment, judges it against the target and tolerance of the flow's settings. Sourced by another script, it
-# gives the proc alone.
+# environment, judges the placed design against the target and tolerance of the flow's settings. Sourced by another
+# script, it gives the proc alone.
 
 # Taps count as cells. Filler and decap cells (CORE SPACER) are left out, since they only fill what is free.
 proc utilization {block} {
@@ -40,6 +40,22 @@ if {[dict get $figures cells] == 0} {
   puts "utilization: FAIL, no standard cells in $::env(LAYOUT_DEF)"
   exit 1
 }
+
+# The target is a floorplan figure, taken before the clock tree and hold repair, so a later layout is refused.
+set later 0
+set fill 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill
+  } elseif {[regexp {^(clkbuf|hold[0-9])} [$inst getName]]} {
+    incr later
+  }
+}
+if {$later > 0 || $fill > 0} {
+  puts "utilization: FAIL, $::env(LAYOUT_DEF) is past placement ($later clock tree and hold cells, $fill filler cells)"
+  exit 1
+}
+
 set used [dict get $figures utilization]
 set pass [expr {abs($used - $target_utilization) <= $utilization_tolerance + 1e-9}]
 puts [format "utilization: %s, %.1f%% (%d cells, %.0f um2, beside %.0f um2 of macros in %.0f um2 of core), target %.0f%% within %.0f points" \
