@@ -645,7 +645,14 @@ Synthesis reports 23,063 um2 for the whole netlist, which includes 13,392 um2 of
 it, so the standard cells take 9,671 um2, 0.148 um2 per cell on average. Flops are 4,644 um2 of that. The plan assumed
 about 0.135 um2 per cell, or about 10,500 um2, so its first estimate holds.
 
-Utilization is counted as cell area over core area less macros. The synthesized cells alone would need a core of
+Utilization is the floorplan figure: the standard-cell area of the placed netlist over the core area less the macros.
+The placed netlist is the one that the placement stage writes, so the figure counts the scan flops, the port buffers,
+the taps and the placement's own timing repair, but none of the cells that the clock tree, hold repair and routing add
+later, and no filler or decap cells. This figure sized the outline at RTL freeze, and the utilization check (``make
+check-utilization``) holds the placed design to 56% within 2 points. The routed layout reads higher, and each run
+record gives its routed figure with the added cells by kind.
+
+The synthesized cells alone would need a core of
 9,671 / 0.56 + 13,750 = 31,020 um2 for 56%, but the scan flops are larger than the plain flops of synthesis (0.3645
 against 0.2916 um2 for the x1 cell), and placement and timing repair add buffers. The placed first netlist has 10,960
 um2 of cells after the scan swap and 11,660 um2 after repair, so the trial layout's core is 294.3 by 117.72 um
@@ -673,8 +680,7 @@ The outline is fixed from the frozen netlist's placed cells, 13,962 um2 after pl
 they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 124.2 um (38,685 um2, 2.51 to 1). The
 width is a whole number of sites and the height a multiple of 2.16 um. With the 1.08 um margin on every side, the die
 is 313.632 by 126.36 um, or 39,631 um2. These figures join the specification's limits. The clock tree, hold repair
-and timing repair add cells after placement, so the routed layout reads higher than 56%, and runs/ gives that figure
-for each run. The macro arrangement and the pin figures below were worked for the trial outline. The frozen
+and timing repair add cells after placement, so the routed layout reads higher than 56%. The macro arrangement and the pin figures below were worked for the trial outline. The frozen
 outline keeps the arrangement and adds 17.2 um of width and 6.5 um of height, which go to the rows beside the macros.
 
 Macro arrangement
