@@ -68,7 +68,12 @@ report_clock_skew -digits 1
 # repaired once more after them.
 repair_design
 repair_timing -setup
+
+# Hold repair takes only the buffers with the most delay per area at FF.
+set other_buffers [get_lib_cells -quiet $hold_buffer_others]
+set_dont_use $other_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use $other_buffers
 repair_timing -setup
 detailed_placement
 optimize_mirroring

@@ -29,7 +29,10 @@ foreach corner $repair_corners {
 }
 repair_design
 repair_timing -setup
+set other_buffers [get_lib_cells -quiet $hold_buffer_others]
+set_dont_use $other_buffers
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use $other_buffers
 
 # Legalize what the repair moved, and route the nets it touched
 global_route -start_incremental

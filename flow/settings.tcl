@@ -116,16 +116,25 @@ set skew_limit_share 0.05
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair after the tree
-# Setup is repaired at SS and hold at SS and FF, with 10 ps of hold kept in hand. Hold repair may
-# add buffers up to this share of the instances.
+# Setup is repaired at SS and hold at SS and FF, with hold_margin kept in hand on the placement's
+# estimate. Hold repair may add buffers up to this share of the instances.
 set repair_corners {SS FF}
 set hold_margin 10
 set hold_buffer_percent 40
 
-# Repair on the global routes keeps 20 ps of hold in hand, since the extracted wires read hold
-# at FF up to 12 ps worse than the global-route estimate, and the repair leaves some ends short
-# of its margin.
-set route_hold_margin 20
+# Hold buffers
+# The kit's hold cells are all fractional drive and barred, so hold repair chains buffers. At FF,
+# each driving its own kind, BUFx2 and BUFx4 (LVT) give 13.7 and 18.3 ps, or 187 and 180 ps per
+# um2. The SLVT and larger buffers give less, so they are barred while hold is repaired. A pair of
+# INVx1 gives 196 ps per um2 but takes two cells, and the repair inserts buffers only.
+set hold_buffer_others {*/BUFx*_ASAP7_75t_SL */BUFx3_ASAP7_75t_L */BUFx4f_ASAP7_75t_L */BUFx5_ASAP7_75t_L
+  */BUFx6f_ASAP7_75t_L */BUFx8_ASAP7_75t_L */BUFx1?*_ASAP7_75t_L */BUFx24_ASAP7_75t_L}
+
+# Repair on the global routes keeps 12 ps of hold in hand. On route-6, of the ends that this
+# repair had brought to its margin, the extracted wires read hold at FF lower than the global-route
+# estimate by 7.2 ps at 1% and 10.7 ps at 0.1% (12.7 ps at worst). The margin before routing stays at
+# 10 ps, since the ends that repair leaves there read up to 8.8 ps lower on the global routes.
+set route_hold_margin 12
 
 # Filler cells
 # They go in before detailed routing, so that the router sees the decaps' M1 shapes. Each
