@@ -227,6 +227,12 @@ Trials on four threads, each from route-6's placement, routed and extracted:
      - 109,213
      - +19.7
      - +6.4
+   * - g14 (hold-1's tree)
+     - 10, 14
+     - no
+     - 109,457
+     - +12.9
+     - +8.2
    * - hold-1
      - 10, 12
      - no
@@ -234,8 +240,10 @@ Trials on four threads, each from route-6's placement, routed and extracted:
      - +15.4
      - +5.3
 
-A margin of 15 ps did not raise the worst hold over that of 12 ps, so the worst end is set by the spread, not by the
-margin, and margins over 12 ps buy buffers, not hold.
+A margin of 15 ps did not raise the worst hold over that of 12 ps, so the worst end is set by the spread more than by
+the margin. A margin of 14 ps (``make cts route`` in a build folder of its own, which reproduced trial g14 byte for
+byte) reads +8.2 ps of hold at FF and +12.9 ps of setup with 109,457 cells and 16,371 um2, 621 cells more than
+hold-1. It stays the step to take if sign-off's hold at FF comes close to 0 on a later layout.
 
 Utilization
 -----------
@@ -254,8 +262,9 @@ repair the cells fill 53.2%.
 Not done or not checked
 -----------------------
 
-* Sign-off was not run on hold-1: its slack check took 29 minutes on route-6, and two whole sign-off runs of other
-  layouts held the machine's memory. The 5 ps allowance for sign-off's lower hold reading rests on route-6 alone.
+* Sign-off's slack check ran on hold-1 (``signoff run signoff/jacksmelt_cfu.toml --only slack -j 2``). Its timing
+  reports read setup +21.5 ps at SS and hold +5.0 ps at FF in the functional mode, close to the flow's own +15.4
+  and +5.3 ps. The check had not given its verdict when this record was written.
 * 5,350 buffers stay on macro data pins, most placed by the tree stage: each macro's clock arrives through a buffer
   of its own at the channel's mouth, later than the flops that feed it. That is the clock tree's design, not touched
   here.
