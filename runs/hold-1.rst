@@ -262,9 +262,16 @@ repair the cells fill 53.2%.
 Not done or not checked
 -----------------------
 
-* Sign-off's slack check ran on hold-1 (``signoff run signoff/jacksmelt_cfu.toml --only slack -j 2``). Its timing
-  reports read setup +21.5 ps at SS and hold +5.0 ps at FF in the functional mode, close to the flow's own +15.4
-  and +5.3 ps. The check had not given its verdict when this record was written.
+* Only sign-off's slack check ran on hold-1, and it passed (``signoff run signoff/jacksmelt_cfu.toml --only slack
+  -j 2``, 2,734 s). Every other check of the command, the project's own checks other than utilization and SLVT
+  share (17.8%, pass), the scan shift and the equivalence proof of the routed netlist were not run on hold-1.
+
+  .. code-block:: text
+
+     PASS  slack        66 of 66 items passed, 2734 s
+     figures: period_ns=0.714 setup_slack_ns=0.021466 hold_slack_ns=0.005029
+
+  Sign-off read hold at FF 0.3 ps below the flow here, against 5.3 ps on route-6.
 * 5,350 buffers stay on macro data pins, most placed by the tree stage: each macro's clock arrives through a buffer
   of its own at the channel's mouth, later than the flops that feed it. That is the clock tree's design, not touched
   here.
