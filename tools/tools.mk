@@ -6,6 +6,10 @@ SIMULATOR ?= poppy
 EQCHECK ?= eqcheck
 TOP := jacksmelt_cfu
 
+# The clock tree stage estimates its wires on the kit's extraction rules, which only the router's own command sets
+TREE_ESTIMATE_HOOK := tools/tree_estimate.tcl
+export LAYOUT_TREE_ESTIMATE := $(CURDIR)/$(TREE_ESTIMATE_HOOK)
+
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
