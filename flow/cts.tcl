@@ -48,7 +48,7 @@ puts "$index macro clock pins on buffers of their own"
 # The layer values leave out the layers and spacing that the router gives each clock net, and read
 # the macro pin nets 17 ps slower than extracted. The rules are dropped again after the tree, so
 # repair keeps its own estimate.
-set_extraction_rules_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+source $::env(LAYOUT_TREE_ESTIMATE)
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -apply_ndr $clock_ndr_levels

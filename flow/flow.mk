@@ -95,7 +95,7 @@ CORNER_SETTINGS = $(LIB_TT) $(LIB_FF)
 .PHONY: cts
 cts: $(CTS_DONE).odb $(foreach mode,$(MODES),$(BUILD)/cts/timing_$(mode).rpt)
 
-$(eval $(call layout_stage,cts,$(PLACED).odb flow/scan_restitch.tcl $(SYNTH_SDC) $(SDC_FILES),$(CORNER_SETTINGS)))
+$(eval $(call layout_stage,cts,$(PLACED).odb flow/scan_restitch.tcl $(TREE_ESTIMATE_HOOK) $(SYNTH_SDC) $(SDC_FILES),$(CORNER_SETTINGS)))
 $(CTS_DONE).def: $(CTS_DONE).odb
 $(eval $(call stage_timing,cts,$(CTS_DONE).odb))
 

@@ -25,7 +25,7 @@ switch $mode {
   cts {
     source [file join $::env(PLATFORM_DIR) setRC.tcl]
     set_wire_rc -clock -layer $clock_wire_layer
-    set_extraction_rules_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+    source $::env(LAYOUT_TREE_ESTIMATE)
     estimate_parasitics -placement
   }
   global {
