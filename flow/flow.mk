@@ -43,8 +43,10 @@ $(eval $(call layout_stage,pins,$(BUILD)/floorplan/$(TOP).odb flow/pin_order.txt
 $(eval $(call layout_stage,pdn,$(BUILD)/pins/$(TOP).odb))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb flow/scan_stitch.tcl $(SYNTH_SDC) $(SDC_FILES)))
 
-$(PLACED).def: $(PLACED).odb
-$(SYNTH_SDC): $(SYNTH_NETLIST)
+# A file that another stage's recipe writes gets an empty recipe, so that make reads its time again once that
+# recipe has run; without one, make keeps the old time, and the GDS was not rebuilt after a new route.
+$(PLACED).def: $(PLACED).odb ;
+$(SYNTH_SDC): $(SYNTH_NETLIST) ;
 
 # Timing in each mode, one session a mode, since a second SDC would add to the first. Shift mode reads the
 # sequential Liberty with the clock gates' arcs unconditioned: the kit's arcs pass no rising clock while scan_en
@@ -96,7 +98,7 @@ CORNER_SETTINGS = $(LIB_TT) $(LIB_FF)
 cts: $(CTS_DONE).odb $(foreach mode,$(MODES),$(BUILD)/cts/timing_$(mode).rpt)
 
 $(eval $(call layout_stage,cts,$(PLACED).odb flow/scan_restitch.tcl $(TREE_ESTIMATE_HOOK) $(SYNTH_SDC) $(SDC_FILES),$(CORNER_SETTINGS)))
-$(CTS_DONE).def: $(CTS_DONE).odb
+$(CTS_DONE).def: $(CTS_DONE).odb ;
 $(eval $(call stage_timing,cts,$(CTS_DONE).odb))
 
 # Routing: global route without overflow, repair, filler cells, detailed route
@@ -106,14 +108,14 @@ ROUTED := $(BUILD)/route/$(TOP)
 route: $(ROUTED).odb $(ROUTED).spef $(foreach mode,$(MODES),$(BUILD)/route/timing_$(mode).rpt)
 
 $(eval $(call layout_stage,route,$(CTS_DONE).odb $(SYNTH_SDC) $(SDC_FILES),$(CORNER_SETTINGS)))
-$(ROUTED).def: $(ROUTED).odb
+$(ROUTED).def: $(ROUTED).odb ;
 
 # Netlists with and without filler and tap cells, and the extracted parasitics
 finish: $(ROUTED).spef
 $(ROUTED).spef: $(ROUTED).odb flow/finish.tcl $(LAYOUT_COMMON) $(BUILD)/cts/scan_chains.txt
 	$(PNR) flow/finish.tcl > $(BUILD)/route/finish.log 2>&1 || { tail -20 $(BUILD)/route/finish.log; exit 1; }
-$(ROUTED).v $(ROUTED)_logic.v $(BUILD)/route/scan_chains.txt: $(ROUTED).spef
-$(BUILD)/cts/scan_chains.txt: $(CTS_DONE).odb
+$(ROUTED).v $(ROUTED)_logic.v $(BUILD)/route/scan_chains.txt: $(ROUTED).spef ;
+$(BUILD)/cts/scan_chains.txt: $(CTS_DONE).odb ;
 
 $(eval $(call stage_timing,route,$(ROUTED).spef))
 
