@@ -10,6 +10,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_propagated_clock [all_clocks]
 
+# Estimates on the extraction rules, as the tree was built
+# On the layer values the global routes read the clock 13 to 56 ps later than extracted, branch by
+# branch, so hold repair here missed ends that extraction then read below 0 ps at FF.
+source $::env(LAYOUT_TREE_ESTIMATE)
+
 # Global route
 # Detailed routing starts only from a global route without overflow.
 set congestion_file [file join $stage_dir congestion_markers.rpt]
