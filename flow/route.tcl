@@ -32,12 +32,23 @@ foreach corner $repair_corners {
   puts [format "global route, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
-repair_design
+
+# Slew is repaired with a fifth in hand. On route-7's first build, extraction read a 100 um net at
+# 341 ps that the global routes had kept inside the 320 ps limit.
+repair_design -slew_margin 20
 repair_timing -setup
 set other_buffers [get_lib_cells -quiet $hold_buffer_others]
 set_dont_use $other_buffers
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use $other_buffers
+
+# Slew of the scan enable's tree
+# The flow's constraints hold scan_en at 0, so its tree has no slew to repair, and setup repair sizes
+# its buffers down for area (a BUFx2 drove 48 fF on route-7's first build). Sign-off judges those
+# slews in every mode, so they are repaired here with scan_en free.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize what the repair moved, and route the nets it touched
 global_route -start_incremental
