@@ -92,7 +92,8 @@ this file give the paths and the cause of each change.
      - 14,421 um2 placed (57.8%), 17,008 um2 routed (68.2%), 119,245 cells routed
    * - route-6
      - ``7e08e27`` (flow ``98e9b40``, RTL with DR-20 and the head buffer's per-entry registers)
-     - detailed route, GDS, sign-off's slack, electrical and RTL checks (signoff-3)
+     - detailed route, GDS, sign-off's slack, electrical and RTL checks (signoff-3), whole sign-off run signoff-4
+       (``SIGNOFF OPEN``)
      - +14.7
      - 0
      - +9.7 (FF)
