@@ -4,7 +4,7 @@ hold-1: hold repair cost, cell growth and utilization
 Route-6 has 124,109 standard cells after routing against 74,939 synthesized, and 17,496 um2 of them against 14,343 um2
 placed. We broke the added cells down on the route-6 databases, measured how far the wire estimates of the tree stage
 and of the global routes stand from the extracted wires, and sized the hold margins from that. Run hold-1 is the flow
-of this branch (``make cts route`` on four threads) from route-6's placement, which it reproduces byte for byte.
+of commit ``a8af645`` (``make cts route`` on four threads) from route-6's placement, which it reproduces byte for byte.
 
 Where the cells come from
 -------------------------
@@ -146,7 +146,7 @@ of the flow.
 Results
 -------
 
-Hold-1 is the flow of this branch: 12 ps on the global routes, 10 ps at the tree stage, and BUFx2 and BUFx4 (LVT)
+Hold-1 is the flow of commit ``a8af645``: 12 ps on the global routes, 10 ps at the tree stage, and BUFx2 and BUFx4 (LVT)
 alone while hold is repaired. The repair on the global routes inserted 4,163 hold buffers where route-6's inserted
 19,412. The flow's figures on the extracted wires, functional mode:
 

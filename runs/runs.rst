@@ -109,3 +109,22 @@ this file give the paths and the cause of each change.
      - 0
      - 0
      - 17,358 um2 routed (69.6%), 121,168 routed
+   * - hold-1
+     - ``a8af645`` (route-6's placement, 12 ps hold margin on the global routes, BUFx2 and BUFx4 for hold)
+     - detailed route, sign-off's slack check
+     - +15.4
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 16,323 um2 routed (65.5%), 108,836 routed, 17,661 hold buffers
+   * - route-7
+     - ``a21033b`` (clock-1 and hold-1 together, repair on the global routes on the extraction rules, slew repaired
+       with a fifth in hand and on the scan enable)
+     - detailed route, GDS, ``make check``, sign-off's slack and electrical checks (signoff-5)
+     - +22.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 14,343 um2 placed (57.5%), 15,893 um2 routed (63.7%), 103,715 routed, 13,148 hold buffers
