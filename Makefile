@@ -16,6 +16,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 
 # Everything from the checkout to the GDS, the sign-off command, and the project's own checks. Its failures are the
