@@ -120,11 +120,6 @@ foreach inst [$block getInsts] {
 puts "banned instances: $swapped swapped"
 
 # Repair
-# Sizing goes first, and buffers only where sizing falls short. Cells are never moved to
-# shorten wires, since every move counts as a change.
-# Hold is repaired only where it fails, since the frozen layout keeps its own hold margin. A
-# first trial that padded every end to 6 ps added 702 buffers, most of them at the east end,
-# where they raised the worst VSS drop by 0.1 point of the supply (eco-1).
 remove_fillers
 global_route -start_incremental
 
@@ -133,12 +128,21 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef [file join $stage_dir start.spef]
 
-set eco_hold_margin -0.1
-set eco_buffer_percent 5
+# Setup: sizing and Vt first, buffers only where those fall short. No cell is moved to shorten
+# its wires, since every move counts as a change.
 repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp
 report_slack "sized"
 repair_timing -setup -sequence sizeup,vt_swap,buffer -skip_last_gasp
-repair_design
+
+# Slew and capacitance keep 10% in hand: sign-off's own extraction read 19 pins on scan-enable
+# and repair buffers up to 3% over the 320 ps limit that this extraction had met (eco-1).
+repair_design -slew_margin 10 -cap_margin 10
+
+# Hold is repaired only where it fails, since the frozen layout keeps its own hold margin. A
+# first trial that padded every end to 6 ps added 702 buffers, most of them at the east end,
+# where they raised the worst VSS drop by 0.1 point of the supply (eco-1).
+set eco_hold_margin -0.1
+set eco_buffer_percent 5
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 report_slack "repaired"
 
