@@ -92,6 +92,40 @@ The ECO views must be used with the updated kit: they contain no fractional-driv
 raised wire capacitance. The kit-update script that turns the installed kit into the updated one is part of the hand-off.
 The pin order file is handed over with the views, and the GPU's compute unit must be built from the same file.
 
+Kit-update ECO
+--------------
+
+The release database is the frozen routed layout with the foundry's kit update absorbed by an ECO. The update is a
+script, so the updated kit is rebuilt from the installed one wherever the views are used, and the ECO is a script on
+the frozen database, so the frozen RTL, constraints and flow stay as they are. These make targets build it:
+
+====================  ===============================================================================================
+Target                Result
+====================  ===============================================================================================
+``kit-update``        ``build/kit_update/asap7``: a copy of the installed ASAP7 platform with the update applied by
+                      ``scripts/kit_update.py``, then read back against the installed kit by
+                      ``scripts/kit_update_check.py`` (``make kit-update-selftest`` shows the check refusing a damaged
+                      copy)
+``eco``               ``build/eco/``: ``flow/eco.tcl`` run on the frozen ``build/route/jacksmelt_cfu.odb``, and its
+                      timing in every mode at SS and FF on the updated kit
+``eco-ir``            static drop of the ECO database at TT, as ``make ir`` does it for the frozen one
+``eco-gds``           merged GDS of the ECO database
+``check-eco``         changed, banned and moved instances against the frozen layout (``scripts/eco_changes.py``)
+``eco-source``        a copy of the RTL and testbench with the patches in ``eco/`` applied (the kit update has none)
+====================  ===============================================================================================
+
+The ECO takes whatever frozen database ``build/route`` holds, and builds it only when it is missing. It first reads
+the frozen layout with its own parasitics, then extracts it again with the updated rules. Banned instances are swapped
+to the smallest legal cell of the same function and Vt. Setup is repaired by sizing and Vt first and by buffers only
+where that falls short, hold only where it fails, and slew and capacitance limits last. The unchanged cells are
+locked while the new and resized ones are legalized, every net of a changed cell loses its wires, and the global and
+detailed routers route those nets again before the fill is renewed. Macros and pins never move.
+
+Sign-off of the ECO database is ``signoff run signoff/jacksmelt_cfu_eco.toml``. It reads the updated kit's Liberty and
+extraction rules, holds the same locked limits, and freezes ports, pins, outline, placement, clock tree and logic
+against the frozen DEF, with the changed share as a goal. The changed share, the banned count and the timing of the
+current ECO database are in the run record eco-1.
+
 Scan
 ----
 
