@@ -34,7 +34,9 @@ start = "build/route/jacksmelt_cfu.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 reason = "the kit update is absorbed by an ECO on the frozen routed database, which moves no macro or pin"
 
-# ECO targets: no fractional-drive cell, and at most 8% of the standard cells changed
+# ECO targets
+# The changed share counts added, removed, resized and moved cells over the placed ones. No figure of the command
+# counts cells by name, so the banned count (zero) is held by make check-eco, which the fault below must fail.
 [[goal]]
 figure = "eco_changed_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
