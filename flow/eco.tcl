@@ -134,9 +134,13 @@ repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp
 report_slack "sized"
 repair_timing -setup -sequence sizeup,vt_swap,buffer -skip_last_gasp
 
-# Slew and capacitance keep 10% in hand: sign-off's own extraction read 19 pins on scan-enable
-# and repair buffers up to 3% over the 320 ps limit that this extraction had met (eco-1).
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance
+# The constraints hold scan_en at 0, and the timer gives a constant net no slew, so the scan
+# enable tree is repaired with that case analysis lifted. The raised capacitance took 35 of its
+# pins over the 320 ps limit (eco-1), which sign-off checks in the shift mode too.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
 
 # Hold is repaired only where it fails, since the frozen layout keeps its own hold margin. A
 # first trial that padded every end to 6 ps added 702 buffers, most of them at the east end,
