@@ -117,7 +117,8 @@ Target                Result
 The ECO takes whatever frozen database ``build/route`` holds, and builds it only when it is missing. It first reads
 the frozen layout with its own parasitics, then extracts it again with the updated rules. Banned instances are swapped
 to the smallest legal cell of the same function and Vt. Setup is repaired by sizing and Vt first and by buffers only
-where that falls short, hold only where it fails, and slew and capacitance limits last. The unchanged cells are
+where that falls short. Slew and capacitance limits follow, on the scan-enable tree too, whose constant value would
+otherwise hide it from the repair, and hold is repaired only where it fails. The unchanged cells are
 locked while the new and resized ones are legalized, every net of a changed cell loses its wires, and the global and
 detailed routers route those nets again before the fill is renewed. Macros and pins never move.
 

@@ -2,10 +2,10 @@ eco-1: kit-update ECO on route-6
 ================================
 
 ``make kit-update eco eco-ir eco-gds THREADS=4`` and ``make check-eco`` on the frozen layout of run route-6, with the
-ECO stage of ``36baf8a``, then ``signoff run signoff/jacksmelt_cfu_eco.toml`` with ``--only
-lock,frozen,goals,placement,routing``, ``--only slack,electrical`` and ``--only electrical`` (each ``-j 2``). The ECO
-stage ran three times on the same frozen layout, and each run is described below. It takes about six minutes, most of it
-in detailed routing and the two extractions.
+ECO stage of ``d689e65``, then ``signoff run signoff/jacksmelt_cfu_eco.toml`` with ``--only
+lock,frozen,goals,placement,routing,slack,electrical -j 2``. The ECO stage ran four times on the same frozen layout,
+and the sign-off subsets that judged the earlier runs are quoted with them below. A run takes about six minutes, most
+of it in detailed routing and the two extractions.
 
 The updated kit
 ---------------
@@ -58,8 +58,8 @@ from +9.7 to +9.0 ps. Every figure here is from the flow's own timing after each
 
 So setup repair had nothing to do, and neither sizing nor buffering was needed for timing.
 
-The three runs
---------------
+The four runs
+-------------
 
 The first run repaired hold with 6 ps in hand, to cover the 5 ps by which sign-off read the frozen layout's hold at
 FF below the flow's. The repair found no failing end, but padded 1,611 narrow ones with 702 BUFx2 and 95 resized
@@ -77,9 +77,16 @@ limit at SS, most of them scan-enable pins of the collection registers of lanes 
            fail slew/func/SS: 19 pins over; worst load_slew48118/A 0.3295 ns (at most 0.32), u_pipe.p_mask[14]$_DFF_P_/SE 0.3286 ns (at most 0.32)
    PASS  slack        66 of 66 items passed, 3093 s
 
-Sign-off extracts the layout itself, and read these slews up to 3% over the limit where the flow's own extraction had
-them within it. The third run repairs slew and capacitance with 10% in hand. It resized 18 cells and added 25 buffers on 24
-nets, 73 changed instances in all.
+The third run repaired slew and capacitance with 10% in hand (18 cells resized, 25 buffers added, 73 changed
+instances), and sign-off's electrical check found the same 19 pins over. The flow had never seen them: its
+constraints hold ``scan_en`` at 0, and the timer gives a held net no slew, so repair_design passed over the whole
+scan-enable tree. With the case analysis lifted, the flow's timer read 35 pins over the limit, worst
+``load_slew48118/A`` at 339.9 ps, on the net of ``rebuffer139`` (a BUFx2 with 30 scan-enable loads and 50 fF). Sign-off
+checks slew in the shift mode too, where ``scan_en`` switches, and with its case analysis the frozen layout had just
+met the limit.
+
+The fourth run lifts the case analysis for repair_design alone, with 5% in hand. It found 15 nets, resized 12 cells and
+added 15 buffers, and ``rebuffer139`` now drives 182.9 ps. It changed 65 instances, one of them moved by legalization.
 
 Results
 -------
