@@ -1,11 +1,12 @@
-eco-1: kit-update ECO on route-6
-================================
+eco-1: kit-update ECO on route-6 and route-7
+============================================
 
-``make kit-update eco eco-ir eco-gds THREADS=4`` and ``make check-eco`` on the frozen layout of run route-6, with the
-ECO stage of ``d689e65``, then ``signoff run signoff/jacksmelt_cfu_eco.toml`` with ``--only
-lock,frozen,goals,placement,routing,slack,electrical -j 2``. The ECO stage ran four times on the same frozen layout,
-and the sign-off subsets that judged the earlier runs are quoted with them below. A run takes about six minutes, most
-of it in detailed routing and the two extractions.
+``make kit-update eco eco-ir eco-gds THREADS=4`` and ``make check-eco``, then ``signoff run
+signoff/jacksmelt_cfu_eco.toml --only lock,frozen,goals,placement,routing,slack,electrical -j 2``. The ECO stage was
+developed on the frozen layout of run route-6, in four runs, and then run unchanged (``d689e65``) on route-7, the
+frozen layout rebuilt with the clock tree and the hold repair estimated on the extraction rules (branch ``integ`` at
+``6d6062b``, merged with this branch as ``eco-route7``). A run takes about six minutes, most of it in detailed
+routing and the two extractions. The route-7 ECO database is the release candidate.
 
 The updated kit
 ---------------
@@ -29,47 +30,52 @@ extraction rules Metal 4: capacitance x1.08000 to x1.12001``).
 Banned instances
 ----------------
 
-The project's count on the frozen layout (``make check-eco``, reference line) finds none, since the frozen flow already
-keeps every ``*xp*`` cell out of synthesis and repair:
+The project's count (``make check-eco``, reference line) finds none in either frozen layout, since the frozen flow
+already keeps every ``*xp*`` cell out of synthesis and repair:
 
 .. code-block:: text
 
-   reference build/route/jacksmelt_cfu.def: 121346 standard cells, 0 of them banned
+   reference build/route/jacksmelt_cfu.def: 121346 standard cells, 0 of them banned     (route-6)
+   reference build/route/jacksmelt_cfu.def: 100947 standard cells, 0 of them banned     (route-7)
 
 The swap was therefore exercised on a scratch copy of route-6 with 60 planted cells. Each went to the smallest legal
 cell of the same function in its own Vt, for example 8 INVxp67_ASAP7_75t_L to INVx1, 10 XOR2xp5_ASAP7_75t_SL to
-XOR2x2 (smaller than XOR2x1) and 8 NOR2xp33_ASAP7_75t_L to NOR2x1.
+XOR2x2 (smaller than XOR2x1) and 8 NOR2xp33_ASAP7_75t_L to NOR2x1. The planted ``eco_banned_cell`` fault makes the
+count fail as it should (``FAIL  banned instances in the ECO: 1 _076557_``).
 
 What the capacitance did
 ------------------------
 
-Re-extracted with the updated rules, the layout's wire capacitance rose 9.4% in all (245.0 to 268.1 pF over the
-125,413 nets of the SPEF). Setup at SS lost 7.5 ps and stayed met. The two paths that the specification names lost the
-most: the leader offset's fan-out from the eight leader copies into the 32 lane comparators of stage T lost 25.1 ps,
-and the line-to-lane crossbar into the collection registers lost 16.5 ps. The worst path stays in the walk block's
-line bank (``u_engine.u_walk.g_bank[0].line_bits[658]``), at +14.7 ps before and +7.2 ps after. Hold at FF moved
-from +9.7 to +9.0 ps. Every figure here is from the flow's own timing after each step (``build/eco/eco.log``):
+Re-extracted with the updated rules, route-6's wire capacitance rose 9.4% in all (245.0 to 268.1 pF over its
+125,413 nets). In both layouts the two paths that the specification names lost the most: the leader offset's
+fan-out from the eight leader copies into the 32 lane comparators of stage T lost about 25 ps, and the line-to-lane
+crossbar into the collection registers lost 16 ps. On route-7, whose crossbar had the least margin, the crossbar and
+one result port went negative. Figures from the flow's own timing after each step (``build/eco/eco.log``, route-7):
 
 .. code-block:: text
 
-   frozen, SS: setup WNS 14.7 ps, TNS 0.0 ps, hold WNS 31.3 ps; leader fan-out setup 69.5 ps, crossbar setup 39.8 ps
-   start, SS: setup WNS 7.2 ps, TNS 0.0 ps, hold WNS 32.2 ps; leader fan-out setup 44.4 ps, crossbar setup 23.3 ps
-   start, FF: setup WNS 144.7 ps, TNS 0.0 ps, hold WNS 9.0 ps; leader fan-out setup 327.3 ps, crossbar setup 144.7 ps
+   frozen, SS: setup WNS 6.2 ps, TNS 0.0 ps, hold WNS 17.1 ps; leader fan-out setup 70.7 ps, crossbar setup 15.7 ps
+   start, SS: setup WNS -3.1 ps, TNS -3.4 ps, hold WNS 21.0 ps; leader fan-out setup 45.9 ps, crossbar setup -0.4 ps
+   vres_lanes[3] (output)                678.78  681.83   -3.05 (VIOLATED)
+   u_engine.g_collect[31].collect[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  970.81  971.17   -0.37 (VIOLATED)
+   sized, SS: setup WNS 7.2 ps, TNS 0.0 ps, hold WNS 21.0 ps; leader fan-out setup 45.9 ps, crossbar setup 7.2 ps
 
-So setup repair had nothing to do, and neither sizing nor buffering was needed for timing.
+Sizing alone closed both ends: three cells resized, two up in drive (among them the ``u_engine.vres_lanes[3]`` flop)
+and one to SLVT, so the buffering pass found nothing left. On route-6 setup stayed met (+14.7 to +7.2 ps) and
+neither pass changed a cell.
 
-The four runs
--------------
+Development on route-6
+----------------------
 
-The first run repaired hold with 6 ps in hand, to cover the 5 ps by which sign-off read the frozen layout's hold at
-FF below the flow's. The repair found no failing end, but padded 1,611 narrow ones with 702 BUFx2 and 95 resized
-cells, 1,466 changed instances (1.21%). Most of the buffers went into the rows at the east end, under the east offset
-stack, where the worst VSS drop of the project's own estimate read 3.20%, against 3.09% without them. Hold gained nothing that a
-failing end needed, so the second run repairs hold only where it fails.
+The first run repaired hold with 6 ps in hand, to cover the 5 ps by which sign-off had read route-6's hold at FF
+below the flow's. The repair found no failing end but padded 1,611 narrow ones with 702 BUFx2 and 95 resized cells,
+1,466 changed instances (1.21%), most of them in the rows at the east end, where the worst VSS drop of the project's
+own estimate read 3.20% against 3.09% without them. Since no failing end needed them, hold is now repaired only
+where it fails.
 
-The second run changed 14 instances: repair_design found 5 slew violations and resized 5 cells and added 4 buffers.
-Sign-off's slack check passed in every mode and corner, but its electrical check found 19 pins over the 320 ps slew
-limit at SS, most of them scan-enable pins of the collection registers of lanes 5 and 10:
+The second run changed 14 instances. Sign-off's slack check passed in every mode and corner, but its electrical check
+found 19 pins over the 320 ps slew limit at SS, in every mode, most of them scan-enable pins of the collection
+registers of lanes 5 and 10:
 
 .. code-block:: text
 
@@ -77,74 +83,76 @@ limit at SS, most of them scan-enable pins of the collection registers of lanes 
            fail slew/func/SS: 19 pins over; worst load_slew48118/A 0.3295 ns (at most 0.32), u_pipe.p_mask[14]$_DFF_P_/SE 0.3286 ns (at most 0.32)
    PASS  slack        66 of 66 items passed, 3093 s
 
-The third run repaired slew and capacitance with 10% in hand (18 cells resized, 25 buffers added, 73 changed
-instances), and sign-off's electrical check found the same 19 pins over. The flow had never seen them: its
-constraints hold ``scan_en`` at 0, and the timer gives a held net no slew, so repair_design passed over the whole
-scan-enable tree. With the case analysis lifted, the flow's timer read 35 pins over the limit, worst
-``load_slew48118/A`` at 339.9 ps, on the net of ``rebuffer139`` (a BUFx2 with 30 scan-enable loads and 50 fF). Sign-off
-checks slew in the shift mode too, where ``scan_en`` switches, and with its case analysis the frozen layout had just
-met the limit.
+The third run repaired slew and capacitance with 10% in hand (73 changed instances), and sign-off found the same 19
+pins. The flow had never seen them: its constraints hold ``scan_en`` at 0, and the timer gives a held net no slew, so
+repair_design passed over the whole scan-enable tree. With the case analysis lifted, the flow's timer read 35 pins
+over the limit, worst ``load_slew48118/A`` at 339.9 ps, on the net of ``rebuffer139``, a BUFx2 with 30 scan-enable
+loads and 50 fF. Sign-off checks slew in the shift mode too, where ``scan_en`` switches. The frozen layout had just met
+the limit there at the old capacitance.
 
-The fourth run lifts the case analysis for repair_design alone, with 5% in hand. It found 15 nets, resized 12 cells and
-added 15 buffers, and ``rebuffer139`` now drives 182.9 ps. It changed 65 instances, one of them moved by legalization.
+The fourth run, the stage as it stands, lifts the case analysis for repair_design alone, with 5% in hand. On route-6 it
+resized 12 cells and added 15 buffers, and ``rebuffer139`` drives 182.9 ps. On route-7 it found two nets.
 
 Results
 -------
 
-.. list-table:: Before and after the ECO (third run); timing from sign-off, where it ran, else from the flow
+.. list-table:: Before and after the ECO on route-7 (fourth run of the stage); flow figures unless marked
    :header-rows: 1
 
    * - Figure
-     - Frozen route-6, stock kit
-     - Frozen route-6, updated kit
+     - route-7, installed kit
+     - route-7, updated kit, before repair
      - ECO, updated kit
    * - Setup SS, ``func`` and ``mbist`` (ps)
-     - +22.6 (signoff-3)
-     - +7.2 (flow)
-     - +17.0 (sign-off, second run)
-   * - Setup TT, FF (ps)
-     - +116.9, +161.1
-     - n/a, +144.7 (flow)
-     - +112.9, +152.8 (sign-off, second run)
-   * - Hold SS, TT, FF (ps)
-     - +25.5, +11.0, +4.4
-     - +32.2, n/a, +9.0 (flow)
-     - +26.2, +11.1, +4.2 (sign-off, second run)
+     - +6.2
+     - -3.1
+     - +7.3
+   * - Setup FF (ps)
+     - +150.1
+     - +143.3
+     - +149.1
+   * - Hold SS, FF (ps)
+     - +17.1, +7.4
+     - +21.0, +7.4
+     - +21.0, +7.3
    * - ``shift`` setup SS (ps)
-     - +500.8 (flow)
+     - +525.8
      - n/a
-     - +494.3 (flow)
+     - +521.0
    * - Leader fan-out, setup SS (ps)
-     - +69.5 (flow)
-     - +44.4
-     - +44.5
+     - +70.7
+     - +45.9
+     - +47.7
    * - Crossbar, setup SS (ps)
-     - +39.8 (flow)
-     - +23.3
-     - +23.2
-   * - Changed instances
+     - +15.7
+     - -0.4
+     - +7.3
+   * - Changed instances (``make check-eco``)
      - n/a
      - n/a
-     - 73 of 121,346 (0.06%): 18 cells, 30 connections, 25 added
+     - 24 of 100,947 (0.02%): 5 cells, 1 place, 17 connections, 2 added
    * - Banned instances
      - 0
      - 0
      - 0
    * - SLVT share
-     - 15.7%
-     - 15.7%
-     - 15.7% of 121,350
-   * - Static drop at TT, VDD and VSS (own estimate)
-     - 2.64%, 3.06% (249 mW)
      - n/a
-     - 2.79%, 3.09% (252 mW)
-   * - Router violations, opens, shorts
+     - n/a
+     - 17.7% of 100,949 cells
+   * - Static drop at TT, VDD and VSS (own estimate)
+     - 2.61%, 2.42% (238 mW)
+     - n/a
+     - 2.75%, 2.44% (241 mW)
+   * - Router violations
      - 0
      - n/a
-     - 0 (sign-off, second run)
+     - 0
 
-Sign-off's changed-share goal reads 0.0074% on the second run (4 cells added, 5 resized, none moved or removed, 279
-nets rerouted), and its frozen check found no change to ports, pins, pin order, outline, placement, clock tree or logic:
+On route-6 the same stage changed 65 of 121,346 instances (0.05%) and read +7.2 ps of setup at SS, +9.0 ps of hold
+at FF, 15.7% SLVT, and a drop of 2.79% on VDD and 3.09% on VSS against route-6's own 2.64% and 3.06%. Sign-off's
+checks on route-6's second run: slack passed at +17.0 ps setup at SS and +4.2 ps hold at FF (+22.6 and +4.4 on the
+frozen route-6, signoff-3), routing passed with no violation, open or short, and the changed-share goal read 0.0074%
+(4 cells added, 5 resized).
 
 .. code-block:: text
 
@@ -152,16 +160,20 @@ nets rerouted), and its frozen check found no change to ports, pins, pin order, 
    PASS  routing      6 of 6 items passed, 1256 s
    pass eco_changed_pct: 0.0074166 (at most 8)
 
+Sign-off's frozen check counts a resized cell that legalization moves: on route-6's fourth run it failed on
+``hold61193``, moved one site. On route-7 the one such cell is ``rebuffer2046``, resized from INVx2 to INVx11 and
+placed one row lower, and it stands under ``except`` in the configuration.
+
 Failed or unchecked
 -------------------
 
-* The project's own drop estimate (``make eco-ir``) fails on VSS, 3.09% against 3%. It fails the same way on the
-  frozen route-6 (3.06%), so the ECO adds 0.03 points. That estimate is harsher than the specification: it gives the
-  macros 7, 7 and 5 mW and the cells the router's default activity, 252 mW in all, where sign-off counts 3, 3 and
-  1 mW and its own workload (137.8 mW on route-5). The figure of ``build/route/ir.rpt`` (2.41%) is older than route-6.
-  Sign-off's power and drop checks were not run on the ECO database.
-* Sign-off's electrical check on the third run had not reported when this record was written.
-* The slack figures above are from the second run. The third run changed 59 more instances on 131 nets and read the
-  same flow slack, but sign-off's slack check was not run on it.
-* The goals on the testbench's figures could not be judged without the bench, and no whole sign-off run was made. No
+* Sign-off's run on the route-7 ECO database had not reported when this record was written, so its slack, electrical,
+  frozen and routing figures are the flow's own until then.
+* The project's own drop estimate fails on route-6's VSS, 3.09% against 3%, as it does on the frozen route-6 (3.06%).
+  It passes on route-7. That estimate is harsher than the specification: it gives the macros 7, 7 and 5 mW and the
+  cells the router's default activity, where sign-off counts 3, 3 and 1 mW and its own workload (137.8 mW on route-5).
+  Sign-off's power and drop checks were not run on either ECO database.
+* The goals on the testbench's figures can't be judged without the bench, and no whole sign-off run was made. No
   sign-off figure counts cells by name, so the banned count rests on ``make check-eco`` alone.
+* The scan shift simulation, equivalence and the clock report were not run on the ECO netlists. Sign-off's frozen
+  check found no logic or clock-tree change on route-6's second run.

@@ -100,11 +100,11 @@ this file give the paths and the cause of each change.
      - 0
      - 14,343 um2 placed (57.5%), 17,496 um2 routed (70.2%), 74,939 cells synthesized, 124,109 routed
    * - eco-1
-     - ``36baf8a`` (kit-update ECO on route-6, updated kit)
-     - ECO through detailed route, GDS, sign-off's frozen, placement, routing, slack and electrical checks
-     - +7.2
+     - ``d689e65`` (kit-update ECO on route-7, updated kit; development on route-6)
+     - ECO through detailed route, GDS; on route-6 sign-off's frozen, placement, routing, slack and electrical checks
+     - +7.3
      - 0
-     - +9.0 (FF)
+     - +7.3 (FF)
      - 0
      - 0
-     - 17,416 um2 of standard cells (second run, sign-off), 73 instances changed (0.06%)
+     - 24 of 100,947 instances changed (0.02%), 17.7% SLVT
