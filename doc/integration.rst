@@ -127,6 +127,10 @@ extraction rules, holds the same locked limits, and freezes ports, pins, outline
 against the frozen DEF, with the changed share as a goal. The changed share, the banned count and the timing of the
 current ECO database are in the run record eco-1.
 
+The ECO database is not signed off yet. No whole sign-off run has been made on it, so its power and drop checks and
+the testbench's goals are still unjudged, and no sign-off figure counts cells by name, so the banned count rests on
+``make check-eco`` alone.
+
 Scan
 ----
 
