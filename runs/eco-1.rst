@@ -160,6 +160,20 @@ frozen route-6, signoff-3), routing passed with no violation, open or short, and
    PASS  routing      6 of 6 items passed, 1256 s
    pass eco_changed_pct: 0.0074166 (at most 8)
 
+Sign-off's checks on route-6's fourth run (the stage as it stands) pass where they ran, frozen placement aside:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 4020 s
+   PASS  slack        66 of 66 items passed, 4026 s
+   PASS  routing      6 of 6 items passed, 3827 s
+   FAIL  frozen       6 of 7 items passed, 568 s
+           fail placement: 1 changes: hold61193 (was 73.278 34.29 MX, is 73.332 34.29 MX)
+
+Setup at SS reads +17.0 ps and hold at FF +4.2 ps there, and the changed-share goal 0.023% (15 added, 12 resized,
+1 moved). On the route-7 ECO database, sign-off's lock, placement, frozen (8 of 8, with the one except) and routing
+checks pass (0 of 105,054 nets open, 0 violations).
+
 Sign-off's frozen check counts a resized cell that legalization moves: on route-6's fourth run it failed on
 ``hold61193``, moved one site. On route-7 the one such cell is ``rebuffer2046``, resized from INVx2 to INVx11 and
 placed one row lower, and it stands under ``except`` in the configuration.
@@ -167,8 +181,8 @@ placed one row lower, and it stands under ``except`` in the configuration.
 Failed or unchecked
 -------------------
 
-* Sign-off's run on the route-7 ECO database had not reported when this record was written, so its slack, electrical,
-  frozen and routing figures are the flow's own until then.
+* Sign-off's slack and electrical checks on the route-7 ECO database had not reported when this record was written,
+  so its timing figures above are the flow's own. The same stage passed both on route-6.
 * The project's own drop estimate fails on route-6's VSS, 3.09% against 3%, as it does on the frozen route-6 (3.06%).
   It passes on route-7. That estimate is harsher than the specification: it gives the macros 7, 7 and 5 mW and the
   cells the router's default activity, where sign-off counts 3, 3 and 1 mW and its own workload (137.8 mW on route-5).
