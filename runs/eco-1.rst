@@ -3,10 +3,11 @@ eco-1: kit-update ECO on route-6 and route-7
 
 ``make kit-update eco eco-ir eco-gds THREADS=4`` and ``make check-eco``, then ``signoff run
 signoff/jacksmelt_cfu_eco.toml --only lock,frozen,goals,placement,routing,slack,electrical -j 2``. The ECO stage was
-developed on the frozen layout of run route-6, in four runs, and then run unchanged (``d689e65``) on route-7, the
-frozen layout rebuilt with the clock tree and the hold repair estimated on the extraction rules (branch ``integ`` at
-``6d6062b``, merged with this branch as ``eco-route7``). A run takes about six minutes, most of it in detailed
-routing and the two extractions. The route-7 ECO database is the release candidate.
+developed on the frozen layout of run route-6, in four runs, and then run unchanged on route-7, the frozen layout
+of this commit's flow (runs/route-7.rst), with ``make kit-update eco eco-ir eco-gds THREADS=8``. A run takes about six
+minutes, most of it in detailed routing and the two extractions. The route-7 ECO database is the release candidate.
+An earlier run on an intermediate build of route-7, made before its scan-enable slew repair, is superseded by this
+one and not reported.
 
 The updated kit
 ---------------
@@ -36,7 +37,7 @@ already keeps every ``*xp*`` cell out of synthesis and repair:
 .. code-block:: text
 
    reference build/route/jacksmelt_cfu.def: 121346 standard cells, 0 of them banned     (route-6)
-   reference build/route/jacksmelt_cfu.def: 100947 standard cells, 0 of them banned     (route-7)
+   reference build/route/jacksmelt_cfu.def: 100952 standard cells, 0 of them banned     (route-7)
 
 The swap was therefore exercised on a scratch copy of route-6 with 60 planted cells. Each went to the smallest legal
 cell of the same function in its own Vt, for example 8 INVxp67_ASAP7_75t_L to INVx1, 10 XOR2xp5_ASAP7_75t_SL to
@@ -49,20 +50,23 @@ What the capacitance did
 Re-extracted with the updated rules, route-6's wire capacitance rose 9.4% in all (245.0 to 268.1 pF over its
 125,413 nets). In both layouts the two paths that the specification names lost the most: the leader offset's
 fan-out from the eight leader copies into the 32 lane comparators of stage T lost about 25 ps, and the line-to-lane
-crossbar into the collection registers lost 16 ps. On route-7, whose crossbar had the least margin, the crossbar and
-one result port went negative. Figures from the flow's own timing after each step (``build/eco/eco.log``, route-7):
+crossbar into the collection registers lost 16 ps. On route-7 the crossbar, which has the least margin, ends 6.8 ps
+above the limit, and no end fails. Figures from the flow's own timing after each step (``build/eco/eco.log``,
+route-7):
 
 .. code-block:: text
 
-   frozen, SS: setup WNS 6.2 ps, TNS 0.0 ps, hold WNS 17.1 ps; leader fan-out setup 70.7 ps, crossbar setup 15.7 ps
-   start, SS: setup WNS -3.1 ps, TNS -3.4 ps, hold WNS 21.0 ps; leader fan-out setup 45.9 ps, crossbar setup -0.4 ps
-   vres_lanes[3] (output)                678.78  681.83   -3.05 (VIOLATED)
-   u_engine.g_collect[31].collect[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  970.81  971.17   -0.37 (VIOLATED)
-   sized, SS: setup WNS 7.2 ps, TNS 0.0 ps, hold WNS 21.0 ps; leader fan-out setup 45.9 ps, crossbar setup 7.2 ps
+   frozen, SS: setup WNS 22.3 ps, TNS 0.0 ps, hold WNS 19.7 ps; leader fan-out setup 65.6 ps, crossbar setup 22.9 ps
+   start, SS: setup WNS 7.1 ps, TNS 0.0 ps, hold WNS 20.7 ps; leader fan-out setup 40.1 ps, crossbar setup 7.1 ps
+   banned instances: 0 swapped
+   repaired, SS: setup WNS 7.1 ps, TNS 0.0 ps, hold WNS 20.7 ps; leader fan-out setup 40.1 ps, crossbar setup 7.1 ps
+   legalized: 16 changed or added cells, 100940 held, 37 nets to route again
+   router violations: 0
+   ECO, SS: setup WNS 6.8 ps, TNS 0.0 ps, hold WNS 20.6 ps; leader fan-out setup 40.2 ps, crossbar setup 6.8 ps
+   ECO, FF: setup WNS 137.3 ps, TNS 0.0 ps, hold WNS 7.8 ps; leader fan-out setup 315.5 ps, crossbar setup 137.3 ps
 
-Sizing alone closed both ends: three cells resized, two up in drive (among them the ``u_engine.vres_lanes[3]`` flop)
-and one to SLVT, so the buffering pass found nothing left. On route-6 setup stayed met (+14.7 to +7.2 ps) and
-neither pass changed a cell.
+Setup stayed met at the new capacitance, so the sizing and buffering passes changed nothing for timing. The changes
+come from the slew repair of the scan-enable tree and from legalization.
 
 Development on route-6
 ----------------------
@@ -96,7 +100,7 @@ resized 12 cells and added 15 buffers, and ``rebuffer139`` drives 182.9 ps. On r
 Results
 -------
 
-.. list-table:: Before and after the ECO on route-7 (fourth run of the stage); flow figures unless marked
+.. list-table:: Before and after the ECO on route-7; flow figures unless marked
    :header-rows: 1
 
    * - Figure
@@ -104,49 +108,55 @@ Results
      - route-7, updated kit, before repair
      - ECO, updated kit
    * - Setup SS, ``func`` and ``mbist`` (ps)
-     - +6.2
-     - -3.1
-     - +7.3
+     - +22.3
+     - +7.1
+     - +6.8
    * - Setup FF (ps)
-     - +150.1
-     - +143.3
-     - +149.1
+     - +151.8
+     - +137.3
+     - +137.3
    * - Hold SS, FF (ps)
-     - +17.1, +7.4
-     - +21.0, +7.4
-     - +21.0, +7.3
+     - +19.7, +7.7
+     - +20.7, +7.8
+     - +20.6, +7.8
    * - ``shift`` setup SS (ps)
-     - +525.8
+     - +525.1
      - n/a
-     - +521.0
+     - +524.1
    * - Leader fan-out, setup SS (ps)
-     - +70.7
-     - +45.9
-     - +47.7
+     - +65.6
+     - +40.1
+     - +40.2
    * - Crossbar, setup SS (ps)
-     - +15.7
-     - -0.4
-     - +7.3
+     - +22.9
+     - +7.1
+     - +6.8
    * - Changed instances (``make check-eco``)
      - n/a
      - n/a
-     - 24 of 100,947 (0.02%): 5 cells, 1 place, 17 connections, 2 added
+     - 16 of 100,952 (0.02%): 4 cells, 1 place, 7 connections, 4 added
    * - Banned instances
      - 0
      - 0
      - 0
    * - SLVT share
+     - 17.7% of 100,952 cells
      - n/a
-     - n/a
-     - 17.7% of 100,949 cells
+     - 17.7% of 100,956 cells
    * - Static drop at TT, VDD and VSS (own estimate)
-     - 2.61%, 2.42% (238 mW)
+     - 2.61%, 2.42%
      - n/a
-     - 2.75%, 2.44% (241 mW)
+     - 2.74%, 2.44%
    * - Router violations
      - 0
      - n/a
      - 0
+
+The one moved instance is ``hold40423``, a BUFx4 that the ECO did not change, moved by one site (54 nm) in the rows
+beside a resized cell, although the stage holds every unchanged cell while it legalizes. Sign-off's frozen placement
+check will refuse it, as it refused ``hold61193`` on route-6's fourth run. The configuration lists no ``except`` for
+it, since sign-off's ECO notes give exceptions only for removed cells and added flops, so this stays a miss of the
+stage to be mended (the cell should not move).
 
 On route-6 the same stage changed 65 of 121,346 instances (0.05%) and read +7.2 ps of setup at SS, +9.0 ps of hold
 at FF, 15.7% SLVT, and a drop of 2.79% on VDD and 3.09% on VSS against route-6's own 2.64% and 3.06%. Sign-off's
@@ -171,18 +181,14 @@ Sign-off's checks on route-6's fourth run (the stage as it stands) pass where th
            fail placement: 1 changes: hold61193 (was 73.278 34.29 MX, is 73.332 34.29 MX)
 
 Setup at SS reads +17.0 ps and hold at FF +4.2 ps there, and the changed-share goal 0.023% (15 added, 12 resized,
-1 moved). On the route-7 ECO database, sign-off's lock, placement, frozen (8 of 8, with the one except) and routing
-checks pass (0 of 105,054 nets open, 0 violations).
-
-Sign-off's frozen check counts a resized cell that legalization moves: on route-6's fourth run it failed on
-``hold61193``, moved one site. On route-7 the one such cell is ``rebuffer2046``, resized from INVx2 to INVx11 and
-placed one row lower, and it stands under ``except`` in the configuration.
+1 moved).
 
 Failed or unchecked
 -------------------
 
-* Sign-off's slack and electrical checks on the route-7 ECO database had not reported when this record was written,
-  so its timing figures above are the flow's own. The same stage passed both on route-6.
+* No sign-off check was run on the route-7 ECO database, so its figures above are the flow's own and
+  ``make check-eco``'s. The same stage passed sign-off's slack, electrical and routing checks on route-6, and failed
+  there on frozen placement by one moved cell; the same miss is expected on route-7 (``hold40423``).
 * The project's own drop estimate fails on route-6's VSS, 3.09% against 3%, as it does on the frozen route-6 (3.06%).
   It passes on route-7. That estimate is harsher than the specification: it gives the macros 7, 7 and 5 mW and the
   cells the router's default activity, where sign-off counts 3, 3 and 1 mW and its own workload (137.8 mW on route-5).

@@ -129,11 +129,11 @@ this file give the paths and the cause of each change.
      - 0
      - 14,343 um2 placed (57.5%), 15,893 um2 routed (63.7%), 103,715 routed, 13,148 hold buffers
    * - eco-1
-     - ``d689e65`` (kit-update ECO on route-7, updated kit; development on route-6)
-     - ECO through detailed route, GDS; on route-6 sign-off's frozen, placement, routing, slack and electrical checks
-     - +7.3
+     - ``bf8689f`` (kit-update ECO on route-7, updated kit; developed on route-6)
+     - ECO through detailed route, GDS, ``make check-eco``; sign-off's checks only on route-6's ECO databases
+     - +6.8
      - 0
-     - +7.3 (FF)
+     - +7.8 (FF)
      - 0
      - 0
-     - 24 of 100,947 instances changed (0.02%), 17.7% SLVT
+     - 16 of 100,952 instances changed (0.02%), 17.7% SLVT, no banned instance

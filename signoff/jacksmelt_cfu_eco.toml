@@ -32,8 +32,7 @@ rcx = "build/kit_update/asap7/rcx_patterns.rules"
 [frozen]
 start = "build/route/jacksmelt_cfu.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["rebuffer2046"]
-reason = "the kit update is absorbed by an ECO on the frozen routed database, which moves no macro or pin; rebuffer2046 is the one cell that legalization moved, after the setup repair had resized it from INVx2 to INVx11 (eco-1)"
+reason = "the kit update is absorbed by an ECO on the frozen routed database, which moves no macro or pin"
 
 # ECO targets
 # The changed share counts added, removed, resized and moved cells over the placed ones. No figure of the command
