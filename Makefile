@@ -22,7 +22,8 @@ include flow/eco.mk
 # Everything from the checkout to the GDS, the sign-off command, and the project's own checks. Its failures are the
 # next work; it runs outside CI.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory check || status=1; exit $$status
