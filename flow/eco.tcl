@@ -151,7 +151,26 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffe
 report_slack "repaired"
 
 # Legalization
-# Unchanged cells are held while new and resized cells find their rows, and released after.
+# Sizing makes room for a wider cell by shifting its neighbours, so a cell that was moved but
+# kept its master goes back to its frozen place first (route-7's first ECO moved hold40423 by
+# one site). Every cell of the frozen master is then held while new and resized cells find
+# their rows, and released after.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_standard_cell [$inst getMaster]] || ![dict exists $start_state $name]} {
+    continue
+  }
+  lassign [dict get $start_state $name] master location orient
+  if {[[$inst getMaster] getName] eq $master
+      && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    incr restored
+  }
+}
+puts "moved cells put back: $restored"
+
 set changed {}
 set held {}
 foreach inst [$block getInsts] {
@@ -160,9 +179,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {![dict exists $start_state $name] || [dict get $start_state $name] ne [instance_state $inst]} {
+  set frozen_master [expr {[dict exists $start_state $name]
+    && [lindex [dict get $start_state $name] 0] eq [$master getName]}]
+  if {!$frozen_master || [dict get $start_state $name] ne [instance_state $inst]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  }
+  if {$frozen_master && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
