@@ -3,8 +3,9 @@ include = ["signoff/jacksmelt_cfu.limits.toml", "signoff/power_sources.toml"]
 name = "jacksmelt_cfu_eco"
 design = "design.json"
 
-# The timing audit of one mode at SS takes over an hour at this size
-patience = 6
+# The timing audit at SS traces each of the 3,127 ports twice, about 1.4 s a trace at this size, so one mode
+# takes about two and a half hours
+patience = 12
 
 [files]
 synth = "build/synth/jacksmelt_cfu.v"
