@@ -103,3 +103,13 @@ $(ECO_DONE).gds: $(ECO_DONE).def $(LAYOUT_TECH) $(GDS_CELLS)
 check-eco-all: $(ECO_DONE).def
 	status=0; $(MAKE) --no-print-directory check-eco || status=1; \
 	  tclsh scripts/check_slvt.tcl $(ECO_DONE).def || status=1; exit $$status
+
+# Picture of the ECO layout, the release database, committed as doc/layout_eco.png
+.PHONY: eco-picture
+eco-picture: doc/layout_eco.png
+doc/layout_eco.png: $(ECO_DONE).def scripts/layout_picture.tcl
+	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $(ECO_DONE))_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	convert $(ECO_DONE)_full.png -resize 1000x -colors 64 $@
+	rm $(ECO_DONE)_full.png
+	ls -l $@
