@@ -98,11 +98,17 @@ $(ECO_DONE).gds: $(ECO_DONE).def $(LAYOUT_TECH) $(GDS_CELLS)
 	  > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 	grep -h 'ERROR\|WARNING' $(ECO_DIR)/gds.log | sort | uniq -c | sort -rn | head -5; ls -l $@
 
-# The ECO's own checks: changed share, banned and moved cells against the frozen layout, and the SLVT share
+# The ECO's own checks: changed share, banned and moved cells against the frozen layout, the SLVT share, the scan
+# shift through the ECO netlist, and the layout gate on the updated kit's Liberty with the ECO's timing reports
 .PHONY: check-eco-all
-check-eco-all: $(ECO_DONE).def
+check-eco-all: $(ECO_DONE).def eco-timing
 	status=0; $(MAKE) --no-print-directory check-eco || status=1; \
-	  tclsh scripts/check_slvt.tcl $(ECO_DONE).def || status=1; exit $$status
+	  tclsh scripts/check_slvt.tcl $(ECO_DONE).def || status=1; \
+	  $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DONE)_logic.v SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt \
+	    SCAN_DIR=$(ECO_DIR)/scan || status=1; \
+	  $(MAKE) --no-print-directory check-layout PLATFORM_DIR=$(abspath $(KIT_UPDATE)) CHECK_ROUTED=$(ECO_DONE) \
+	    CHECK_REPORTS=$(ECO_DIR) CHECK_LOGS=$(ECO_DIR)/checks || status=1; \
+	  exit $$status
 
 # Picture of the ECO layout, the release database, committed as doc/layout_eco.png
 .PHONY: eco-picture

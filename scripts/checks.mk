@@ -9,6 +9,7 @@ CHECK_LOGS = $(BUILD)/checks
 # The chains as the last layout stage that ordered them left them
 CHECK_CHAINS = $(lastword $(wildcard $(foreach stage,place cts route,$(BUILD)/$(stage)/scan_chains.txt)))
 CHECK_ROUTED = $(BUILD)/route/$(TOP)
+CHECK_REPORTS = $(BUILD)/route
 
 # Liberty of the layout gate at SS, with the clock gates' arcs unconditioned (see the awk script)
 CHECK_LIBS = $(foreach lib,$(LIB_SS),$(if $(findstring _SEQ_,$(lib)),$(CHECK_LOGS)/liberty/$(notdir $(lib)),$(lib)))
@@ -58,7 +59,7 @@ check-layout: $(filter $(CHECK_LOGS)/%,$(CHECK_LIBS))
 	  $(LAYOUT_CHECK_ENV) LAYOUT_MODE=$$mode LAYOUT_MODE_SDC=$(abspath constraints/$(TOP)_$$mode.sdc) \
 	    openroad -exit scripts/check_layout.tcl > $(CHECK_LOGS)/layout_$$mode.log 2>&1 & \
 	done; \
-	$(LAYOUT_CHECK_ENV) LAYOUT_REPORTS=$(abspath $(BUILD)/route) LAYOUT_MODES="$(MODES)" \
+	$(LAYOUT_CHECK_ENV) LAYOUT_REPORTS=$(abspath $(CHECK_REPORTS)) LAYOUT_MODES="$(MODES)" \
 	  LAYOUT_PENDING=$(CURDIR)/signoff/pending \
 	  openroad -exit scripts/check_layout.tcl > $(CHECK_LOGS)/layout_wiring.log 2>&1 || status=1; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
