@@ -17,6 +17,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 
 # Everything from the checkout to the GDS, the sign-off command, and the project's own checks. Its failures are the

@@ -1,0 +1,59 @@
+# Hand-off views of the frozen and the ECO database for chip integration
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC_FILES := $(foreach mode,$(MODES) ports,$(TOP)_$(mode).sdc)
+
+# Constraints of the timing models
+# The functional mode as signed off, less the ports' driving cell, which the model would otherwise count into every
+# arc from the clock port.
+HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc/$(TOP)_func.sdc
+$(HANDOFF_MODEL_SDC): constraints/$(TOP)_func.sdc constraints/$(TOP)_ports.sdc
+	mkdir -p $(dir $@)
+	sed '/^ *set_driving_cell /d' constraints/$(TOP)_ports.sdc > $(dir $@)$(TOP)_ports.sdc
+	cp constraints/$(TOP)_func.sdc $@
+	! grep -H 'set_driving_cell' $(dir $@)*.sdc
+
+# Views of one database, each in its own folder under the hand-off folder. ENVIRONMENT names the variable that
+# holds the kit of the database's sessions (empty for the installed kit).
+# $(call handoff_views,DATABASE,FOLDER,ENVIRONMENT)
+define handoff_views
+HANDOFF_$(1) := $(HANDOFF)/$(1)/$(TOP)
+HANDOFF_$(1)_VIEWS := $$(HANDOFF_$(1)).gds $$(HANDOFF_$(1)).lef $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v \
+  $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))_$$(corner).lib $$(HANDOFF_$(1))_$$(corner).spef) \
+  $$(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_SDC_FILES))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(HANDOFF_$(1)_VIEWS)
+
+$$(HANDOFF_$(1)).gds: $(2)/$(TOP).gds
+	mkdir -p $$(dir $$@) && ln -f $$< $$@
+
+# The kit has one set of extraction rules, so one extraction serves every corner.
+$$(HANDOFF_$(1))_%.spef: $(2)/$(TOP).spef
+	mkdir -p $$(dir $$@) && ln -f $$< $$@
+
+$(HANDOFF)/$(1)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$$(HANDOFF_$(1)).lef: $(2)/$(TOP).odb flow/handoff.tcl $(LAYOUT_COMMON)
+	mkdir -p $$(dir $$@)
+	$$($(3)) HANDOFF_DATABASE=$(1) HANDOFF_DB=$$(abspath $$<) \
+	  $$(PNR) flow/handoff.tcl > $(HANDOFF)/$(1)/handoff.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/handoff.log; exit 1; }
+	ls -l $$@ $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v
+$$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v: $$(HANDOFF_$(1)).lef ;
+
+$$(HANDOFF_$(1))_%.lib: $(2)/$(TOP).odb $(2)/$(TOP).spef $(HANDOFF_MODEL_SDC) flow/timing_model.tcl $(LAYOUT_COMMON)
+	mkdir -p $$(dir $$@)
+	$$($(3)) HANDOFF_DATABASE=$(1) HANDOFF_CORNER=$$* HANDOFF_DB=$$(abspath $(2)/$(TOP).odb) \
+	  HANDOFF_SPEF=$$(abspath $(2)/$(TOP).spef) HANDOFF_SDC=$$(abspath $(HANDOFF_MODEL_SDC)) \
+	  $$(PNR) flow/timing_model.tcl > $(HANDOFF)/$(1)/timing_model_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/timing_model_$$*.log; exit 1; }
+	grep -h '^$(1) $$*:' $(HANDOFF)/$(1)/timing_model_$$*.log
+endef
+
+$(eval $(call handoff_views,frozen,$(BUILD)/route,))
+$(eval $(call handoff_views,eco,$(ECO_DIR),ECO_ENV))
+
+.PHONY: handoff
+handoff: handoff-frozen handoff-eco
