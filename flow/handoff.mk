@@ -57,3 +57,44 @@ $(eval $(call handoff_views,eco,$(ECO_DIR),ECO_ENV))
 
 .PHONY: handoff
 handoff: handoff-frozen handoff-eco
+
+# Own check of the views
+# Each database's views are held to its routed DEF, and its logic netlist is proved equal to the RTL. The check reads
+# the views as they stand and builds none, so a missing view fails. The ECO has no RTL change, so both netlists are
+# proved against the same RTL.
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --corners $(HANDOFF_CORNERS) --modes $(MODES) \
+  --constraints constraints
+
+# $(call check_views,DATABASE,DEF)
+define check_views
+$(HANDOFF_CHECK) --def $(2) $(HANDOFF)/$(1) > $(HANDOFF)/check_$(1).log 2>&1 || status=1; \
+cat $(HANDOFF)/check_$(1).log; \
+netlist=$(HANDOFF)/$(1)/$(TOP)_logic.v; \
+if [ -f $$netlist ]; then \
+  $(MAKE) --no-print-directory equiv -o $$netlist EQ_NETLIST=$$netlist EQ_DIR=$(HANDOFF)/$(1)/equivalence || status=1; \
+else echo "FAIL $(1): no logic netlist to prove"; status=1; fi
+endef
+
+.PHONY: check-handoff check-handoff-selftest
+check-handoff:
+	@mkdir -p $(HANDOFF)
+	@status=0; \
+	$(call check_views,frozen,$(ROUTED).def); \
+	$(call check_views,eco,$(ECO_DONE).def); \
+	echo "check-handoff: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; exit $$status
+
+# The check must refuse a copy of the frozen LEF without one pin, and an empty view folder.
+HANDOFF_SELFTEST := $(HANDOFF)/selftest
+check-handoff-selftest:
+	$(call need_file,$(HANDOFF)/frozen/$(TOP).lef)
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/empty
+	cp $(HANDOFF)/frozen/$(TOP).lef $(HANDOFF_SELFTEST)/
+	python3 tests/faults/dropped_lef_pin.py $(HANDOFF_SELFTEST)/$(TOP).lef
+	if $(HANDOFF_CHECK) --def $(ROUTED).def --lef $(HANDOFF_SELFTEST)/$(TOP).lef $(HANDOFF)/frozen \
+	    > $(HANDOFF_SELFTEST)/dropped_pin.log 2>&1; then \
+	  echo "check-handoff-selftest: FAIL, the check passed a LEF without squash_valid"; exit 1; fi
+	grep '^FAIL LEF pins: .*squash_valid' $(HANDOFF_SELFTEST)/dropped_pin.log
+	if $(HANDOFF_CHECK) --def $(ROUTED).def $(HANDOFF_SELFTEST)/empty > $(HANDOFF_SELFTEST)/empty.log 2>&1; then \
+	  echo "check-handoff-selftest: FAIL, the check passed an empty view folder"; exit 1; fi
+	grep '^handoff check' $(HANDOFF_SELFTEST)/empty.log
+	echo "check-handoff-selftest: pass, the check refused a LEF without squash_valid and an empty view folder"

@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+"""Hand-off views of one database held to its routed DEF"""
+
+import argparse
+import filecmp
+import re
+import sys
+from pathlib import Path
+
+SUPPLY_USES = {"POWER", "GROUND"}
+DEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+SPEF_DIRECTIONS = {"I": "input", "O": "output", "B": "inout"}
+FILL_MASTERS = re.compile(r"^\s*(DECAP|FILLER|TAPCELL)\w*\s", re.M)
+
+
+class Report:
+    def __init__(self, label):
+        self.label = label
+        self.failed = 0
+
+    def result(self, ok, text):
+        if not ok:
+            self.failed += 1
+        print(f"{'ok' if ok else 'FAIL'} {text}")
+
+    def differences(self, what, expected, found, limit=5):
+        """Fails on names missing from or added to a view, listing a few of each."""
+        missing = sorted(set(expected) - set(found))
+        extra = sorted(set(found) - set(expected))
+        if missing:
+            self.result(False, f"{what}: {len(missing)} missing, such as {', '.join(missing[:limit])}")
+        if extra:
+            self.result(False, f"{what}: {len(extra)} not in the DEF, such as {', '.join(extra[:limit])}")
+        return not missing and not extra
+
+
+def read_def(path):
+    """Outline and pins of a DEF: {name: (direction, use, {(layer, rectangle)})}"""
+    text = path.read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = re.search(r"^PINS \d+ ;$(.*?)^END PINS$", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path}: no PINS section")
+    pins = {}
+    for statement in section.group(1).split(";"):
+        statement = " ".join(statement.split())
+        if not statement.startswith("- "):
+            continue
+        name = statement.split()[1]
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        use = re.search(r"\+ USE (\w+)", statement)
+        shapes = set()
+        for port in re.split(r"\+ PORT", statement)[1:]:
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            if not place:
+                raise ValueError(f"{path}: pin {name} has a port without a place")
+            x, y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+            if orientation != "N":
+                raise ValueError(f"{path}: pin {name} stands in orientation {orientation}, which this check does not read")
+            for layer, *box in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                x0, y0, x1, y1 = (int(value) for value in box)
+                shapes.add((layer, (x + x0, y + y0, x + x1, y + y1)))
+        pins[name] = (DEF_DIRECTIONS.get(direction.group(1) if direction else "", "none"),
+                      use.group(1) if use else "SIGNAL", shapes)
+    return units, die, pins
+
+
+def read_lef(path, top, units):
+    """Size and pins of the block's abstract, in DEF units: {name: (direction, use, {(layer, rectangle)})}"""
+    pins = {}
+    size = None
+    name = None
+    layer = None
+    inside = False
+    for line in path.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[:2] == ["MACRO", top]:
+            inside = True
+        elif not inside:
+            continue
+        elif words[:2] == ["END", top]:
+            break
+        elif words[0] == "SIZE" and name is None:
+            size = (round(float(words[1]) * units), round(float(words[3]) * units))
+        elif words[0] == "PIN":
+            name = words[1]
+            pins[name] = ["none", "SIGNAL", set()]
+        elif name and words[:2] == ["END", name]:
+            name = None
+        elif name and words[0] == "DIRECTION":
+            pins[name][0] = words[1].lower()
+        elif name and words[0] == "USE":
+            pins[name][1] = words[1]
+        elif name and words[0] == "LAYER":
+            layer = words[1]
+        elif name and words[0] == "RECT":
+            box = tuple(round(float(value) * units) for value in words[1:5])
+            pins[name][2].add((layer, box))
+    return size, {name: tuple(pin) for name, pin in pins.items()}
+
+
+def read_liberty(path):
+    """Cell names, pins with their direction, and supply pins of a Liberty file"""
+    cells = []
+    pins = {}
+    supplies = set()
+    stack = []
+    group = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+    for line in path.read_text().splitlines():
+        opened = group.match(line)
+        if opened:
+            kind, name = opened.groups()
+            stack.append((kind, name))
+            if kind == "cell":
+                cells.append(name)
+            elif kind == "pin" and any(entry[0] == "cell" for entry in stack[:-1]):
+                pins.setdefault(name, "none")
+            elif kind == "pg_pin":
+                supplies.add(name)
+            line = line[opened.end():]
+        else:
+            direction = re.match(r"^\s*direction\s*:\s*(\w+)", line)
+            if direction and stack and stack[-1][0] == "pin" and stack[-1][1] in pins:
+                pins[stack[-1][1]] = direction.group(1)
+        for _ in range(line.count("}") - line.count("{")):
+            if stack:
+                stack.pop()
+    return cells, pins, supplies
+
+
+def read_spef_ports(path):
+    """Design name and ports of a SPEF header: {name: direction}"""
+    design = None
+    names = {}
+    ports = {}
+    section = None
+    with path.open() as spef:
+        for line in spef:
+            if line.startswith("*D_NET"):
+                break
+            words = line.split()
+            if not words:
+                continue
+            keyword = words[0].startswith("*") and not words[0][1:].isdigit()
+            if words[0] == "*DESIGN":
+                design = words[1].strip('"')
+            elif keyword:
+                section = words[0]
+            elif section == "*NAME_MAP" and len(words) >= 2:
+                names[words[0]] = words[1]
+            elif section == "*PORTS" and len(words) >= 2:
+                ports[words[0]] = words[1]
+    resolved = {names.get(key, key): SPEF_DIRECTIONS.get(direction, direction) for key, direction in ports.items()}
+    return design, {name.replace("\\", ""): direction for name, direction in resolved.items()}
+
+
+def verilog_ports(path, top):
+    """Ports of the top module, bit by bit: {name: direction}"""
+    text = path.read_text()
+    start = re.search(r"\bmodule\s+" + re.escape(top) + r"\b", text)
+    if not start:
+        return {}
+    end = text.find("endmodule", start.end())
+    ports = {}
+    declaration = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;\s]+)\s*;", re.M)
+    for direction, high, low, name in declaration.findall(text, start.end(), end):
+        name = name.lstrip("\\")
+        if high:
+            step = 1 if int(high) >= int(low) else -1
+            for bit in range(int(low), int(high) + step, step):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    return ports
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", type=Path, help="folder of the views")
+    parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed DEF of the database")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--constraints", type=Path, required=True, help="folder of the signed-off constraints")
+    parser.add_argument("--lef", type=Path, help="abstract to read in place of the one in the views folder")
+    args = parser.parse_args()
+
+    top = args.top
+    views = args.views
+    report = Report(str(views))
+    lef_path = args.lef or views / f"{top}.lef"
+    files = {
+        "GDS": views / f"{top}.gds",
+        "LEF": lef_path,
+        "logic netlist": views / f"{top}_logic.v",
+        "netlist with supplies": views / f"{top}_pg.v",
+    }
+    for corner in args.corners:
+        files[f"Liberty {corner}"] = views / f"{top}_{corner}.lib"
+        files[f"SPEF {corner}"] = views / f"{top}_{corner}.spef"
+    for mode in args.modes + ["ports"]:
+        files[f"SDC {mode}"] = views / f"{top}_{mode}.sdc"
+
+    present = {}
+    for what, path in files.items():
+        present[what] = path.is_file() and path.stat().st_size > 0
+        report.result(present[what], f"{what}: {path}" + ("" if present[what] else " missing or empty"))
+
+    if not args.def_path.is_file():
+        report.result(False, f"DEF: {args.def_path} missing, so no view can be held to it")
+        print(f"handoff check, {views}: {report.failed} failed")
+        return 1
+    units, die, def_pins = read_def(args.def_path)
+    signals = {name: pin for name, pin in def_pins.items() if pin[1] not in SUPPLY_USES}
+    supplies = {name for name, pin in def_pins.items() if pin[1] in SUPPLY_USES}
+    print(f"DEF {args.def_path}: {len(signals)} signal pins, supplies {' '.join(sorted(supplies))}")
+
+    if present["GDS"]:
+        with files["GDS"].open("rb") as gds:
+            header = gds.read(4)
+        report.result(header == b"\x00\x06\x00\x02", "GDS: stream header")
+
+    # Abstract against the DEF's outline and pins
+    if present["LEF"]:
+        size, lef_pins = read_lef(lef_path, top, units)
+        outline = (die[2] - die[0], die[3] - die[1])
+        report.result(size == outline, f"LEF size {size} against the DEF's die {outline} (DEF units)")
+        if report.differences("LEF pins", def_pins, lef_pins):
+            wrong = []
+            for name, (direction, use, shapes) in def_pins.items():
+                lef_direction, lef_use, lef_shapes = lef_pins[name]
+                if lef_direction != direction or lef_use != use:
+                    wrong.append(f"{name} ({lef_direction} {lef_use}, DEF {direction} {use})")
+                elif {layer for layer, _ in lef_shapes} != {layer for layer, _ in shapes}:
+                    wrong.append(f"{name} (layers {sorted({layer for layer, _ in lef_shapes})}, DEF {sorted({layer for layer, _ in shapes})})")
+                elif lef_shapes != shapes:
+                    wrong.append(f"{name} (shapes differ)")
+            report.result(not wrong, f"LEF pins: {len(def_pins)} with the DEF's direction, use, layers and shapes"
+                          + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
+
+    # Timing models: every port with its direction, and the supplies
+    for corner in args.corners:
+        what = f"Liberty {corner}"
+        if not present[what]:
+            continue
+        cells, pins, pg_pins = read_liberty(files[what])
+        report.result(cells == [top], f"{what}: cells {cells}")
+        if report.differences(f"{what} pins", signals, pins):
+            wrong = [f"{name} ({pins[name]}, DEF {pin[0]})" for name, pin in signals.items() if pins[name] != pin[0]]
+            report.result(not wrong, f"{what}: {len(signals)} pins with the DEF's direction"
+                          + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
+        report.result(pg_pins == supplies, f"{what}: supply pins {sorted(pg_pins)}, DEF {sorted(supplies)}")
+
+    # Parasitics: the design and its ports
+    for corner in args.corners:
+        what = f"SPEF {corner}"
+        if not present[what]:
+            continue
+        design, ports = read_spef_ports(files[what])
+        report.result(design == top, f"{what}: design {design}")
+        if report.differences(f"{what} ports", signals, ports):
+            wrong = [name for name, pin in signals.items() if ports[name] != pin[0]]
+            report.result(not wrong, f"{what}: {len(signals)} ports with the DEF's direction"
+                          + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
+
+    # Netlists: the logic one without fill, taps or supplies, the other with the supply ports too
+    expected = {name: pin[0] for name, pin in signals.items()}
+    for what, with_supplies in (("logic netlist", False), ("netlist with supplies", True)):
+        if not present[what]:
+            continue
+        ports = verilog_ports(files[what], top)
+        wanted = dict(expected, **{name: "inout" for name in supplies}) if with_supplies else expected
+        if report.differences(f"{what} ports", wanted, ports):
+            wrong = [name for name, direction in wanted.items() if ports[name] != direction]
+            report.result(not wrong, f"{what}: {len(wanted)} ports with the DEF's direction"
+                          + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
+        if not with_supplies:
+            fill = FILL_MASTERS.search(files[what].read_text())
+            report.result(not fill, f"{what}: no filler or tap cell" + (f", found {fill.group(1)}" if fill else ""))
+
+    # Constraints exactly as signed off
+    for mode in args.modes + ["ports"]:
+        what = f"SDC {mode}"
+        if present[what]:
+            source = args.constraints / f"{top}_{mode}.sdc"
+            report.result(source.is_file() and filecmp.cmp(files[what], source, shallow=False),
+                          f"{what}: same as {source}")
+
+    print(f"handoff check, {views}: {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
