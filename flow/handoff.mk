@@ -5,8 +5,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC_FILES := $(foreach mode,$(MODES) ports,$(TOP)_$(mode).sdc)
 
 # Constraints of the timing models
-# The functional mode as signed off, less the ports' driving cell, which the model would otherwise count into every
-# arc from the clock port.
+# The functional mode as signed off, less the ports' driving cell, which OpenSTA's model writer counts into every arc
+# from the clock port.
 HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc/$(TOP)_func.sdc
 $(HANDOFF_MODEL_SDC): constraints/$(TOP)_func.sdc constraints/$(TOP)_ports.sdc
 	mkdir -p $(dir $@)

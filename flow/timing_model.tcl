@@ -3,7 +3,7 @@
 set stage [file join handoff $::env(HANDOFF_DATABASE)]
 source [file join $::env(LAYOUT_DIR) setup.tcl]
 
-# One corner a session, so that the model takes no delay of another corner
+# One corner a session: with SS and FF loaded together, the FF model took the SS minimum period of both clocks.
 set corner $::env(HANDOFF_CORNER)
 read_db $::env(HANDOFF_DB)
 read_corner_views [list $corner]
