@@ -55,8 +55,15 @@ endef
 $(eval $(call handoff_views,frozen,$(BUILD)/route,))
 $(eval $(call handoff_views,eco,$(ECO_DIR),ECO_ENV))
 
+# The compute unit's pin order and the kit-update script go with the views of both databases.
+HANDOFF_SHARED := $(HANDOFF)/pin_order.txt $(HANDOFF)/kit_update.py
+$(HANDOFF)/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF)/kit_update.py: scripts/kit_update.py
+	mkdir -p $(dir $@) && cp $< $@
+
 .PHONY: handoff
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco $(HANDOFF_SHARED)
 
 # Own check of the views
 # Each database's views are held to its routed DEF, and its logic netlist is proved equal to the RTL. The check reads
@@ -81,6 +88,10 @@ check-handoff:
 	@status=0; \
 	$(call check_views,frozen,$(ROUTED).def); \
 	$(call check_views,eco,$(ECO_DONE).def); \
+	for file in flow/pin_order.txt scripts/kit_update.py; do \
+	  if cmp -s $$file $(HANDOFF)/$$(basename $$file); then echo "ok $(HANDOFF)/$$(basename $$file): same as $$file"; \
+	  else echo "FAIL $(HANDOFF)/$$(basename $$file): missing or not the same as $$file"; status=1; fi; \
+	done; \
 	echo "check-handoff: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; exit $$status
 
 # The check must refuse a copy of the frozen LEF without one pin, and an empty view folder.
