@@ -2,8 +2,18 @@ Jacksmelt-CFU integration notes
 ===============================
 
 Jacksmelt-CFU is one hard block, placed 96 times in the GPU, once beside each compute unit's issue stage. It is a flat
-ASAP7 block with a core of about 294 by 118 um (fixed at RTL freeze) and 17 macros inside. Signals use M1 to M7, and M8 and M9
-carry only power. The port behaviour is in the Jacksmelt-CFU interface document and the design in its specification.
+ASAP7 block of 313.632 by 126.36 um (core 311.472 by 124.2 um) with 17 macros inside. Signals use M1 to M7, and M8
+and M9 carry only power. The port behaviour is in the Jacksmelt-CFU interface document and the design in its
+specification.
+
+Placement in the GPU
+--------------------
+
+Every copy is placed as the abstract stands (orientation N), with its south edge against the compute unit. A copy
+mirrored about its vertical axis would reverse the south pin order, and one flipped about its horizontal axis would
+turn the wide buses away from the compute unit, so neither is allowed. The abstract blocks every layer over the whole
+outline, so no GPU wire crosses a copy, and the GPU's own routing runs in the channels between copies. The GPU's bumps
+may stand anywhere over a copy, because the M9 straps of each rail repeat every 5 um.
 
 Pins and sides
 --------------
@@ -68,29 +78,76 @@ Power
 -----
 
 The block is fed from the GPU's bumps over it, one per rail every 50 um in each direction, onto its M9 straps. Its own
-static IR-drop share is 3% of the TT supply per rail (21 mV); the GPU's grid above the bumps needs its own share. The
-first power estimate is 80 mW per block at 1.4 GHz, 43 mW of it in the macros.
+static IR-drop share is 3% of the TT supply per rail (21 mV); the GPU's grid above the bumps needs its own share,
+since the drops of the levels add. Sign-off measured 136.9 mW per block at 1.4 GHz on the testbench's workload,
+109.7 mW of it in the macros, and a drop of 2.84% (19.9 mV) on route-6. The first estimate was 80 mW, so the GPU's
+grid should be sized for the measured figure.
 
 Hand-off views
 --------------
 
-The Makefile builds each view for both databases: the frozen design on the stock kit, and the kit-update ECO database,
-which is the release.
+``make handoff`` writes the views of both databases: those of the frozen design on the stock kit into
+``build/handoff/frozen/``, and those of the kit-update ECO database, which is the release, into ``build/handoff/eco/``.
+It first builds whatever the views need (``make gds``, ``make eco`` and the ECO's GDS), and once both databases exist
+it takes about a minute and a half. Each folder holds the same files:
 
-============  ==============================================================================
-View          Use
-============  ==============================================================================
-GDS           merged layout for chip assembly
-LEF           abstract: outline, pins, and obstructions on M1 to M7 over the whole block
-Liberty       timing model at SS, TT and FF for chip-level timing
-netlist       the routed design's Verilog netlist, with scan chains stitched
-SPEF          parasitics of the routed design for each corner
-SDC           constraints of the ``func``, ``mbist`` and ``shift`` modes
-============  ==============================================================================
+=================================  ===================================================================================
+File                               Contents
+=================================  ===================================================================================
+``jacksmelt_cfu.gds``              merged layout of the routed database
+``jacksmelt_cfu.lef``              abstract: the outline, the 3,129 signal pins, the VDD and VSS pins on the M9
+                                   straps, and an obstruction over the whole outline on every layer that the block
+                                   uses (M1 to M9 and the threshold-voltage layers)
+``jacksmelt_cfu_SS.lib``           timing model at SS, and likewise ``_TT.lib`` and ``_FF.lib``
+``jacksmelt_cfu_logic.v``          netlist of the logic, scan chains stitched, without filler cells, taps or supplies
+``jacksmelt_cfu_pg.v``             netlist of every instance, filler cells and taps included, with the supply pins
+``jacksmelt_cfu_SS.spef``          parasitics for SS, and likewise ``_TT.spef`` and ``_FF.spef``
+``jacksmelt_cfu_func.sdc``         constraints of the ``func`` mode, and likewise ``_mbist.sdc`` and ``_shift.sdc``,
+                                   each of which reads the shared ``jacksmelt_cfu_ports.sdc`` beside it
+=================================  ===================================================================================
+
+``build/handoff/`` also holds the compute unit's pin order (``pin_order.txt``) and the kit-update script
+(``kit_update.py``). The GPU's compute unit must be built from the same pin order. The two abstracts are the same
+file, since the ECO moves no pin.
 
 The ECO views must be used with the updated kit: they contain no fractional-drive cell, and their SPEF carries the
-raised wire capacitance. The kit-update script that turns the installed kit into the updated one is part of the hand-off.
-The pin order file is handed over with the views, and the GPU's compute unit must be built from the same file.
+raised wire capacitance. The kit has one set of extraction rules, so each database is extracted once and its three
+SPEF files are the same. The ECO's comes from the updated rules and carries 9.4% more wire capacitance than the
+frozen design's (253.6 pF against 231.8 pF on about 105,000 nets).
+
+The SDC files are the constraints as the block is signed off. Their port delays count from the mean clock arrival at
+the block's registers, which the installed sign-off command's ``sdc.tcl`` works out, so the files need that command
+wherever they are read.
+
+``make check-handoff`` holds each database's views to its routed DEF and proves each logic netlist equal to the RTL
+(see the run record handoff-1 for its output). It reads the views as they stand, so a missing view fails.
+
+Timing model
+~~~~~~~~~~~~
+
+Each model is written from the routed database with its own extracted parasitics, one corner to a session, in the
+functional mode with the uncertainty, the 5% derates and the case analysis of sign-off, but without the ports'
+driving cell. The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C, from
+the installed kit for the frozen design and from the updated one for the ECO database.
+
+The model includes the block's own clock tree, so its arcs count from the ``clk`` and ``hclk`` pins. The block's
+port budgets count from the mean clock arrival at its registers, so the GPU's tree must deliver ``clk`` to the
+block's pin earlier than to the compute unit's registers by the block's insertion delay. This is also why the input
+hold times are long. These are some figures of the release (ECO) models, at the smallest slew and load of each table:
+
+======  ======================  ===================  ==========================  =====================
+Corner  ``clk`` insertion (ps)  ``clk`` to           ``req_valid`` setup and     Shortest ``clk``
+                                ``sres_valid`` (ps)  hold at the pin (ps)        period (ps)
+======  ======================  ===================  ==========================  =====================
+SS      246.1 to 280.7          415.6                53.2 and 183.4              707.3
+TT      186.1 to 214.2          302.9                30.3 and 143.5              622.5
+FF      151.1 to 177.2          239.0                18.8 and 121.2              576.7
+======  ======================  ===================  ==========================  =====================
+
+The inputs' hold was signed off with a ``BUFx4_ASAP7_75t_R`` driving each input. With no driver it reads 1.9 ps short
+at FF, so an output of the compute unit must not reach the block faster than through such a buffer. The memory test
+and scan shift modes have no model: ``scan_en`` and the scan ports carry no arc, since the functional mode holds
+``scan_en`` at 0. The model's area is that of the cells and macros (29,204 um2), and the outline is the abstract's.
 
 Kit-update ECO
 --------------
