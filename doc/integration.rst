@@ -133,15 +133,17 @@ the installed kit for the frozen design and from the updated one for the ECO dat
 The model includes the block's own clock tree, so its arcs count from the ``clk`` and ``hclk`` pins. The block's
 port budgets count from the mean clock arrival at its registers, so the GPU's tree must deliver ``clk`` to the
 block's pin earlier than to the compute unit's registers by the block's insertion delay. This is also why the input
-hold times are long. These are some figures of the release (ECO) models, at the smallest slew and load of each table:
+hold times are long. These are some figures of the release (ECO) models, at the smallest slew and load of each
+table. The insertion is that of a rising ``clk``, and the other figures take the worse of a rising and a falling
+signal:
 
 ======  ======================  ===================  ==========================  =====================
 Corner  ``clk`` insertion (ps)  ``clk`` to           ``req_valid`` setup and     Shortest ``clk``
                                 ``sres_valid`` (ps)  hold at the pin (ps)        period (ps)
 ======  ======================  ===================  ==========================  =====================
-SS      246.1 to 280.7          415.6                53.2 and 183.4              707.3
-TT      186.1 to 214.2          302.9                30.3 and 143.5              622.5
-FF      151.1 to 177.2          239.0                18.8 and 121.2              576.7
+SS      246.1 to 280.7          415.6 to 434.0       53.2 and 195.6              707.3
+TT      186.1 to 214.2          302.9 to 314.9       30.3 and 153.4              622.5
+FF      151.1 to 177.2          238.8 to 247.6       18.8 and 129.1              576.7
 ======  ======================  ===================  ==========================  =====================
 
 The inputs' hold was signed off with a ``BUFx4_ASAP7_75t_R`` driving each input. With no driver it reads 1.9 ps short
