@@ -137,3 +137,13 @@ this file give the paths and the cause of each change.
      - 0
      - 0
      - 16 of 100,952 instances changed (0.02%), 17.7% SLVT, no banned instance
+   * - handoff-1
+     - ``d769e18`` (hand-off views of route-7, rebuilt from ``7c0bdfb``, and of its ECO database)
+     - hand-off views of both databases, ``make check-handoff``
+     - +22.3 (frozen), +6.8 (ECO)
+     - 0
+     - +7.7 (FF, frozen), +7.8 (FF, ECO)
+     - n/a
+     - n/a
+     - views only: LEF of 313.632 x 126.36 um with 3,131 pins, Liberty at SS, TT and FF, SPEF with 9.4% more wire
+       capacitance on the ECO database
