@@ -21,7 +21,7 @@ define handoff_views
 HANDOFF_$(1) := $(HANDOFF)/$(1)/$(TOP)
 HANDOFF_$(1)_VIEWS := $$(HANDOFF_$(1)).gds $$(HANDOFF_$(1)).lef $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v \
   $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))_$$(corner).lib $$(HANDOFF_$(1))_$$(corner).spef) \
-  $$(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_SDC_FILES))
+  $$(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_SDC_FILES)) $(HANDOFF)/$(1)/scan_chains.txt
 
 .PHONY: handoff-$(1)
 handoff-$(1): $$(HANDOFF_$(1)_VIEWS)
@@ -34,6 +34,9 @@ $$(HANDOFF_$(1))_%.spef: $(2)/$(TOP).spef
 	mkdir -p $$(dir $$@) && ln -f $$< $$@
 
 $(HANDOFF)/$(1)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(HANDOFF)/$(1)/scan_chains.txt: $(2)/scan_chains.txt
 	mkdir -p $$(dir $$@) && cp $$< $$@
 
 $$(HANDOFF_$(1)).lef: $(2)/$(TOP).odb flow/handoff.tcl $(LAYOUT_COMMON)

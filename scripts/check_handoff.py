@@ -14,8 +14,7 @@ FILL_MASTERS = re.compile(r"^\s*(DECAP|FILLER|TAPCELL)\w*\s", re.M)
 
 
 class Report:
-    def __init__(self, label):
-        self.label = label
+    def __init__(self):
         self.failed = 0
 
     def result(self, ok, text):
@@ -63,7 +62,9 @@ def read_def(path):
                 shapes.add((layer, (x + x0, y + y0, x + x1, y + y1)))
         pins[name] = (DEF_DIRECTIONS.get(direction.group(1) if direction else "", "none"),
                       use.group(1) if use else "SIGNAL", shapes)
-    return units, die, pins
+    components = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
+    instances = set(re.findall(r"^\s*- (\S+) ", components.group(1), re.M)) if components else set()
+    return units, die, pins, instances
 
 
 def read_lef(path, top, units):
@@ -190,7 +191,7 @@ def main():
 
     top = args.top
     views = args.views
-    report = Report(str(views))
+    report = Report()
     lef_path = args.lef or views / f"{top}.lef"
     files = {
         "GDS": views / f"{top}.gds",
@@ -203,6 +204,7 @@ def main():
         files[f"SPEF {corner}"] = views / f"{top}_{corner}.spef"
     for mode in args.modes + ["ports"]:
         files[f"SDC {mode}"] = views / f"{top}_{mode}.sdc"
+    files["scan chains"] = views / "scan_chains.txt"
 
     present = {}
     for what, path in files.items():
@@ -213,7 +215,7 @@ def main():
         report.result(False, f"DEF: {args.def_path} missing, so no view can be held to it")
         print(f"handoff check, {views}: {report.failed} failed")
         return 1
-    units, die, def_pins = read_def(args.def_path)
+    units, die, def_pins, instances = read_def(args.def_path)
     signals = {name: pin for name, pin in def_pins.items() if pin[1] not in SUPPLY_USES}
     supplies = {name for name, pin in def_pins.items() if pin[1] in SUPPLY_USES}
     print(f"DEF {args.def_path}: {len(signals)} signal pins, supplies {' '.join(sorted(supplies))}")
@@ -280,6 +282,20 @@ def main():
         if not with_supplies:
             fill = FILL_MASTERS.search(files[what].read_text())
             report.result(not fill, f"{what}: no filler or tap cell" + (f", found {fill.group(1)}" if fill else ""))
+
+    # Scan chains: one a scan input, each flop an instance of the DEF
+    if present["scan chains"]:
+        chains = {}
+        for line in files["scan chains"].read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                chains.setdefault(words[0], []).append(words[3])
+        flops = [flop for chain in chains.values() for flop in chain]
+        strangers = [flop for flop in flops if flop not in instances]
+        scan_inputs = [name for name in signals if name.startswith("scan_in[")]
+        report.result(len(chains) == len(scan_inputs) and flops and not strangers,
+                      f"scan chains: {len(flops)} flops in {len(chains)} chains for {len(scan_inputs)} scan inputs"
+                      + (f"; {len(strangers)} not in the DEF, such as {', '.join(strangers[:5])}" if strangers else ""))
 
     # Constraints exactly as signed off
     for mode in args.modes + ["ports"]:
