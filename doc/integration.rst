@@ -104,6 +104,7 @@ File                               Contents
 ``jacksmelt_cfu_SS.spef``          parasitics for SS, and likewise ``_TT.spef`` and ``_FF.spef``
 ``jacksmelt_cfu_func.sdc``         constraints of the ``func`` mode, and likewise ``_mbist.sdc`` and ``_shift.sdc``,
                                    each of which reads the shared ``jacksmelt_cfu_ports.sdc`` beside it
+``scan_chains.txt``                every scan flop by chain, clock and position from ``scan_in``
 =================================  ===================================================================================
 
 ``build/handoff/`` also holds the compute unit's pin order (``pin_order.txt``) and the kit-update script
@@ -195,4 +196,6 @@ Scan
 
 The scan ports carry one chain each, with no chain mixing ``clk`` and ``hclk`` flops: chains of about 500 flops need
 42 core chains and one fabric chain, 43 in all. ``scan_en`` high opens every clock gate. The chain order is set by the
-flow after the clock tree, in the order of the clock leaves, and is recorded with the netlist (``scan_chains.txt``).
+flow after the clock tree, in the order of the clock leaves, and is recorded with the netlist (``scan_chains.txt``,
+which the hand-off views carry). Position 0 is the flop behind ``scan_in``. Each scan flop passes its inverted output
+(``QN``) to the next, so a bit is inverted once at every position along a chain.
