@@ -1,7 +1,7 @@
 handoff-1: hand-off views of route-7 and its ECO database
 =========================================================
 
-``make handoff THREADS=4`` and ``make check-handoff`` at commit ``d769e18``, on two databases:
+``make handoff THREADS=4`` and ``make check-handoff`` at commit ``4283ee1``, on two databases:
 
 * frozen: the route-7 layout, rebuilt from the flow of ``7c0bdfb``. The build was copied in whole, and the content
   stamp of every stage from synthesis to routing matched this branch's inputs, so nothing was rebuilt. Note that
@@ -25,6 +25,7 @@ logic netlist              12.8 MB, 100,969 instances            12.8 MB, 100,97
 netlist with supplies      21.5 MB, 186,880 instances            21.5 MB, 186,888 instances
 SPEF (one for SS, TT, FF)  184.3 MB, 231.8 pF of wire            189.6 MB, 253.6 pF of wire (+9.4%)
 SDC                        the four files of ``constraints/``    the same
+scan chain list            20,835 flops in 43 chains             the same file
 =========================  ====================================  ====================================
 
 The model sessions printed these slacks. Hold from the inputs reads lower than at sign-off, because the model's
@@ -46,7 +47,7 @@ integration notes ask the compute unit for at least that driver.
 Check
 -----
 
-``make check-handoff`` passed. Each database gave 39 ``ok`` lines and no ``FAIL``, among them:
+``make check-handoff`` passed. Each database gave 41 ``ok`` lines and no ``FAIL``, among them:
 
 .. code-block:: text
 
@@ -54,13 +55,15 @@ Check
    ok Liberty SS: 3129 pins with the DEF's direction
    ok SPEF SS: 3129 ports with the DEF's direction
    ok logic netlist: 3129 ports with the DEF's direction
+   ok scan chains: 20835 flops in 43 chains for 43 scan inputs
    handoff check, build/handoff/eco: 0 failed
    check-handoff: pass
 
 The equivalence checker found no difference between either logic netlist and the RTL (exit 0, under a minute
 each). ``make check-handoff-selftest`` passed: the check refused a copy of the LEF without ``squash_valid``
-(``FAIL LEF pins: 1 missing, such as squash_valid``) and an empty view folder (14 views missing). By hand, it also
-refused a Liberty copy with ``miss_ready`` turned into an output and a LEF copy with ``hsel`` moved from M5 to M6.
+(``FAIL LEF pins: 1 missing, such as squash_valid``) and an empty view folder (15 views missing). By hand, it also
+refused a Liberty copy with ``miss_ready`` turned into an output, a LEF copy with ``hsel`` moved from M5 to M6, and a
+chain list with one flop's name misspelt.
 
 As a last look, OpenROAD read the ECO's LEF (3,131 pins, 313.632 by 126.36 um) and its SS model into a one-instance
 top, and timed ``clk`` to ``sres_valid`` at 434.0 ps with propagated clocks, the model's late arc.
