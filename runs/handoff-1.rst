@@ -4,8 +4,8 @@ handoff-1: hand-off views of route-7 and its ECO database
 ``make handoff THREADS=4`` and ``make check-handoff`` at commit ``4283ee1``, on two databases:
 
 * frozen: the route-7 layout, rebuilt from the flow of ``7c0bdfb``. The build was copied in whole, and the content
-  stamp of every stage from synthesis to routing matched this branch's inputs, so nothing was rebuilt. Note that
-  ``make -n gds`` can't tell this, since every stamp depends on ``FORCE``; the stamps were recomputed by hand.
+  stamp of every stage from synthesis to routing matched this branch's inputs, so nothing was rebuilt. ``make -n gds``
+  can't show this, because every stamp depends on ``FORCE``, so the stamps were recomputed by hand.
 * ECO: ``make eco`` on that layout with the updated kit, which gave eco-1's figures again (setup +6.8 ps at SS, hold
   +7.8 ps at FF, 16 instances changed, no banned instance, no router violation).
 
@@ -59,7 +59,9 @@ Check
    handoff check, build/handoff/eco: 0 failed
    check-handoff: pass
 
-The equivalence checker found no difference between either logic netlist and the RTL (exit 0, under a minute
+The first run of the check failed on every SPEF file (3,129 ports missing), because it took only name-map numbers
+as ports, where the SPEF's port section lists the names themselves. The reader was mended before the check was
+committed. The equivalence checker found no difference between either logic netlist and the RTL (exit 0, under a minute
 each). ``make check-handoff-selftest`` passed: the check refused a copy of the LEF without ``squash_valid``
 (``FAIL LEF pins: 1 missing, such as squash_valid``) and an empty view folder (15 views missing). By hand, it also
 refused a Liberty copy with ``miss_ready`` turned into an output, a LEF copy with ``hsel`` moved from M5 to M6, and a
@@ -77,9 +79,8 @@ Two settings of the model sessions were tried on the frozen database:
 Setting                             Result against one corner a session, without the driver
 ==================================  ======================================================================
 SS and FF loaded in one session     the FF model took the SS minimum period: 691.8 ps on ``clk`` and
-                                    463.3 ps on ``hclk``, against 562.2 and 254.7 ps; every arc the same
-the whole functional SDC, with      the same file at SS and at FF, line for line
-``set_driving_cell``
+                                    463.3 ps on ``hclk``, against 562.2 and 254.7 ps, with every arc the same
+``set_driving_cell`` kept           the same file at SS and at FF, line for line
 ==================================  ======================================================================
 
 So each corner keeps a session of its own. The driving cell changes nothing with this router, and the models are
