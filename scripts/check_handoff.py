@@ -279,8 +279,14 @@ def main():
             wrong = [name for name, direction in wanted.items() if ports[name] != direction]
             report.result(not wrong, f"{what}: {len(wanted)} ports with the DEF's direction"
                           + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
-        if not with_supplies:
-            fill = FILL_MASTERS.search(files[what].read_text())
+        text = files[what].read_text()
+        if with_supplies:
+            for supply in sorted(supplies):
+                joined = len(re.findall(r"\." + supply + r"\(" + supply + r"\)", text))
+                report.result(joined == len(instances),
+                              f"{what}: {supply} joined on {joined} of the DEF's {len(instances)} instances")
+        else:
+            fill = FILL_MASTERS.search(text)
             report.result(not fill, f"{what}: no filler or tap cell" + (f", found {fill.group(1)}" if fill else ""))
 
     # Scan chains: one a scan input, each flop an instance of the DEF
