@@ -1,7 +1,7 @@
 handoff-1: hand-off views of route-7 and its ECO database
 =========================================================
 
-``make handoff THREADS=4`` and ``make check-handoff`` at commit ``4283ee1``, on two databases:
+``make handoff THREADS=4`` and ``make check-handoff`` at commit ``4283ee1`` (the check as of the commit after it), on two databases:
 
 * frozen: the route-7 layout, rebuilt from the flow of ``7c0bdfb``. The build was copied in whole, and the content
   stamp of every stage from synthesis to routing matched this branch's inputs, so nothing was rebuilt. ``make -n gds``
@@ -47,7 +47,7 @@ integration notes ask the compute unit for at least that driver.
 Check
 -----
 
-``make check-handoff`` passed. Each database gave 41 ``ok`` lines and no ``FAIL``, among them:
+``make check-handoff`` passed. Each database gave 43 ``ok`` lines and no ``FAIL``, among them:
 
 .. code-block:: text
 
@@ -55,6 +55,7 @@ Check
    ok Liberty SS: 3129 pins with the DEF's direction
    ok SPEF SS: 3129 ports with the DEF's direction
    ok logic netlist: 3129 ports with the DEF's direction
+   ok netlist with supplies: VDD joined on 186888 of the DEF's 186888 instances
    ok scan chains: 20835 flops in 43 chains for 43 scan inputs
    handoff check, build/handoff/eco: 0 failed
    check-handoff: pass
@@ -64,8 +65,8 @@ as ports, where the SPEF's port section lists the names themselves. The reader w
 committed. The equivalence checker found no difference between either logic netlist and the RTL (exit 0, under a minute
 each). ``make check-handoff-selftest`` passed: the check refused a copy of the LEF without ``squash_valid``
 (``FAIL LEF pins: 1 missing, such as squash_valid``) and an empty view folder (15 views missing). By hand, it also
-refused a Liberty copy with ``miss_ready`` turned into an output, a LEF copy with ``hsel`` moved from M5 to M6, and a
-chain list with one flop's name misspelt.
+refused a Liberty copy with ``miss_ready`` turned into an output, a LEF copy with ``hsel`` moved from M5 to M6, a chain
+list with one flop's name misspelt, and a netlist copy with one DECAP joined to VSS in place of VDD.
 
 As a last look, OpenROAD read the ECO's LEF (3,131 pins, 313.632 by 126.36 um) and its SS model into a one-instance
 top, and timed ``clk`` to ``sres_valid`` at 434.0 ps with propagated clocks, the model's late arc.
