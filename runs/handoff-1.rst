@@ -1,7 +1,7 @@
 handoff-1: hand-off views of route-7 and its ECO database
 =========================================================
 
-``make handoff THREADS=4`` and ``make check-handoff`` at commit ``4283ee1`` (the check as of the commit after it), on two databases:
+``make handoff THREADS=4`` and ``make check-handoff`` at commit ``9f5076c``, on two databases:
 
 * frozen: the route-7 layout, rebuilt from the flow of ``7c0bdfb``. The build was copied in whole, and the content
   stamp of every stage from synthesis to routing matched this branch's inputs, so nothing was rebuilt. ``make -n gds``

@@ -138,7 +138,7 @@ this file give the paths and the cause of each change.
      - 0
      - 16 of 100,952 instances changed (0.02%), 17.7% SLVT, no banned instance
    * - handoff-1
-     - ``4283ee1`` (hand-off views of route-7, rebuilt from ``7c0bdfb``, and of its ECO database)
+     - ``9f5076c`` (hand-off views of route-7, rebuilt from ``7c0bdfb``, and of its ECO database)
      - hand-off views of both databases, ``make check-handoff``
      - +22.3 (frozen), +6.8 (ECO)
      - 0
