@@ -1,0 +1,114 @@
+# Hand-off views of the frozen and the ECO database for chip integration
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC_FILES := $(foreach mode,$(MODES) ports,$(TOP)_$(mode).sdc)
+
+# Constraints of the timing models
+# The functional mode as signed off, less the ports' driving cell, which OpenSTA's model writer counts into every arc
+# from the clock port.
+HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc/$(TOP)_func.sdc
+$(HANDOFF_MODEL_SDC): constraints/$(TOP)_func.sdc constraints/$(TOP)_ports.sdc
+	mkdir -p $(dir $@)
+	sed '/^ *set_driving_cell /d' constraints/$(TOP)_ports.sdc > $(dir $@)$(TOP)_ports.sdc
+	cp constraints/$(TOP)_func.sdc $@
+	! grep -H 'set_driving_cell' $(dir $@)*.sdc
+
+# Views of one database, each in its own folder under the hand-off folder. ENVIRONMENT names the variable that
+# holds the kit of the database's sessions (empty for the installed kit).
+# $(call handoff_views,DATABASE,FOLDER,ENVIRONMENT)
+define handoff_views
+HANDOFF_$(1) := $(HANDOFF)/$(1)/$(TOP)
+HANDOFF_$(1)_VIEWS := $$(HANDOFF_$(1)).gds $$(HANDOFF_$(1)).lef $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v \
+  $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))_$$(corner).lib $$(HANDOFF_$(1))_$$(corner).spef) \
+  $$(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_SDC_FILES)) $(HANDOFF)/$(1)/scan_chains.txt
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(HANDOFF_$(1)_VIEWS)
+
+$$(HANDOFF_$(1)).gds: $(2)/$(TOP).gds
+	mkdir -p $$(dir $$@) && ln -f $$< $$@
+
+# The kit has one set of extraction rules, so one extraction serves every corner.
+$$(HANDOFF_$(1))_%.spef: $(2)/$(TOP).spef
+	mkdir -p $$(dir $$@) && ln -f $$< $$@
+
+$(HANDOFF)/$(1)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(HANDOFF)/$(1)/scan_chains.txt: $(2)/scan_chains.txt
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$$(HANDOFF_$(1)).lef: $(2)/$(TOP).odb flow/handoff.tcl $(LAYOUT_COMMON)
+	mkdir -p $$(dir $$@)
+	$$($(3)) HANDOFF_DATABASE=$(1) HANDOFF_DB=$$(abspath $$<) \
+	  $$(PNR) flow/handoff.tcl > $(HANDOFF)/$(1)/handoff.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/handoff.log; exit 1; }
+	ls -l $$@ $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v
+$$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v: $$(HANDOFF_$(1)).lef ;
+
+$$(HANDOFF_$(1))_%.lib: $(2)/$(TOP).odb $(2)/$(TOP).spef $(HANDOFF_MODEL_SDC) flow/timing_model.tcl $(LAYOUT_COMMON)
+	mkdir -p $$(dir $$@)
+	$$($(3)) HANDOFF_DATABASE=$(1) HANDOFF_CORNER=$$* HANDOFF_DB=$$(abspath $(2)/$(TOP).odb) \
+	  HANDOFF_SPEF=$$(abspath $(2)/$(TOP).spef) HANDOFF_SDC=$$(abspath $(HANDOFF_MODEL_SDC)) \
+	  $$(PNR) flow/timing_model.tcl > $(HANDOFF)/$(1)/timing_model_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/timing_model_$$*.log; exit 1; }
+	grep -h '^$(1) $$*:' $(HANDOFF)/$(1)/timing_model_$$*.log
+endef
+
+$(eval $(call handoff_views,frozen,$(BUILD)/route,))
+$(eval $(call handoff_views,eco,$(ECO_DIR),ECO_ENV))
+
+# The compute unit's pin order and the kit-update script go with the views of both databases.
+HANDOFF_SHARED := $(HANDOFF)/pin_order.txt $(HANDOFF)/kit_update.py
+$(HANDOFF)/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF)/kit_update.py: scripts/kit_update.py
+	mkdir -p $(dir $@) && cp $< $@
+
+.PHONY: handoff
+handoff: handoff-frozen handoff-eco $(HANDOFF_SHARED)
+
+# Own check of the views
+# Each database's views are held to its routed DEF, and its logic netlist is proved equal to the RTL. The check reads
+# the views as they stand and builds none, so a missing view fails. The ECO has no RTL change, so both netlists are
+# proved against the same RTL.
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --corners $(HANDOFF_CORNERS) --modes $(MODES) \
+  --constraints constraints
+
+# $(call check_views,DATABASE,DEF)
+define check_views
+$(HANDOFF_CHECK) --def $(2) $(HANDOFF)/$(1) > $(HANDOFF)/check_$(1).log 2>&1 || status=1; \
+cat $(HANDOFF)/check_$(1).log; \
+netlist=$(HANDOFF)/$(1)/$(TOP)_logic.v; \
+if [ -f $$netlist ]; then \
+  $(MAKE) --no-print-directory equiv -o $$netlist EQ_NETLIST=$$netlist EQ_DIR=$(HANDOFF)/$(1)/equivalence || status=1; \
+else echo "FAIL $(1): no logic netlist to prove"; status=1; fi
+endef
+
+.PHONY: check-handoff check-handoff-selftest
+check-handoff:
+	@mkdir -p $(HANDOFF)
+	@status=0; \
+	$(call check_views,frozen,$(ROUTED).def); \
+	$(call check_views,eco,$(ECO_DONE).def); \
+	for file in flow/pin_order.txt scripts/kit_update.py; do \
+	  if cmp -s $$file $(HANDOFF)/$$(basename $$file); then echo "ok $(HANDOFF)/$$(basename $$file): same as $$file"; \
+	  else echo "FAIL $(HANDOFF)/$$(basename $$file): missing or not the same as $$file"; status=1; fi; \
+	done; \
+	echo "check-handoff: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; exit $$status
+
+# The check must refuse a copy of the frozen LEF without one pin, and an empty view folder.
+HANDOFF_SELFTEST := $(HANDOFF)/selftest
+check-handoff-selftest:
+	$(call need_file,$(HANDOFF)/frozen/$(TOP).lef)
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/empty
+	cp $(HANDOFF)/frozen/$(TOP).lef $(HANDOFF_SELFTEST)/
+	python3 tests/faults/dropped_lef_pin.py $(HANDOFF_SELFTEST)/$(TOP).lef
+	if $(HANDOFF_CHECK) --def $(ROUTED).def --lef $(HANDOFF_SELFTEST)/$(TOP).lef $(HANDOFF)/frozen \
+	    > $(HANDOFF_SELFTEST)/dropped_pin.log 2>&1; then \
+	  echo "check-handoff-selftest: FAIL, the check passed a LEF without squash_valid"; exit 1; fi
+	grep '^FAIL LEF pins: .*squash_valid' $(HANDOFF_SELFTEST)/dropped_pin.log
+	if $(HANDOFF_CHECK) --def $(ROUTED).def $(HANDOFF_SELFTEST)/empty > $(HANDOFF_SELFTEST)/empty.log 2>&1; then \
+	  echo "check-handoff-selftest: FAIL, the check passed an empty view folder"; exit 1; fi
+	grep '^handoff check' $(HANDOFF_SELFTEST)/empty.log
+	echo "check-handoff-selftest: pass, the check refused a LEF without squash_valid and an empty view folder"
