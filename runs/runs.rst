@@ -121,7 +121,8 @@ this file give the paths and the cause of each change.
    * - route-7
      - ``a21033b`` (clock-1 and hold-1 together, repair on the global routes on the extraction rules, slew repaired
        with a fifth in hand and on the scan enable)
-     - detailed route, GDS, ``make check``, sign-off's slack and electrical checks (signoff-5)
+     - detailed route, GDS, ``make check``, sign-off's slack and electrical checks (signoff-5), whole sign-off run
+       from a clean build signoff-6 (``SIGNOFF PASS``)
      - +22.3
      - 0
      - +7.7 (FF)

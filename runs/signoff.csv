@@ -11,16 +11,16 @@ jacksmelt_cfu,bench_uniform_hit_clocks,5
 jacksmelt_cfu,bench_uniform_loads_per_clock,1
 jacksmelt_cfu,bench_uniform_loads_per_clock_after_miss,1
 jacksmelt_cfu,bench_verdict_clocks,5
-jacksmelt_cfu,cell_area_um2,17415.8
+jacksmelt_cfu,cell_area_um2,15812.2
 jacksmelt_cfu,core_area_um2,38684.8
 jacksmelt_cfu,die_area_um2,39630.5
 jacksmelt_cfu,excepted_endpoints,130
 jacksmelt_cfu,exceptions,13
-jacksmelt_cfu,hold_slack_ns,0.004437
+jacksmelt_cfu,hold_slack_ns,0.006574
 jacksmelt_cfu,max_delays_ns,0.714
 jacksmelt_cfu,period_ns,0.714
-jacksmelt_cfu,power_mw,136.918
-jacksmelt_cfu,setup_slack_ns,0.022647
+jacksmelt_cfu,power_mw,135.8
+jacksmelt_cfu,setup_slack_ns,0.025858
 jacksmelt_cfu,synth_cells,74922
 jacksmelt_cfu,timed_endpoints,136113
-jacksmelt_cfu,wire_length_um,1.15884e+06
+jacksmelt_cfu,wire_length_um,1.11391e+06
