@@ -147,6 +147,9 @@ TT      186.1 to 214.2          302.9 to 314.9       30.3 and 153.4             
 FF      151.1 to 177.2          238.8 to 247.6       18.8 and 129.1              576.7
 ======  ======================  ===================  ==========================  =====================
 
+The table was read from the models of the ECO database of handoff-1, which differs from the release by one held
+cell's site. The release models give the same shortest periods to 0.01 ps; the other figures were not read again.
+
 The inputs' hold was signed off with a ``BUFx4_ASAP7_75t_R`` driving each input. With no driver it reads 1.9 ps short
 at FF, so an output of the compute unit must not reach the block faster than through such a buffer. The memory test
 and scan shift modes have no model: ``scan_en`` and the scan ports carry no arc, since the functional mode holds
@@ -171,6 +174,9 @@ Target                Result
 ``eco-ir``            static drop of the ECO database at TT, as ``make ir`` does it for the frozen one
 ``eco-gds``           merged GDS of the ECO database
 ``check-eco``         changed, banned and moved instances against the frozen layout (``scripts/eco_changes.py``)
+``check-eco-all``     ``check-eco``, the SLVT share, the scan shift through the ECO netlist and the layout gate on the
+                      updated kit
+``signoff-eco``       all of the above and the ECO database's whole sign-off run
 ``eco-source``        a copy of the RTL and testbench with the patches in ``eco/`` applied (the kit update has none)
 ====================  ===============================================================================================
 
@@ -178,18 +184,16 @@ The ECO takes whatever frozen database ``build/route`` holds, and builds it only
 the frozen layout with its own parasitics, then extracts it again with the updated rules. Banned instances are swapped
 to the smallest legal cell of the same function and Vt. Setup is repaired by sizing and Vt first and by buffers only
 where that falls short. Slew and capacitance limits follow, on the scan-enable tree too, whose constant value would
-otherwise hide it from the repair, and hold is repaired only where it fails. The unchanged cells are
-locked while the new and resized ones are legalized, every net of a changed cell loses its wires, and the global and
-detailed routers route those nets again before the fill is renewed. Macros and pins never move.
+otherwise hide it from the repair, and hold is repaired only where it fails. Sizing shifts a wider cell's neighbours
+in its row, so each cell that kept its master goes back to its frozen site first. Every such cell is then locked while
+the new and resized ones are legalized, every net of a changed cell loses its wires, and the global and detailed
+routers route those nets again before the fill is renewed. Macros, pins and unchanged cells never move.
 
 Sign-off of the ECO database is ``signoff run signoff/jacksmelt_cfu_eco.toml``. It reads the updated kit's Liberty and
 extraction rules, holds the same locked limits, and freezes ports, pins, outline, placement, clock tree and logic
 against the frozen DEF, with the changed share as a goal. The changed share, the banned count and the timing of the
-current ECO database are in the run record eco-1.
-
-The ECO database is not signed off yet. No whole sign-off run has been made on it, so its power and drop checks and
-the testbench's goals are still unjudged, and no sign-off figure counts cells by name, so the banned count rests on
-``make check-eco`` alone.
+release database are in the run record eco-2, and its whole sign-off run is signoff-7. No sign-off figure counts
+cells by name, so the banned count rests on ``make check-eco``, whose planted fault shows it failing.
 
 Scan
 ----

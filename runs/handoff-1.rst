@@ -71,6 +71,15 @@ list with one flop's name misspelt, and a netlist copy with one DECAP joined to 
 As a last look, OpenROAD read the ECO's LEF (3,131 pins, 313.632 by 126.36 um) and its SS model into a one-instance
 top, and timed ``clk`` to ``sres_valid`` at 434.0 ps with propagated clocks, the model's late arc.
 
+On eco-2's database
+-------------------
+
+The ECO database of eco-2, whose legalization keeps every held cell on its frozen site, differs from the one above
+by one cell's place and the fill around it. ``make handoff check-handoff THREADS=4`` at commit ``c37ab58`` rebuilt the
+views of both databases in 3 minutes and passed (``handoff check, build/handoff/eco: 0 failed``, 186,889 instances
+with VDD and VSS joined, 100,973 in the logic netlist). The ECO models read as above at FF (hold +7.8 ps between
+registers, -1.9 ps from the inputs), and at SS and TT the inputs' hold reads +2.8 and -0.5 ps.
+
 Model sessions
 --------------
 
@@ -93,6 +102,6 @@ Not checked
 * No GPU top exists, so neither the abstract nor the models were used in a real chip-level route or timing run, and
   no flat timing of a top was compared with the models.
 * The netlist with supplies was not run through LVS against the GDS, and each GDS was checked only for its stream
-  header here. No whole sign-off run has been made on route-7 or its ECO database.
+  header here. The whole sign-off runs of both databases are signoff-6 and signoff-7.
 * The memory test and scan shift modes have no timing model.
 * ``make check-handoff`` is not part of ``make check`` or CI, since the views need both databases.
