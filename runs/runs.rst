@@ -138,6 +138,15 @@ this file give the paths and the cause of each change.
      - 0
      - 0
      - 16 of 100,952 instances changed (0.02%), 17.7% SLVT, no banned instance
+   * - eco-2
+     - ``b450bcf`` (kit-update ECO on route-7, updated kit, held cells kept on their sites)
+     - ECO through detailed route, GDS, ``make check-eco-all``, whole sign-off run signoff-7 (``SIGNOFF PASS``)
+     - +6.8
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15 of 100,952 instances changed (0.01%), none moved, 17.7% SLVT, no banned instance
    * - handoff-1
      - ``9f5076c`` (hand-off views of route-7, rebuilt from ``7c0bdfb``, and of its ECO database)
      - hand-off views of both databases, ``make check-handoff``
