@@ -188,6 +188,14 @@ module cfu_tb;
   int latency_tag = 0;
   longint latency_edge = -1;
 
+  // Cache macro lookups of the loads predicted uniform, by the clock edge that samples them
+  logic [SET_W-1:0] tag_lookup_set [longint];
+  logic [SET_W-1:0] bank_lookup_set [longint];
+  logic [1:0]       bank_lookup_quad [longint];
+  longint last_fill_edge = -1;
+  int checked_lookups = 0;
+  int checked_idle_clocks = 0;
+
   function automatic void fail(string text);
     bench_errors++;
     if (bench_errors <= 20) $display("ERROR %0t: %s", $realtime, text);
@@ -238,6 +246,9 @@ module cfu_tb;
       if (core_reset_samples == 1) begin
         model.reset_core();
         fabric.reset();
+        tag_lookup_set.delete();
+        bank_lookup_set.delete();
+        bank_lookup_quad.delete();
       end else if (core_reset_samples > 2 && (sres_valid !== 1'b0 || vres_valid !== 1'b0 || squash_valid !== 1'b0)) begin
         fail($sformatf("result valid in reset: sres %b vres %b squash %b", sres_valid, vres_valid, squash_valid));
       end
@@ -272,6 +283,8 @@ module cfu_tb;
     if (req_ready !== 1'b1 && ready_before) ready_fall_edge = edge_number;
     ready_before = req_ready === 1'b1;
 
+    check_cache_macros();
+
     model.decide(edge_number, sres_valid, sres_wave, sres_dest, sres_lanes, sres_word, sres_data,
                  squash_valid, squash_wave, squash_dest);
     if (sres_valid && record_stream) scalar_edges.push_back(edge_number);
@@ -294,10 +307,12 @@ module cfu_tb;
     if (req_valid && req_ready) begin
       if (record_stream) accept_edges.push_back(edge_number);
       model.accept(presented, edge_number);
+      note_lookup(presented);
       presented = null;
     end
     if (req_ready !== 1'b1) ready_low_clocks++;
 
+    if (fill_valid) last_fill_edge = edge_number;
     fabric.sample(edge_number, miss_valid, miss_id, miss_addr);
     if (model.in_flight() != 0 || fabric.outstanding() != 0 || fabric.request_open) last_busy_edge = edge_number;
 
@@ -308,6 +323,85 @@ module cfu_tb;
       end_test();
     end
     if (total_errors() > 20) end_test();
+  endfunction
+
+  // A load predicted uniform with active lanes owns its cache slot: the tag macro reads the leader's set at the
+  // second edge after the accept edge, and the two banks of the leader's quad at the third
+  function automatic void note_lookup(cfu_load load);
+    logic [ADDR_W-1:0] address;
+    if (!load.predicted_uniform || load.mask == '0) return;
+    address = load.lane_address(load.leader);
+    tag_lookup_set[load.accept_edge + 2] = address[11:6];
+    bank_lookup_set[load.accept_edge + 3] = address[11:6];
+    bank_lookup_quad[load.accept_edge + 3] = address[5:4];
+  endfunction
+
+  function automatic void macro_access_fail(string text);
+    fail($sformatf("edge %0d: %s", edge_number - 1, text));
+  endfunction
+
+  // The banks are enabled from the slot owner alone. A uniform lookup reads exactly the two banks of its quad, and any
+  // other user enables all eight with one address, so no other set of banks is ever enabled. The memory test takes
+  // one macro at a time. With no load in flight, no fill on its way and the last fill long written, the cache macros
+  // are idle.
+  function automatic void check_cache_macros();
+    longint at;
+    logic [BANKS-1:0] banks;
+    logic [BANKS-1:0] writes;
+    logic [BANKS-1:0] pair;
+    logic [sram_fault_pkg::MACRO_COUNT-1:0] enabled;
+    bit tag_enabled;
+    bit test_access;
+    bit quiet;
+    at = edge_number - 1;
+    enabled = sram_fault_pkg::access_enable;
+    banks = enabled[MACRO_BANK0 +: BANKS];
+    writes = sram_fault_pkg::access_write[MACRO_BANK0 +: BANKS] & banks;
+    tag_enabled = enabled[MACRO_TAG];
+    test_access = run_may_hold && $onehot(enabled);
+
+    if (tag_lookup_set.exists(at)) begin
+      if (!tag_enabled || sram_fault_pkg::access_write[MACRO_TAG] ||
+          sram_fault_pkg::access_address[MACRO_TAG] != int'(tag_lookup_set[at]))
+        macro_access_fail($sformatf("tag macro enable %0d write %0d address %0d at a uniform lookup of set %0d",
+                                    tag_enabled, sram_fault_pkg::access_write[MACRO_TAG],
+                                    sram_fault_pkg::access_address[MACRO_TAG], tag_lookup_set[at]));
+      tag_lookup_set.delete(at);
+    end
+
+    if (bank_lookup_set.exists(at)) begin
+      pair = BANKS'(2'b11) << (2 * int'(bank_lookup_quad[at]));
+      if (banks != pair || writes != '0)
+        macro_access_fail($sformatf("banks %b enabled, %b written, at a uniform lookup of quad %0d", banks, writes,
+                                    bank_lookup_quad[at]));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (pair[bank] && (sram_fault_pkg::access_address[MACRO_BANK0 + bank] >> WAY_W) != int'(bank_lookup_set[at]))
+          macro_access_fail($sformatf("bank %0d address %h at a uniform lookup of set %0d", bank,
+                                      sram_fault_pkg::access_address[MACRO_BANK0 + bank], bank_lookup_set[at]));
+      end
+      bank_lookup_set.delete(at);
+      bank_lookup_quad.delete(at);
+      checked_lookups++;
+    end else if (!test_access) begin
+      if (banks != '0 && banks != '1)
+        macro_access_fail($sformatf("banks %b enabled with no uniform lookup", banks));
+      if (banks == '1 && writes != '0 && writes != '1)
+        macro_access_fail($sformatf("banks %b written of all eight enabled", writes));
+      for (int bank = 1; bank < BANKS; bank++) begin
+        int address;
+        address = sram_fault_pkg::access_address[MACRO_BANK0 + bank];
+        if (banks == '1 && address != sram_fault_pkg::access_address[MACRO_BANK0])
+          macro_access_fail($sformatf("bank %0d address %h, bank 0 address %h", bank, address,
+                                      sram_fault_pkg::access_address[MACRO_BANK0]));
+      end
+    end
+
+    quiet = !run_may_hold && model.in_flight() == 0 && fabric.outstanding() == 0 && !fabric.request_open &&
+            edge_number - last_fill_edge > FILL_SETTLE_CLOCKS;
+    if (quiet) checked_idle_clocks++;
+    if (quiet && (tag_enabled || banks != '0))
+      macro_access_fail($sformatf("tag macro enable %0d, banks %b enabled, with no load in flight and no fill to write",
+                                  tag_enabled, banks));
   endfunction
 
   function automatic void note_vector_result(cfu_load returned);
@@ -446,11 +540,13 @@ module cfu_tb;
 
   function automatic void end_test();
     int errors;
+    if (checked_lookups == 0) fail("no uniform lookup reached the cache macro check");
     errors = total_errors();
     $display("clocks %0d", edge_number);
     $display("loads %0d, delivered %0d, squashed %0d, vector results %0d, miss requests %0d, fills %0d, AHB reads checked %0d",
              model.accepted, model.delivered, model.squashes, model.divergent_returns, model.miss_requests,
              model.fills, u_ahb.checked_reads);
+    $display("cache macros checked at %0d uniform lookups and %0d idle clocks", checked_lookups, checked_idle_clocks);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

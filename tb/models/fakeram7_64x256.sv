@@ -10,11 +10,13 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [0:63];
 
-  // Instance path for fault selection
+  // Instance path for fault selection, and the macro's place in the access record
   string path;
+  int    macro;
 
   initial begin
     path = sram_fault_pkg::normalise($sformatf("%m"));
+    macro = sram_fault_pkg::macro_index(path);
   end
 
   function automatic logic [255:0] read_word(logic [5:0] address);
@@ -28,6 +30,7 @@ module fakeram7_64x256 (
 
   // A write cycle returns the word as it was before the write
   always_ff @(posedge clk) begin
+    sram_fault_pkg::note_access(macro, ce_in, we_in, int'(addr_in));
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;

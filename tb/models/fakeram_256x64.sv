@@ -10,11 +10,13 @@ module fakeram_256x64 (
 
   logic [63:0] mem [0:255];
 
-  // Instance path for fault selection
+  // Instance path for fault selection, and the macro's place in the access record
   string path;
+  int    macro;
 
   initial begin
     path = sram_fault_pkg::normalise($sformatf("%m"));
+    macro = sram_fault_pkg::macro_index(path);
   end
 
   function automatic logic [63:0] read_word(logic [7:0] address);
@@ -28,6 +30,7 @@ module fakeram_256x64 (
 
   // A write cycle returns the word as it was before the write
   always_ff @(posedge clk) begin
+    sram_fault_pkg::note_access(macro, ce_in, we_in, int'(addr_in));
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
