@@ -502,7 +502,9 @@ The macro behavioural models used by the testbench inject a fault through a pack
 spaces removed, contains ``fault_instance`` returns ``fault_value`` on that bit of that word on every read while
 ``fault_on`` is set. Each token in the table above matches exactly one macro, in the RTL and in the netlists. With solid
 backgrounds every stuck bit at an address the macro has is caught. The models hold the last read value on ``rd_out``
-while ``ce_in`` is low, where the PDK's model gives an undefined value; the design must rely on neither.
+while ``ce_in`` is low, where the PDK's model gives an undefined value; the design must rely on neither. Each model
+also leaves its ``ce_in``, ``we_in`` and ``addr_in`` of the last clock edge in the same package, under its fail-map bit,
+so that the testbench can hold the tag macro and the banks to the slot owners that the specification gives.
 
 Resets
 ------

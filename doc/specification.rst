@@ -146,10 +146,11 @@ tag address is driven in cycle *s*, tag data and the bank address in cycle *s*\ 
 
 The path from the tag read to the bank address is the tightest of stage T, so the banks do not wait for the hit. They
 are enabled from the registered slot owner alone: a lookup of the uniform pipeline reads the two banks of its quad, and
-an engine lookup all eight, whether it hits or not. Only the two way bits of the bank address come from the compare.
-They are an OR of the one-hot hit and the fill's registered victim, which never meet in one cycle, so a lookup that
-misses reads way 0. The scalar result flops take that quad with ``sres_valid`` low, and the engine ignores it. The bank
-address and the valid-bit read each have their own copy of the set flops, so neither waits for the other's load.
+an engine lookup all eight, whether it hits or not. A slot that no user takes enables neither the tag macro nor any
+bank. Only the two way bits of the bank address come from the compare. They are an OR of the one-hot hit and the fill's
+registered victim, which never meet in one cycle, so a lookup that misses reads way 0. The scalar result flops take that
+quad with ``sres_valid`` low, and the engine ignores it. The bank address and the valid-bit read each have their own
+copy of the set flops, so neither waits for the other's load.
 
 A slot whose stage A holds no load, or a load predicted divergent, is free, and the engine or a fill takes it. This is
 known from flops at the start of the cycle, so the grant is an early signal. Otherwise the uniform pipeline owns the
