@@ -363,7 +363,7 @@ module cfu_tb;
     if (tag_lookup_set.exists(at)) begin
       if (!tag_enabled || sram_fault_pkg::access_write[MACRO_TAG] ||
           sram_fault_pkg::access_address[MACRO_TAG] != int'(tag_lookup_set[at]))
-        macro_access_fail($sformatf("tag macro enable %0d write %0d address %0d at a uniform lookup of set %0d",
+        macro_access_fail($sformatf("tag macro enable %0d write %0d address %0h at a uniform lookup of set %0h",
                                     tag_enabled, sram_fault_pkg::access_write[MACRO_TAG],
                                     sram_fault_pkg::access_address[MACRO_TAG], tag_lookup_set[at]));
       tag_lookup_set.delete(at);
@@ -376,7 +376,7 @@ module cfu_tb;
                                     bank_lookup_quad[at]));
       for (int bank = 0; bank < BANKS; bank++) begin
         if (pair[bank] && (sram_fault_pkg::access_address[MACRO_BANK0 + bank] >> WAY_W) != int'(bank_lookup_set[at]))
-          macro_access_fail($sformatf("bank %0d address %h at a uniform lookup of set %0d", bank,
+          macro_access_fail($sformatf("bank %0d address %0h at a uniform lookup of set %0h", bank,
                                       sram_fault_pkg::access_address[MACRO_BANK0 + bank], bank_lookup_set[at]));
       end
       bank_lookup_set.delete(at);
@@ -391,7 +391,7 @@ module cfu_tb;
         int address;
         address = sram_fault_pkg::access_address[MACRO_BANK0 + bank];
         if (banks == '1 && address != sram_fault_pkg::access_address[MACRO_BANK0])
-          macro_access_fail($sformatf("bank %0d address %h, bank 0 address %h", bank, address,
+          macro_access_fail($sformatf("bank %0d address %0h, bank 0 address %0h", bank, address,
                                       sram_fault_pkg::access_address[MACRO_BANK0]));
       end
     end

@@ -28,9 +28,13 @@ module fakeram7_64x28 (
     return word;
   endfunction
 
+  // Pins as this edge takes them
+  always @(posedge clk) begin
+    sram_fault_pkg::note_access(macro, ce_in, we_in, int'(addr_in));
+  end
+
   // A write cycle returns the word as it was before the write
   always_ff @(posedge clk) begin
-    sram_fault_pkg::note_access(macro, ce_in, we_in, int'(addr_in));
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
