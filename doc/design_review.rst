@@ -175,40 +175,64 @@ arithmetic started from.
 Mutants that survive the bench
 ------------------------------
 
-Sign-off's mutant check on the RTL with DR-20 catches 27 of 30 drawn mutants and 18 of 20 in control logic, above its
-bars of 26 and 14. Each survivor was run side by side with the real RTL under every bench run and extra stream,
-miss and contention mixes, comparing every output on every clock whether valid or not. None of them changes a
-behaviour that the specification or the interface defines at the ports, so no test written from those documents can
-catch them. Line numbers are those of the frozen RTL.
+Sign-off's mutant check on the RTL with DR-20 caught 27 of 30 drawn mutants and 18 of 20 in control logic, above its
+bars of 26 and 14. Each survivor was run side by side with the real RTL under every bench run and extra stream, miss
+and contention mixes, comparing every output on every clock whether valid or not, and its change was then held
+against the specification and the interface. One of them, bank 3's enable stuck at 1, breaks the rule of the
+specification (Cache slots and claims) that the banks are enabled from the slot owner alone, although no port shows
+it. The bench therefore checks the cache macros' pins as well.
 
-.. list-table:: Surviving mutants
+Each macro model leaves its enable, write and address pins of the last clock edge in the fault package, and the bench
+checks them at every clock outside reset:
+
+* A load predicted uniform with active lanes owns its slot. The tag macro reads its leader's set at the second edge
+  after the accept edge, and the banks at the third edge are exactly the two of the leader's quad, read at that set.
+* At any other edge the banks are all off, or all eight are on with one address and one direction (an engine lookup or
+  a fill's write). While a memory test may run, a single macro alone may also be on.
+* Outside a memory test, with no load in flight, no miss request open or outstanding and the last fill more than 200
+  clocks back, neither the tag macro nor any bank is on.
+
+Every bench run passes on the real RTL, with seeds 1 to 4, at no measurable cost in run time. Each part of the check
+failed on a scratch copy of the RTL with one edit: bank 3 always enabled, the tag macro always enabled, one set bit of
+the pipeline's tag address inverted, bank 5 never written and one address bit of bank 6 inverted. Run mutants-1 then
+catches 28 of 30 and 18 of 20 with the same draw, and the other four survivors are left as below. Line numbers are
+those of the RTL with DR-20, as the mutant report gives them.
+
+.. list-table:: Mutants of the RTL with DR-20
    :header-rows: 1
+   :widths: 28 34 38
 
    * - Mutant
      - What it changes
-     - Why no port check catches it
+     - Outcome
+   * - ``data_array.sv:36``, bank 3's enable stuck at 1
+     - Bank 3 also reads in idle clocks and beside the banks of quads 0, 2 and 3, which costs power only.
+     - Caught since mutants-1 by the cache macro check, in every run (``banks 00001000 enabled with no uniform
+       lookup`` at the first edges after reset).
    * - ``reissue_queue.sv:96``, ``!head_space_ahead`` stuck at 0 in ``divert_past_head``
      - One queue read claim comes a clock later, so ``req_ready`` drops one edge later (``test=workload``, seed 1,
        edge 2704).
-     - The interface lists a queue read claim among the reasons for a low ``req_ready`` but leaves its clock to the
-       head registers' state. Throughput stays at 1.000 clocks per line in every stream.
-   * - ``data_array.sv:36``, bank 3's enable stuck at 1
-     - Bank 3 also reads in idle clocks, which costs power only.
-     - Every reader of bank 3 enables it anyway. No port differed on any clock over every run and seeds 1 to 3.
-   * - ``divergent_engine.sv:359``, ``kill_t_to_walk && t_empty`` stuck or inverted in ``return_empty``
-     - The walk block gets a spurious empty pass, so under slot contention a later load's vector result comes one
-       clock late (a directed case: edge 2337 for 2336).
-     - The interface fixes the divergent latency only from an idle engine with no later load, which these mutants
-       leave unchanged. Throughput stays at 1.000.
-   * - ``walk_block.sv:150``, ``!(|parked)`` stuck at 1 in ``finishing``
+     - Left. The interface lists a queue read claim among the reasons for a low ``req_ready`` but leaves its clock to
+       the head registers' state, which no port shows. The read itself still falls in a cycle whose stage D is empty,
+       and throughput stays at 1.000 clocks per line in every stream.
+   * - ``divergent_engine.sv:366``, ``kill_t_to_walk`` stuck at 1 in ``return_empty``
+     - Once an empty pass has gone through the send register, the next load's walk adds a pass without lanes after
+       its own lines. A load that is already waiting takes the walk first and the pass is dropped. Only when the pass
+       must wait for the send register, under slot contention, does a load arriving then start a clock late (a
+       directed case: its vector result at edge 2337 for 2336).
+     - Left. The interface fixes the divergent latency only from an idle engine with no later load, and the pass
+       never delays the load whose walk carries it. Throughput stays at 1.000.
+   * - ``walk_block.sv:168``, ``!(|parked)`` stuck at 1 in ``finishing``
      - Nothing at the ports. Lanes are parked only while the miss register is busy, and it goes idle only at the
        hand-over that releases them, so the walk is already held whenever ``parked`` is set.
-     - The term is redundant. The invariant held on about 26,000 parked clocks.
-   * - ``divergent_engine.sv:769``, ``head_context == walk_context`` stuck at 0 in ``walk_valid``
-     - ``walk_valid`` stays set after the youngest load in flight completes, when nothing else is in flight, so the
-       next load is taken as before.
-     - No port difference. The condition held in over 1,000 such clocks.
+     - Left. The term is redundant. The invariant held on about 26,000 parked clocks.
+   * - ``divergent_engine.sv:782``, ``head_context == walk_context`` stuck at 0 in ``walk_valid``
+     - ``walk_valid`` stays set after the youngest load in flight completes. Nothing else is in flight then, so every
+       use of it (parking, dropped lines, the walk step and the walk's release) is idle until the next load is taken,
+       which rewrites the walk context.
+     - Left. The term is redundant in every state that the engine reaches, and no port differed in over 1,000 such
+       clocks.
 
-A mutant of the retry group field (``divergent_engine.sv:564``) survived on the frozen RTL too. Every group field is
-constant 0 when ``VLANES`` is 32, and sign-off proved it equivalent on the RTL with DR-20. With fewer lanes it becomes
-reachable and needs a run that retries lines in groups other than 0.
+A mutant of the retry group field (``divergent_engine.sv:573``) survived on the frozen RTL too. Every group field is
+constant 0 when ``VLANES`` is 32, and sign-off proved it equivalent on the RTL with DR-20 and again in mutants-1. With
+fewer lanes it becomes reachable and needs a run that retries lines in groups other than 0.

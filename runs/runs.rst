@@ -147,3 +147,13 @@ this file give the paths and the cause of each change.
      - n/a
      - views only: LEF of 313.632 x 126.36 um with 3,131 pins, Liberty at SS, TT and FF, SPEF with 9.4% more wire
        capacitance on the ECO database
+   * - mutants-1
+     - ``ebead30`` (RTL with DR-20, the bench with the cache macro check)
+     - sign-off's design, bench and mutant checks on the RTL, with 28 of 30 mutants caught and 18 of 20 in control
+       logic
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - RTL only, no layout
