@@ -9,7 +9,7 @@ THREADS ?= 8
 all: place
 
 help:
-	@echo "make model | bench | synth | floorplan | place | route | signoff | check"
+	@echo "make model | bench | synth | floorplan | place | route | gds | check | eco | handoff | signoff"
 
 include tools/tools.mk
 include flow/flow.mk
