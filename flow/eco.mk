@@ -70,7 +70,8 @@ $(ECO_DONE).odb: $(ECO_DIR)/inputs.stamp
 	$(ECO_ENV) ECO_START=$(abspath $(ECO_START)) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep -h '^\(frozen\|start\|sized\|repaired\|ECO\), \|^banned\|^moved cells\|^legalized:\|^router\|^antenna' $(ECO_DIR)/eco.log
-$(ECO_DONE).def $(ECO_DONE).v $(ECO_DONE)_logic.v $(ECO_DONE).spef: $(ECO_DONE).odb
+$(ECO_DONE).def $(ECO_DONE).v $(ECO_DONE)_logic.v $(ECO_DONE).spef $(ECO_DIR)/drc.rpt $(ECO_DIR)/scan_chains.txt: \
+    $(ECO_DONE).odb ;
 
 eco-timing: $(foreach mode,$(MODES),$(ECO_DIR)/timing_$(mode).rpt)
 $(ECO_DIR)/timing_%.rpt: $(ECO_DONE).odb flow/timing.tcl $(LAYOUT_COMMON) constraints/$(TOP)_%.sdc $(SDC_FILES) \

@@ -108,7 +108,7 @@ ROUTED := $(BUILD)/route/$(TOP)
 route: $(ROUTED).odb $(ROUTED).spef $(foreach mode,$(MODES),$(BUILD)/route/timing_$(mode).rpt)
 
 $(eval $(call layout_stage,route,$(CTS_DONE).odb $(TREE_ESTIMATE_HOOK) $(SYNTH_SDC) $(SDC_FILES),$(CORNER_SETTINGS)))
-$(ROUTED).def: $(ROUTED).odb ;
+$(ROUTED).def $(BUILD)/route/drc.rpt: $(ROUTED).odb ;
 
 # Netlists with and without filler and tap cells, and the extracted parasitics
 finish: $(ROUTED).spef

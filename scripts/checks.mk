@@ -18,6 +18,9 @@ $(CHECK_LOGS)/liberty/%.lib: $(LIB_DIR)/%.lib scripts/clock_gate_liberty.awk
 	@mkdir -p $(dir $@)
 	awk -f scripts/clock_gate_liberty.awk $< > $@
 
+# The checks read the layout in the team's layout tool, which takes OpenROAD's Tcl (see tools/README.rst)
+CHECK_TOOL ?= $(PNR)
+
 # $(call need_file,FILE): a missing input fails the check
 need_file = @test -f $(1) || { echo "$(1): missing, so the check can't run"; exit 1; }
 
@@ -29,7 +32,7 @@ check-utilization:
 	$(call need_file,$(UTILIZATION_DEF))
 	@mkdir -p $(CHECK_LOGS)
 	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $(UTILIZATION_DEF)) LAYOUT_DIR=$(CURDIR)/flow \
-	  openroad -exit scripts/utilization.tcl > $(CHECK_LOGS)/utilization.log 2>&1; status=$$?; \
+	  $(CHECK_TOOL) scripts/utilization.tcl > $(CHECK_LOGS)/utilization.log 2>&1; status=$$?; \
 	  grep '^utilization:' $(CHECK_LOGS)/utilization.log || tail -5 $(CHECK_LOGS)/utilization.log; \
 	  test $$status -eq 0 && grep -q '^utilization: pass' $(CHECK_LOGS)/utilization.log
 
@@ -44,24 +47,28 @@ check-floorplan:
 	@mkdir -p $(CHECK_LOGS)
 	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $(CHECK_DEF)) LAYOUT_DIR=$(CURDIR)/flow \
 	  LAYOUT_LIMITS=$(CURDIR)/signoff/$(TOP).limits.toml \
-	  openroad -exit scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan.log 2>&1; status=$$?; \
+	  $(CHECK_TOOL) scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan.log 2>&1; status=$$?; \
 	  grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components of' $(CHECK_LOGS)/floorplan.log; \
 	  test $$status -eq 0 && grep -q '^floorplan check: 0 failed' $(CHECK_LOGS)/floorplan.log
 
 # Gate on the routed layout: the constraints of every mode in a session each, and the macros, supply pins,
-# wiring, router violations and routed timing in one more
+# wiring, router violations and routed timing in one more. The router's violation report and the timing report of
+# each mode are prerequisites while they are missing: make then builds them, and once they exist it neither
+# rebuilds nor follows them for their dates, so that a damaged or copied layout is read with the reports of the
+# layout it came from and its stages are not rerun over it. `make check` and `make route` bring them up to date.
 LAYOUT_CHECK_ENV = LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_LIBS="$(abspath $(CHECK_LIBS))" LAYOUT_DEF=$(abspath $(CHECK_ROUTED).def)
-check-layout: $(filter $(CHECK_LOGS)/%,$(CHECK_LIBS))
+CHECK_LAYOUT_REPORTS = $(CHECK_REPORTS)/drc.rpt $(foreach mode,$(MODES),$(CHECK_REPORTS)/timing_$(mode).rpt)
+check-layout: $(filter $(CHECK_LOGS)/%,$(CHECK_LIBS)) $(filter-out $(wildcard $(CHECK_LAYOUT_REPORTS)),$(CHECK_LAYOUT_REPORTS))
 	$(call need_file,$(CHECK_ROUTED).def)
 	@mkdir -p $(CHECK_LOGS)
 	@status=0; \
 	for mode in $(MODES); do \
 	  $(LAYOUT_CHECK_ENV) LAYOUT_MODE=$$mode LAYOUT_MODE_SDC=$(abspath constraints/$(TOP)_$$mode.sdc) \
-	    openroad -exit scripts/check_layout.tcl > $(CHECK_LOGS)/layout_$$mode.log 2>&1 & \
+	    $(CHECK_TOOL) scripts/check_layout.tcl > $(CHECK_LOGS)/layout_$$mode.log 2>&1 & \
 	done; \
 	$(LAYOUT_CHECK_ENV) LAYOUT_REPORTS=$(abspath $(CHECK_REPORTS)) LAYOUT_MODES="$(MODES)" \
 	  LAYOUT_PENDING=$(CURDIR)/signoff/pending \
-	  openroad -exit scripts/check_layout.tcl > $(CHECK_LOGS)/layout_wiring.log 2>&1 || status=1; \
+	  $(CHECK_TOOL) scripts/check_layout.tcl > $(CHECK_LOGS)/layout_wiring.log 2>&1 || status=1; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	failed=0; \
 	for part in $(MODES) wiring; do \

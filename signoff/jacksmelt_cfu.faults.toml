@@ -53,7 +53,8 @@ says = "ps: FAIL"
 # Layout gate (make check-layout): one signal net's wires deleted
 [[fault]]
 name = "unrouted_net"
-needs = ["build/route/jacksmelt_cfu.def"]
+needs = ["build/route/jacksmelt_cfu.def", "build/route/drc.rpt", "build/route/timing_func.rpt",
+  "build/route/timing_mbist.rpt", "build/route/timing_shift.rpt"]
 build = "python3 tests/faults/unrouted_net.py build/route/jacksmelt_cfu.def"
 command = "make check-layout"
 says = "FAIL  signal nets"
