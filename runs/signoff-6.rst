@@ -116,3 +116,21 @@ What stays open
 
 Nothing in this run. Not judged: the antenna rules (the kit has none), and the DRC deck outside its 84 sampled
 windows.
+
+Correction
+----------
+
+``make signoff`` at this commit built the layout only up to the GDS (``make gds``), which writes no timing report.
+The ``faults`` check's clean run of the ``unrouted_net`` fault, ``make check-layout``, reads the router's report and
+the three timing reports in ``build/route/``. Those reports were written 1.5 minutes into the sign-off run (file times
+21:40, against 21:39 for the GDS), by a separate make command beside it that built the route stage's timing reports,
+the source of the routed slacks quoted above. The check passed only because of that command. The same ``make
+signoff`` from a clean checkout with ``build/`` empty, with nothing run beside it, ends ``SIGNOFF FAIL ... failed:
+faults``, with ``FAIL  func timing: no report`` in the clean run's log. The gap dates from the faults' first commit
+(``cfd65f3``); no later change brought it in. The layout, the other 28 checks and every figure of this run stand; its
+``faults`` line holds only for a build in which the timing reports exist. The runs whose ``faults`` line it touches
+are this one and signoff-8 (the frozen configuration's testbench checks, on a build that had them), and signoff-2 and
+signoff-4, whose ``faults`` lines failed on other items. The ECO configuration's fault reads only the two DEFs, so
+signoff-7 and signoff-9 are untouched. The layout gate now builds the reports it reads when they are missing, and
+``make signoff-frozen`` builds every file that its configuration reads; the release check from a clean checkout is
+signoff-10.
