@@ -39,12 +39,17 @@ $(HANDOFF)/$(1)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
 $(HANDOFF)/$(1)/scan_chains.txt: $(2)/scan_chains.txt
 	mkdir -p $$(dir $$@) && cp $$< $$@
 
-$$(HANDOFF_$(1)).lef: $(2)/$(TOP).odb flow/handoff.tcl $(LAYOUT_COMMON)
-	mkdir -p $$(dir $$@)
+# The router's abstract blocks the supply pins with the rest of M9; the hand-off one has them open.
+HANDOFF_$(1)_BLOATED := $(HANDOFF)/$(1)/abstract/$(TOP)_bloated.lef
+$$(HANDOFF_$(1)_BLOATED): $(2)/$(TOP).odb flow/handoff.tcl $(LAYOUT_COMMON)
+	mkdir -p $(HANDOFF)/$(1)
 	$$($(3)) HANDOFF_DATABASE=$(1) HANDOFF_DB=$$(abspath $$<) \
 	  $$(PNR) flow/handoff.tcl > $(HANDOFF)/$(1)/handoff.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/handoff.log; exit 1; }
 	ls -l $$@ $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v
-$$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v: $$(HANDOFF_$(1)).lef ;
+$$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v: $$(HANDOFF_$(1)_BLOATED) ;
+
+$$(HANDOFF_$(1)).lef: $$(HANDOFF_$(1)_BLOATED) scripts/abstract_supply_pins.py
+	python3 scripts/abstract_supply_pins.py $(TOP) $$< $$@
 
 $$(HANDOFF_$(1))_%.lib: $(2)/$(TOP).odb $(2)/$(TOP).spef $(HANDOFF_MODEL_SDC) flow/timing_model.tcl $(LAYOUT_COMMON)
 	mkdir -p $$(dir $$@)
