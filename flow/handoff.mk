@@ -78,7 +78,7 @@ handoff: handoff-frozen handoff-eco $(HANDOFF_SHARED)
 # the views as they stand and builds none, so a missing view fails. The ECO has no RTL change, so both netlists are
 # proved against the same RTL.
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --corners $(HANDOFF_CORNERS) --modes $(MODES) \
-  --constraints constraints
+  --constraints constraints --tech-lef $(firstword $(LEF_FILES))
 
 # $(call check_views,DATABASE,DEF)
 define check_views
@@ -102,10 +102,13 @@ check-handoff:
 	done; \
 	echo "check-handoff: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; exit $$status
 
-# The check must refuse a copy of the frozen LEF without one pin, and an empty view folder.
+# The check must refuse a copy of the frozen LEF without one pin, and an empty view folder; and the router's own
+# abstract of the frozen database, with the supply pins under the M9 obstruction, and copies of the frozen LEF
+# without the obstruction of M5 or of M9.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 check-handoff-selftest:
 	$(call need_file,$(HANDOFF)/frozen/$(TOP).lef)
+	$(call need_file,$(HANDOFF_frozen_BLOATED))
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/empty
 	cp $(HANDOFF)/frozen/$(TOP).lef $(HANDOFF_SELFTEST)/
 	python3 tests/faults/dropped_lef_pin.py $(HANDOFF_SELFTEST)/$(TOP).lef
@@ -116,4 +119,17 @@ check-handoff-selftest:
 	if $(HANDOFF_CHECK) --def $(ROUTED).def $(HANDOFF_SELFTEST)/empty > $(HANDOFF_SELFTEST)/empty.log 2>&1; then \
 	  echo "check-handoff-selftest: FAIL, the check passed an empty view folder"; exit 1; fi
 	grep '^handoff check' $(HANDOFF_SELFTEST)/empty.log
-	echo "check-handoff-selftest: pass, the check refused a LEF without squash_valid and an empty view folder"
+	if $(HANDOFF_CHECK) --def $(ROUTED).def --lef $(HANDOFF_frozen_BLOATED) $(HANDOFF)/frozen \
+	    > $(HANDOFF_SELFTEST)/bloated.log 2>&1; then \
+	  echo "check-handoff-selftest: FAIL, the check passed the abstract with the supply pins obstructed"; exit 1; fi
+	grep '^FAIL LEF obstructions: ' $(HANDOFF_SELFTEST)/bloated.log
+	for layer in M5 M9; do \
+	  cp $(HANDOFF)/frozen/$(TOP).lef $(HANDOFF_SELFTEST)/$(TOP)_$$layer.lef; \
+	  python3 tests/faults/opened_lef_layer.py $(HANDOFF_SELFTEST)/$(TOP)_$$layer.lef $$layer || exit 1; \
+	  if $(HANDOFF_CHECK) --def $(ROUTED).def --lef $(HANDOFF_SELFTEST)/$(TOP)_$$layer.lef $(HANDOFF)/frozen \
+	      > $(HANDOFF_SELFTEST)/opened_$$layer.log 2>&1; then \
+	    echo "check-handoff-selftest: FAIL, the check passed a LEF without the $$layer obstruction"; exit 1; fi; \
+	  grep "^FAIL LEF .*$$layer" $(HANDOFF_SELFTEST)/opened_$$layer.log || exit 1; \
+	done
+	echo "check-handoff-selftest: pass, the check refused a LEF without squash_valid, an empty view folder, the" \
+	  "abstract with obstructed supply pins, and LEFs without the M5 or M9 obstruction"

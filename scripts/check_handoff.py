@@ -103,6 +103,119 @@ def read_lef(path, top, units):
     return size, {name: tuple(pin) for name, pin in pins.items()}
 
 
+def read_lef_obstructions(path, top, units):
+    """Obstructions of the block's abstract, in DEF units: {layer: [rectangle]}"""
+    obstructions = {}
+    inside = False
+    section = False
+    layer = None
+    for line in path.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[:2] == ["MACRO", top]:
+            inside = True
+        elif not inside:
+            continue
+        elif words[:2] == ["END", top]:
+            break
+        elif words == ["OBS"]:
+            section = True
+        elif section and words == ["END"]:
+            section = False
+        elif section and words[0] == "LAYER":
+            layer = words[1]
+            obstructions.setdefault(layer, [])
+        elif section and words[0] == "RECT":
+            obstructions[layer].append(tuple(round(float(value) * units) for value in words[1:5]))
+        elif section:
+            raise ValueError(f"{path}: obstruction line not read: {line.strip()}")
+    return obstructions
+
+
+def read_routing_layers(path):
+    """Routing layers of a technology LEF, bottom up"""
+    layers = []
+    layer = None
+    for line in path.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif layer and words[:2] == ["TYPE", "ROUTING"]:
+            layers.append(layer)
+        elif words[:1] == ["END"]:
+            layer = None
+    return layers
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def uncovered(outline, boxes):
+    """Pieces of the outline that no box covers, on the grid of every box edge"""
+    x0, y0, x1, y1 = outline
+    xs = sorted({x0, x1} | {min(max(x, x0), x1) for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y0, y1} | {min(max(y, y0), y1) for box in boxes for y in (box[1], box[3])})
+    pieces = []
+    for left, right in zip(xs, xs[1:]):
+        column = [box for box in boxes if box[0] < right and box[2] > left]
+        for bottom, top in zip(ys, ys[1:]):
+            if not any(box[1] < top and box[3] > bottom for box in column):
+                pieces.append((left, bottom, right, top))
+    return pieces
+
+
+def check_abstract_obstructions(report, lef_path, top, units, die, def_pins, tech_lef):
+    """Supply pins free of obstruction, the rest of their layer blocked, and every routing layer below them
+    blocked over the whole outline"""
+    if not tech_lef or not tech_lef.is_file():
+        report.result(False, f"LEF obstructions: technology LEF {tech_lef} missing, so the layers can't be ordered")
+        return
+    routing = read_routing_layers(tech_lef)
+    obstructions = read_lef_obstructions(lef_path, top, units)
+
+    def box_text(box):
+        return "(" + " ".join(f"{value / units:g}" for value in box) + ")"
+
+    def area_text(pieces):
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in pieces) / units ** 2
+        return f"{area:,.1f} um2"
+
+    supply_shapes = sorted((name, layer, box) for name, (_, use, shapes) in def_pins.items() if use in SUPPLY_USES
+                           for layer, box in shapes)
+    pin_layers = {layer for _, layer, _ in supply_shapes}
+    unknown = sorted(pin_layers - set(routing))
+    if not supply_shapes or unknown:
+        report.result(False, "LEF obstructions: " + (f"supply pins on {', '.join(unknown)}, not a routing layer of "
+                      f"{tech_lef}" if unknown else "the DEF has no supply pin shapes"))
+        return
+
+    # Supply pins open
+    covered = [f"{name} {layer} {box_text(box)}" for name, layer, box in supply_shapes
+               if any(overlaps(box, obstruction) for obstruction in obstructions.get(layer, []))]
+    report.result(not covered, f"LEF obstructions: {len(covered)} of {len(supply_shapes)} supply pin shapes under an "
+                  "obstruction" + (f", such as {', '.join(covered[:3])}" if covered else ""))
+
+    # Rest of the supply pin layers blocked
+    outline = tuple(die)
+    for layer in sorted(pin_layers):
+        pins = [box for _, shape_layer, box in supply_shapes if shape_layer == layer]
+        pieces = uncovered(outline, obstructions.get(layer, []) + pins)
+        report.result(not pieces, f"LEF {layer}: obstructions and supply pins cover the outline"
+                      + (f"; {area_text(pieces)} open, such as {box_text(pieces[0])}" if pieces else ""))
+
+    # Every routing layer below blocked
+    lowest = min(routing.index(layer) for layer in pin_layers)
+    open_layers = []
+    for layer in routing[:lowest]:
+        pieces = uncovered(outline, obstructions.get(layer, []))
+        if pieces:
+            open_layers.append(f"{layer} {area_text(pieces)} open, such as {box_text(pieces[0])}")
+    report.result(not open_layers, f"LEF {routing[0]} to {routing[lowest - 1]}: each obstructed over the whole outline"
+                  + (f"; {'; '.join(open_layers)}" if open_layers else ""))
+
+
 def read_liberty(path):
     """Cell names, pins with their direction, and supply pins of a Liberty file"""
     cells = []
@@ -187,6 +300,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--constraints", type=Path, required=True, help="folder of the signed-off constraints")
     parser.add_argument("--lef", type=Path, help="abstract to read in place of the one in the views folder")
+    parser.add_argument("--tech-lef", type=Path, help="technology LEF, for the order of the routing layers")
     args = parser.parse_args()
 
     top = args.top
@@ -242,6 +356,7 @@ def main():
                     wrong.append(f"{name} (shapes differ)")
             report.result(not wrong, f"LEF pins: {len(def_pins)} with the DEF's direction, use, layers and shapes"
                           + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
+        check_abstract_obstructions(report, lef_path, top, units, die, def_pins, args.tech_lef)
 
     # Timing models: every port with its direction, and the supplies
     for corner in args.corners:
