@@ -18,6 +18,7 @@ include model/model.mk
 include scripts/checks.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/handoff_top.mk
 
 
 # Release: every stage from the checkout to the frozen database and its GDS, its whole sign-off run and the own
