@@ -6,7 +6,7 @@ HANDOFF_TOP_RUN = HANDOFF_TOP_TECH_LEF=$(firstword $(LEF_FILES)) $(PNR) flow/han
 .PHONY: handoff-top handoff-top-selftest
 handoff-top: $(HANDOFF_TOP)/eco/handoff_top.def
 
-$(HANDOFF_TOP)/eco/handoff_top.def: $(HANDOFF_eco).lef flow/handoff_top.tcl $(LAYOUT_COMMON)
+$(HANDOFF_TOP)/eco/handoff_top.def: $(HANDOFF_eco).lef flow/handoff_top.tcl flow/handoff_top_via.lef $(LAYOUT_COMMON)
 	mkdir -p $(dir $@)
 	HANDOFF_TOP_NAME=eco HANDOFF_TOP_LEF=$(abspath $<) $(HANDOFF_TOP_RUN) > $(HANDOFF_TOP)/eco/handoff_top.log 2>&1 \
 	  || { tail -20 $(HANDOFF_TOP)/eco/handoff_top.log; exit 1; }

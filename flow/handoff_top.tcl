@@ -87,7 +87,7 @@ puts "signal nets: [llength $sample]"
 # Supply from above
 # The GPU's bumps land on the block's M9 straps through the Pad layer above them, the only layer over M9 in the
 # kit. Pad straps run east to west over the block, VDD and VSS in turn, and join each M9 strap of their net where
-# they cross it. The cut pitch keeps the V9 cuts the deck's 0.057 um apart.
+# they cross it, through arrays of the via in flow/handoff_top_via.lef, whose cuts are the deck's 120 nm.
 add_global_connection -net VDD -inst_pattern u_cfu -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern u_cfu -pin_pattern {^VSS$} -ground
 global_connect
@@ -99,7 +99,8 @@ set pad_pitch 25.0
 set pad_offset 6.0
 define_pdn_grid -name block_supply -macro -instances u_cfu -grid_over_boundary -starts_with POWER
 add_pdn_stripe -grid block_supply -layer Pad -width $pad_width -pitch $pad_pitch -offset $pad_offset
-add_pdn_connect -grid block_supply -layers {M9 Pad} -cut_pitch $stack_cut_pitch
+read_lef [file join $::env(LAYOUT_DIR) handoff_top_via.lef]
+add_pdn_connect -grid block_supply -layers {M9 Pad} -fixed_vias VIA9Pad_120 -cut_pitch 0.24
 pdngen
 
 # Supply connections
