@@ -40,5 +40,5 @@ doc/handoff_top.png: $(HANDOFF_TOP)/eco/handoff_top.def scripts/top_picture.tcl
 	LAYOUT_LEFS="$(firstword $(LEF_FILES)) $(abspath $(HANDOFF_eco).lef)" LAYOUT_DEF=$(abspath $<) \
 	  LAYOUT_PNG=$(abspath $(HANDOFF_TOP))/eco/handoff_top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/top_picture.tcl > $(HANDOFF_TOP)/eco/picture.log 2>&1
-	convert $(HANDOFF_TOP)/eco/handoff_top.png -colors 64 $@
+	convert $(HANDOFF_TOP)/eco/handoff_top.png -colors 64 -strip $@
 	ls -l $@
