@@ -98,7 +98,7 @@ File                               Contents
 ``jacksmelt_cfu.lef``              abstract: the outline, the 3,129 signal pins, the VDD and VSS pins on the M9
                                    straps, and an obstruction over the whole outline on every layer that the block
                                    uses (M1 to M9 and the threshold-voltage layers)
-``jacksmelt_cfu_SS.lib``           timing model at SS, and likewise ``_TT.lib`` and ``_FF.lib``
+``jacksmelt_cfu_func_SS.lib``      timing model at SS, and likewise ``_func_TT.lib`` and ``_func_FF.lib``
 ``jacksmelt_cfu_logic.v``          netlist of the logic, scan chains stitched, without filler cells, taps or supplies
 ``jacksmelt_cfu_pg.v``             netlist of every instance, filler cells and taps included, with the supply pins
 ``jacksmelt_cfu_SS.spef``          parasitics for SS, and likewise ``_TT.spef`` and ``_FF.spef``

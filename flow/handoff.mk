@@ -5,14 +5,18 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC_FILES := $(foreach mode,$(MODES) ports,$(TOP)_$(mode).sdc)
 
 # Constraints of the timing models
-# The functional mode as signed off, less the ports' driving cell, which OpenSTA's model writer counts into every arc
-# from the clock port.
-HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc/$(TOP)_func.sdc
-$(HANDOFF_MODEL_SDC): constraints/$(TOP)_func.sdc constraints/$(TOP)_ports.sdc
+# Each mode as signed off, less the ports' driving cell, which OpenSTA's model writer counts into every arc from the
+# clock port.
+HANDOFF_MODEL_SDC_DIR := $(HANDOFF)/model_sdc
+HANDOFF_MODEL_SDC := $(foreach mode,$(MODES),$(HANDOFF_MODEL_SDC_DIR)/$(TOP)_$(mode).sdc)
+$(HANDOFF_MODEL_SDC_DIR)/$(TOP)_ports.sdc: constraints/$(TOP)_ports.sdc
 	mkdir -p $(dir $@)
-	sed '/^ *set_driving_cell /d' constraints/$(TOP)_ports.sdc > $(dir $@)$(TOP)_ports.sdc
-	cp constraints/$(TOP)_func.sdc $@
-	! grep -H 'set_driving_cell' $(dir $@)*.sdc
+	sed '/^ *set_driving_cell /d' $< > $@
+	! grep -H 'set_driving_cell' $@
+$(HANDOFF_MODEL_SDC): $(HANDOFF_MODEL_SDC_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc \
+    $(HANDOFF_MODEL_SDC_DIR)/$(TOP)_ports.sdc
+	cp $< $@
+	! grep -H 'set_driving_cell' $@
 
 # Views of one database, each in its own folder under the hand-off folder. ENVIRONMENT names the variable that
 # holds the kit of the database's sessions (empty for the installed kit).
@@ -20,7 +24,8 @@ $(HANDOFF_MODEL_SDC): constraints/$(TOP)_func.sdc constraints/$(TOP)_ports.sdc
 define handoff_views
 HANDOFF_$(1) := $(HANDOFF)/$(1)/$(TOP)
 HANDOFF_$(1)_VIEWS := $$(HANDOFF_$(1)).gds $$(HANDOFF_$(1)).lef $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v \
-  $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))_$$(corner).lib $$(HANDOFF_$(1))_$$(corner).spef) \
+  $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))_$$(corner).spef \
+    $$(foreach mode,$(MODES),$$(HANDOFF_$(1))_$$(mode)_$$(corner).lib)) \
   $$(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_SDC_FILES)) $(HANDOFF)/$(1)/scan_chains.txt
 
 .PHONY: handoff-$(1)
@@ -46,17 +51,36 @@ $$(HANDOFF_$(1)).lef: $(2)/$(TOP).odb flow/handoff.tcl $(LAYOUT_COMMON)
 	ls -l $$@ $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v
 $$(HANDOFF_$(1))_logic.v $$(HANDOFF_$(1))_pg.v: $$(HANDOFF_$(1)).lef ;
 
-$$(HANDOFF_$(1))_%.lib: $(2)/$(TOP).odb $(2)/$(TOP).spef $(HANDOFF_MODEL_SDC) flow/timing_model.tcl $(LAYOUT_COMMON)
-	mkdir -p $$(dir $$@)
-	$$($(3)) HANDOFF_DATABASE=$(1) HANDOFF_CORNER=$$* HANDOFF_DB=$$(abspath $(2)/$(TOP).odb) \
-	  HANDOFF_SPEF=$$(abspath $(2)/$(TOP).spef) HANDOFF_SDC=$$(abspath $(HANDOFF_MODEL_SDC)) \
-	  $$(PNR) flow/timing_model.tcl > $(HANDOFF)/$(1)/timing_model_$$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/$(1)/timing_model_$$*.log; exit 1; }
-	grep -h '^$(1) $$*:' $(HANDOFF)/$(1)/timing_model_$$*.log
 endef
 
 $(eval $(call handoff_views,frozen,$(BUILD)/route,))
 $(eval $(call handoff_views,eco,$(ECO_DIR),ECO_ENV))
+
+# Timing models, one a mode and corner, each in a session of its own
+# Shift mode reads the sequential Liberty with the clock gates' arcs unconditioned, as the flow's timing does, so that
+# the model does not rest on how a timer treats a gate whose arcs are conditioned off. With the kit's arcs the
+# router's model writer still clocked every register and gave the same arcs, but OpenSTA's shift model at SS lost
+# those of 2,905 of the 3,077 timed ports (32 of the 42 core scan inputs and 35 of their outputs among them), since
+# no rising clock passes a gate with scan_en at 1. The ECO takes the same copy: the kit update only bars cells.
+HANDOFF_GATE_LIBS := $(filter $(GATE_LIB_DIR)/%,$(call gate_libs,$(foreach corner,$(HANDOFF_CORNERS),$(LIB_$(corner)))))
+handoff_libs_frozen = $(1)
+handoff_libs_eco = $(call kit_files,$(1))
+
+# $(call timing_model,DATABASE,FOLDER,ENVIRONMENT,MODE)
+define timing_model
+$$(HANDOFF_$(1))_$(4)_%.lib: $(2)/$(TOP).odb $(2)/$(TOP).spef $(HANDOFF_MODEL_SDC_DIR)/$(TOP)_$(4).sdc \
+    flow/timing_model.tcl $(LAYOUT_COMMON) $(if $(filter shift,$(4)),$(HANDOFF_GATE_LIBS))
+	mkdir -p $$(dir $$@)
+	$$($(3)) HANDOFF_DATABASE=$(1) HANDOFF_MODE=$(4) HANDOFF_CORNER=$$* HANDOFF_DB=$$(abspath $(2)/$(TOP).odb) \
+	  HANDOFF_SPEF=$$(abspath $(2)/$(TOP).spef) HANDOFF_SDC=$$(abspath $(HANDOFF_MODEL_SDC_DIR)/$(TOP)_$(4).sdc) \
+	  $(if $(filter shift,$(4)),LAYOUT_LIBS_$$*="$$(call handoff_libs_$(1),$$(call gate_libs,$$(LIB_$$*)))") \
+	  $$(PNR) flow/timing_model.tcl > $(HANDOFF)/$(1)/timing_model_$(4)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/timing_model_$(4)_$$*.log; exit 1; }
+	grep -h '^$(1) $(4) $$*:' $(HANDOFF)/$(1)/timing_model_$(4)_$$*.log
+endef
+
+$(foreach mode,$(MODES),$(eval $(call timing_model,frozen,$(BUILD)/route,,$(mode))))
+$(foreach mode,$(MODES),$(eval $(call timing_model,eco,$(ECO_DIR),ECO_ENV,$(mode))))
 
 # The compute unit's pin order and the kit-update script go with the views of both databases.
 HANDOFF_SHARED := $(HANDOFF)/pin_order.txt $(HANDOFF)/kit_update.py
@@ -112,3 +136,24 @@ check-handoff-selftest:
 	  echo "check-handoff-selftest: FAIL, the check passed an empty view folder"; exit 1; fi
 	grep '^handoff check' $(HANDOFF_SELFTEST)/empty.log
 	echo "check-handoff-selftest: pass, the check refused a LEF without squash_valid and an empty view folder"
+
+# The check must refuse a view folder whose shift model at SS is missing and whose shift model at FF has lost the
+# arcs of scan_in[5]. The other views are links to the frozen ones.
+HANDOFF_MODELS_SELFTEST := $(HANDOFF)/selftest_models
+.PHONY: check-handoff-models-selftest
+check-handoff-selftest: check-handoff-models-selftest
+check-handoff-models-selftest:
+	$(call need_file,$(HANDOFF)/frozen/$(TOP)_shift_FF.lib)
+	rm -rf $(HANDOFF_MODELS_SELFTEST) && mkdir -p $(HANDOFF_MODELS_SELFTEST)/views
+	ln -s $(abspath $(wildcard $(HANDOFF)/frozen/$(TOP)*.* $(HANDOFF)/frozen/scan_chains.txt)) \
+	  $(HANDOFF_MODELS_SELFTEST)/views/
+	rm $(HANDOFF_MODELS_SELFTEST)/views/$(TOP)_shift_SS.lib $(HANDOFF_MODELS_SELFTEST)/views/$(TOP)_shift_FF.lib
+	cp $(HANDOFF)/frozen/$(TOP)_shift_FF.lib $(HANDOFF_MODELS_SELFTEST)/views/
+	python3 tests/faults/dropped_model_arcs.py $(HANDOFF_MODELS_SELFTEST)/views/$(TOP)_shift_FF.lib 'scan_in[5]'
+	if $(HANDOFF_CHECK) --def $(ROUTED).def $(HANDOFF_MODELS_SELFTEST)/views > $(HANDOFF_MODELS_SELFTEST)/check.log 2>&1; \
+	  then echo "check-handoff-selftest: FAIL, the check passed a folder without the shift model at SS"; exit 1; fi
+	grep '^FAIL Liberty shift SS: .* missing' $(HANDOFF_MODELS_SELFTEST)/check.log
+	grep '^FAIL Liberty shift FF: .*scan_in\[5\] (without clk hold_rising, clk setup_rising)' \
+	  $(HANDOFF_MODELS_SELFTEST)/check.log
+	grep '^handoff check' $(HANDOFF_MODELS_SELFTEST)/check.log
+	echo "check-handoff-selftest: pass, the check refused a missing shift model and one without scan_in[5]'s arcs"

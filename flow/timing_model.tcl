@@ -1,7 +1,9 @@
-# Liberty model of a routed jacksmelt_cfu at one corner, on its extracted parasitics
+# Liberty model of a routed jacksmelt_cfu in one mode at one corner, on its extracted parasitics
 
 set stage [file join handoff $::env(HANDOFF_DATABASE)]
 source [file join $::env(LAYOUT_DIR) setup.tcl]
+
+set mode $::env(HANDOFF_MODE)
 
 # One corner a session: with SS and FF loaded together, the FF model took the SS minimum period of both clocks.
 set corner $::env(HANDOFF_CORNER)
@@ -26,8 +28,9 @@ proc worst_hold {args} {
   }
   return $worst
 }
-puts [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps between registers, %.1f ps from the inputs" \
-  $::env(HANDOFF_DATABASE) $corner [worst_slack -max -corner $corner] \
+puts [format "%s %s %s: setup WNS %.1f ps, hold WNS %.1f ps between registers, %.1f ps from the inputs" \
+  $::env(HANDOFF_DATABASE) $mode $corner [worst_slack -max -corner $corner] \
   [worst_hold -from [all_registers] -to [all_registers]] [worst_hold -from [all_inputs]]]
 
-write_timing_model -corner $corner -library_name ${top}_$corner [file join $stage_dir ${top}_$corner.lib]
+set library ${top}_${mode}_$corner
+write_timing_model -corner $corner -library_name $library [file join $stage_dir $library.lib]

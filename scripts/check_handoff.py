@@ -12,6 +12,17 @@ DEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 SPEF_DIRECTIONS = {"I": "input", "O": "output", "B": "inout"}
 FILL_MASTERS = re.compile(r"^\s*(DECAP|FILLER|TAPCELL)\w*\s", re.M)
 
+# Arcs of the timing models, as the ports' constraints give them. The AHB-Lite port and the last scan chain are on
+# hclk, every other port on clk. scan_en is held by case analysis in every mode, and rst_n has a hold check only in
+# shift. req_ready and miss_valid pass through an AND with rst_n after their flops.
+FABRIC_PORT = re.compile(r"^h(resetn|sel|addr|trans|write|size|wdata|ready|readyout|resp|rdata)(\[|$)")
+HELD_PORTS = {"scan_en"}
+RESET_HOLD_MODES = {"shift"}
+RESET_GATED = {"req_ready", "miss_valid"}
+CLOCK_ARCS = {"minimum_period", "min_pulse_width"}
+TIE_MASTER = re.compile(r"^TIE(HI|LO)")
+FOLLOWER_MASTER = re.compile(r"^(BUF|INV|HB)")
+
 
 class Report:
     def __init__(self):
@@ -132,6 +143,102 @@ def read_liberty(path):
     return cells, pins, supplies
 
 
+def read_model_arcs(path):
+    """Library name, arcs by pin {name: {(related pin, timing type)}}, and minimum period by clock of a model"""
+    library = None
+    arcs = {}
+    periods = {}
+    stack = []
+    timing = None
+    group = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+    attribute = re.compile(r'^\s*(related_pin|timing_type|values)\s*[:(]\s*"?([^";)]*)"?')
+    for line in path.read_text().splitlines():
+        opened = group.match(line)
+        if opened:
+            kind, name = opened.groups()
+            stack.append((kind, name))
+            if kind == "library":
+                library = name
+            elif kind == "pin":
+                arcs.setdefault(name, set())
+            elif kind == "timing":
+                timing = {"pin": next((entry[1] for entry in reversed(stack) if entry[0] == "pin"), None)}
+            line = line[opened.end():]
+        elif timing is not None:
+            found = attribute.match(line)
+            if found:
+                timing.setdefault(found.group(1), found.group(2))
+        for _ in range(line.count("}") - line.count("{")):
+            if not stack:
+                break
+            kind, _ = stack.pop()
+            if kind == "timing" and timing:
+                kind = timing.get("timing_type", "combinational")
+                if timing["pin"] is None:
+                    raise ValueError(f"{path}: timing group outside a pin")
+                arcs[timing["pin"]].add((timing.get("related_pin"), kind))
+                if kind == "minimum_period":
+                    periods[timing["pin"]] = float(timing["values"])
+                timing = None
+    return library, arcs, periods
+
+
+def idle_ports(path):
+    """Inputs of a DEF that drive nothing, and outputs held by a tie cell through buffers or inverters"""
+    text = path.read_text()
+    components = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
+    nets_section = re.search(r"^NETS \d+ ;$(.*?)^END NETS$", text, re.M | re.S)
+    if not components or not nets_section:
+        raise ValueError(f"{path}: no COMPONENTS or NETS section")
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components.group(1), re.M))
+    port_nets = {}
+    pins_of = {}
+    nets = {}
+    for name, body in re.findall(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))*)", nets_section.group(1), re.M):
+        connections = re.findall(r"\( (\S+) (\S+) \)", body)
+        nets[name] = connections
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_nets[pin] = name
+            else:
+                pins_of.setdefault(instance, {})[pin] = name
+
+    def held(net, depth=0):
+        drivers = [(instance, pin) for instance, pin in nets.get(net, []) if instance != "PIN"]
+        if not drivers or depth > 4:
+            return False
+        for instance, pin in drivers:
+            master = masters.get(instance, "")
+            if TIE_MASTER.match(master):
+                return True
+            if FOLLOWER_MASTER.match(master) and pin == "Y" and held(pins_of[instance].get("A"), depth + 1):
+                return True
+        return False
+
+    unused = {port for port, net in port_nets.items() if all(instance == "PIN" for instance, _ in nets[net])}
+    tied = {port for port, net in port_nets.items() if port not in unused and held(net)}
+    return unused, tied
+
+
+def expected_arcs(mode, name, direction, fabric_scan):
+    """Arcs that a mode's model must give a signal port: {(related pin, timing type)}"""
+    if name in HELD_PORTS:
+        return set()
+    fabric = FABRIC_PORT.match(name) or name in (f"scan_in[{fabric_scan}]", f"scan_out[{fabric_scan}]")
+    clock = "hclk" if fabric else "clk"
+    if direction == "output":
+        return {(clock, "rising_edge")} | ({("rst_n", "combinational")} if name in RESET_GATED else set())
+    if name == "rst_n" and mode not in RESET_HOLD_MODES:
+        return {(clock, "setup_rising")}
+    return {(clock, "setup_rising"), (clock, "hold_rising")}
+
+
+def clock_periods(path):
+    """Period of each clock that a mode's SDC creates: {name: ps}"""
+    return {name: float(period) for period, name in
+            re.findall(r"^create_clock\b.*?-period\s+(\S+)\s+\[get_ports\s+(\w+)\]", path.read_text(), re.M)}
+
+
 def read_spef_ports(path):
     """Design name and ports of a SPEF header: {name: direction}"""
     design = None
@@ -200,7 +307,8 @@ def main():
         "netlist with supplies": views / f"{top}_pg.v",
     }
     for corner in args.corners:
-        files[f"Liberty {corner}"] = views / f"{top}_{corner}.lib"
+        for mode in args.modes:
+            files[f"Liberty {mode} {corner}"] = views / f"{top}_{mode}_{corner}.lib"
         files[f"SPEF {corner}"] = views / f"{top}_{corner}.spef"
     for mode in args.modes + ["ports"]:
         files[f"SDC {mode}"] = views / f"{top}_{mode}.sdc"
@@ -243,9 +351,15 @@ def main():
             report.result(not wrong, f"LEF pins: {len(def_pins)} with the DEF's direction, use, layers and shapes"
                           + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
 
-    # Timing models: every port with its direction, and the supplies
-    for corner in args.corners:
-        what = f"Liberty {corner}"
+    # Timing models: every port with its direction, the supplies, the library's name, and each port's arcs as its
+    # mode constrains it. Ports that drive nothing or are held by a tie cell have no arc.
+    models = [(mode, corner) for corner in args.corners for mode in args.modes]
+    if any(present[f"Liberty {mode} {corner}"] for mode, corner in models):
+        unused, tied = idle_ports(args.def_path)
+        print(f"DEF {args.def_path}: {len(unused)} inputs drive nothing, {len(tied)} outputs held by a tie cell")
+        fabric_scan = len([name for name in signals if name.startswith("scan_in[")]) - 1
+    for mode, corner in models:
+        what = f"Liberty {mode} {corner}"
         if not present[what]:
             continue
         cells, pins, pg_pins = read_liberty(files[what])
@@ -255,6 +369,35 @@ def main():
             report.result(not wrong, f"{what}: {len(signals)} pins with the DEF's direction"
                           + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
         report.result(pg_pins == supplies, f"{what}: supply pins {sorted(pg_pins)}, DEF {sorted(supplies)}")
+
+        library, arcs, periods = read_model_arcs(files[what])
+        report.result(library == f"{top}_{mode}_{corner}", f"{what}: library {library}")
+        sdc = args.constraints / f"{top}_{mode}.sdc"
+        clocks = clock_periods(sdc) if sdc.is_file() else {}
+        report.result(bool(clocks), f"{what}: clocks {clocks} from {sdc}")
+        wrong = []
+        for clock, period in clocks.items():
+            missing = {(clock, kind) for kind in CLOCK_ARCS} - arcs.get(clock, set())
+            if missing or not 0 < periods.get(clock, 0) <= period:
+                wrong.append(f"{clock} (minimum period {periods.get(clock)}, clock {period}"
+                             + (f", without {', '.join(sorted(kind for _, kind in missing))})" if missing else ")"))
+        report.result(not wrong, f"{what}: clock pins {', '.join(sorted(clocks))} with a minimum period within "
+                      "the clock's and a pulse width" + (f"; {', '.join(wrong)}" if wrong else ""))
+        wrong = []
+        timed = 0
+        for name, pin in signals.items():
+            if name in clocks:
+                continue
+            expected = set() if name in unused or name in tied else expected_arcs(mode, name, pin[0], fabric_scan)
+            found = arcs.get(name, set())
+            timed += bool(expected)
+            if found != expected:
+                missing = sorted(f"{related} {kind}" for related, kind in expected - found)
+                extra = sorted(f"{related} {kind}" for related, kind in found - expected)
+                wrong.append(f"{name} (" + "; ".join(([f"without {', '.join(missing)}"] if missing else [])
+                                                   + ([f"with {', '.join(extra)}"] if extra else [])) + ")")
+        report.result(not wrong, f"{what}: {timed} ports with the arcs of their clock, the rest with none"
+                      + (f"; {len(wrong)} differ, such as {', '.join(wrong[:5])}" if wrong else ""))
 
     # Parasitics: the design and its ports
     for corner in args.corners:
