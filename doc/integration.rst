@@ -11,8 +11,9 @@ Placement in the GPU
 
 Every copy is placed as the abstract stands (orientation N), with its south edge against the compute unit. A copy
 mirrored about its vertical axis would reverse the south pin order, and one flipped about its horizontal axis would
-turn the wide buses away from the compute unit, so neither is allowed. The abstract blocks every layer over the whole
-outline, so no GPU wire crosses a copy, and the GPU's own routing runs in the channels between copies. The GPU's bumps
+turn the wide buses away from the compute unit, so neither is allowed. The abstract blocks M1 to M8 over the whole
+outline, and M9 everywhere but on the VDD and VSS straps, which are the supply pins. No GPU signal wire crosses a
+copy, and the GPU's own routing runs in the channels between copies. The GPU's bumps
 may stand anywhere over a copy, because the M9 straps of each rail repeat every 5 um.
 
 Pins and sides
@@ -79,9 +80,42 @@ Power
 
 The block is fed from the GPU's bumps over it, one per rail every 50 um in each direction, onto its M9 straps. Its own
 static IR-drop share is 3% of the TT supply per rail (21 mV); the GPU's grid above the bumps needs its own share,
-since the drops of the levels add. Sign-off measured 136.9 mW per block at 1.4 GHz on the testbench's workload,
-109.7 mW of it in the macros, and a drop of 2.84% (19.9 mV) on route-6. The first estimate was 80 mW, so the GPU's
-grid should be sized for the measured figure.
+since the drops of the levels add. On the testbench's workload at 1.4 GHz, sign-off measured the release (ECO)
+database at 135.7 mW per block, 109.3 mW of it in the macros, with a static drop of 2.83% (19.8 mV) at TT, in its
+whole run signoff-7 and again in the release run signoff-9. The frozen design read 135.8 mW and 2.83% (signoff-6).
+The first estimate was 80 mW, so the GPU's grid should be sized for the measured figure.
+
+Reaching the supply pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The VDD and VSS pins are the block's M9 straps, 62 of each, 1.44 um wide and running the height of the core, each
+rail's straps 5 um apart and VDD and VSS in turn. The abstract leaves each strap shape free of obstruction, and
+obstructs the rest of M9 and every layer below over the whole outline. The GPU joins the straps from above: its bumps
+or its own straps on the Pad layer, with vias from Pad to M9 wherever they cross a strap of their rail. The technology
+LEF's generated via from M9 to Pad has 32 nm cuts, and the kit's DRC deck, as written, takes V9 cuts of 40 or 120 nm
+only, so the GPU needs a via of its own; ``flow/handoff_top_via.lef`` holds the one that the one-instance top used, an
+array of 120 nm cuts, which has not been run through the deck. The router writes the abstract with M9 obstructed over
+the whole outline, straps included, and ``scripts/abstract_supply_pins.py`` opens the straps; ``make check-handoff``
+fails if any obstruction covers a supply pin or if a lower layer is not blocked over the whole outline.
+
+One-instance top
+~~~~~~~~~~~~~~~~
+
+``make handoff-top`` builds a top of its own around the release abstract (run top-1). Nothing of it enters the block's
+sign-off. The block stands once, in N, in an outline 2 x 17.28 um larger. Pad straps 8 um wide, VDD and VSS in turn,
+one of each every 25 um, cross the block and are joined to the M9 straps, and 164 signal pins are routed to top ports
+on the nearest edge: every AHB-Lite pin, every squash pin, and the lowest, middle and highest bit of each other south
+port.
+
+The top showed that the abstract's supply pins can be reached from above: 310 vias on each of VDD and VSS, on all 62
+straps of each rail, none over an obstruction; and that the sampled signal pins can be reached from outside the
+outline: 164 of 164 nets routed, 0 router violations, no pin left unreached. On the router's own abstract the same
+grid put all 620 vias on the M9 obstruction and the router reported no violation, so the top counts such vias
+itself.
+
+The top did not show: the DRC of the top's Pad layer and its via (the platform's layer map has no Pad layer, so no
+GDS was written), the GPU's real bump pitch (its straps are denser), the drop of a GPU grid, timing or antennas at
+the top, the crowding of all 2,952 south pins against a real compute unit, and the scan, clock and reset pins.
 
 Hand-off views
 --------------
