@@ -9,7 +9,7 @@ THREADS ?= 8
 all: place
 
 help:
-	@echo "make model | bench | synth | floorplan | place | route | gds | check | eco | handoff | signoff"
+	@echo "make model | bench | synth | floorplan | place | route | gds | check | eco | check-eco-all | handoff | check-handoff | handoff-top | signoff"
 
 include tools/tools.mk
 include flow/flow.mk
