@@ -2,7 +2,7 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_SDC_FILES := $(foreach mode,$(MODES) ports,$(TOP)_$(mode).sdc)
+HANDOFF_SDC_FILES := $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
 
 # Constraints of the timing models
 # The functional mode as signed off, less the ports' driving cell, which OpenSTA's model writer counts into every arc
@@ -13,6 +13,17 @@ $(HANDOFF_MODEL_SDC): constraints/$(TOP)_func.sdc constraints/$(TOP)_ports.sdc
 	sed '/^ *set_driving_cell /d' constraints/$(TOP)_ports.sdc > $(dir $@)$(TOP)_ports.sdc
 	cp constraints/$(TOP)_func.sdc $@
 	! grep -H 'set_driving_cell' $(dir $@)*.sdc
+
+# Liberty of a constraint session at one corner: shift mode takes the sequential cells with the clock gates' arcs
+# unconditioned, as the flow's timing does, and the ECO database the updated kit.
+# $(call handoff_libs,MODE,CORNER,ENVIRONMENT)
+handoff_mode_libs = $(if $(filter shift,$(1)),$(call gate_libs,$(LIB_$(2))),$(LIB_$(2)))
+handoff_libs = $(if $(3),$(call kit_files,$(call handoff_mode_libs,$(1),$(2))),$(call handoff_mode_libs,$(1),$(2)))
+HANDOFF_GATE_LIBS := $(filter $(GATE_LIB_DIR)/%,$(call gate_libs,$(LIB_SS) $(LIB_TT) $(LIB_FF)))
+TIMER ?= sta -no_splash -threads $(THREADS) -exit
+.PRECIOUS: $(HANDOFF)/sdc_sessions/%.arrivals
+stem_mode = $(firstword $(subst _, ,$(1)))
+stem_corner = $(lastword $(subst _, ,$(1)))
 
 # Views of one database, each in its own folder under the hand-off folder. ENVIRONMENT names the variable that
 # holds the kit of the database's sessions (empty for the installed kit).
@@ -33,8 +44,26 @@ $$(HANDOFF_$(1)).gds: $(2)/$(TOP).gds
 $$(HANDOFF_$(1))_%.spef: $(2)/$(TOP).spef
 	mkdir -p $$(dir $$@) && ln -f $$< $$@
 
-$(HANDOFF)/$(1)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	mkdir -p $$(dir $$@) && cp $$< $$@
+# Constraints of each mode in one file that needs no sign-off helper. One session a mode and corner reads the
+# signed-off constraints on the netlist and SPEF of the views and measures each port delay's reference register;
+# the text step then writes each delay as a number at every corner.
+$(HANDOFF)/sdc_sessions/$(1)/%.arrivals: $$(HANDOFF_$(1))_logic.v $(2)/$(TOP).spef flow/handoff_sdc.tcl $(SDC_FILES) \
+    $(HANDOFF_GATE_LIBS)
+	mkdir -p $$(dir $$@)
+	HANDOFF_CORNER=$$(call stem_corner,$$*) \
+	  LAYOUT_LIBS_$$(call stem_corner,$$*)="$$(call handoff_libs,$$(call stem_mode,$$*),$$(call stem_corner,$$*),$(3))" \
+	  HANDOFF_NETLIST=$$(abspath $$(HANDOFF_$(1))_logic.v) HANDOFF_SPEF=$$(abspath $(2)/$(TOP).spef) HANDOFF_TOP=$(TOP) \
+	  HANDOFF_MODE_SDC=$$(abspath constraints/$(TOP)_$$(call stem_mode,$$*).sdc) HANDOFF_ARRIVALS=$$(abspath $$@) \
+	  $(TIMER) flow/handoff_sdc.tcl > $$(@:.arrivals=.log) 2>&1 || { tail -20 $$(@:.arrivals=.log); exit 1; }
+	cat $$@
+
+$(HANDOFF)/$(1)/$(TOP)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc_sessions/$(1)/%_$(corner).arrivals) \
+    $(SDC_FILES) scripts/handoff_sdc.py
+	mkdir -p $$(dir $$@)
+	python3 scripts/handoff_sdc.py constraints/$(TOP)_$$*.sdc -o $$@ \
+	  --arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/sdc_sessions/$(1)/$$*_$(corner).arrivals) \
+	  --database "$(1) database ($(2)/$(TOP).odb)" --target "make handoff ($$@)" \
+	  --kit "$(if $(3),the updated kit ($(KIT_UPDATE)),the installed kit)" $$(if $$(filter shift,$$*),--unconditioned-gates)
 
 $(HANDOFF)/$(1)/scan_chains.txt: $(2)/scan_chains.txt
 	mkdir -p $$(dir $$@) && cp $$< $$@

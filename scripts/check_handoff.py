@@ -178,6 +178,50 @@ def verilog_ports(path, top):
     return ports
 
 
+HELPER = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "{*}$", "source ")
+EXCEPTIONS = re.compile(r"^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_clock_groups|"
+                        r"set_case_analysis|set_disable_timing) ")
+
+
+def commented_lines(lines):
+    """{(command, comment lines right above it)} of an SDC's text, indentation aside"""
+    found = set()
+    comment = []
+    for line in lines:
+        text = line.strip()
+        if text.startswith("#"):
+            comment.append(text)
+            continue
+        found.add((text, tuple(comment)))
+        comment = []
+    return found
+
+
+def signed_exceptions(mode_sdc):
+    """[(command, comment)] of the exceptions and case analyses that a signed-off mode file applies, with the shared
+    port file's scan_shift test taken as the mode sets it"""
+    lines = mode_sdc.read_text().splitlines()
+    shift = [line.split()[2] for line in lines if re.match(r"^set scan_shift [01]$", line)]
+    if len(shift) != 1:
+        raise ValueError(f"{mode_sdc}: no single 'set scan_shift' line")
+    for line in list(lines):
+        included = re.match(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]$", line)
+        if included:
+            lines = lines + (mode_sdc.parent / included.group(1)).read_text().splitlines()
+    kept = []
+    branch = None
+    for line in lines:
+        if line == "if {$scan_shift} {":
+            branch = "1"
+        elif line == "} else {" and branch:
+            branch = "0"
+        elif line == "}" and branch:
+            branch = None
+        elif branch in (None, shift[0]):
+            kept.append(line)
+    return [(line, comment) for line, comment in sorted(commented_lines(kept)) if EXCEPTIONS.match(line)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=Path, help="folder of the views")
@@ -202,7 +246,7 @@ def main():
     for corner in args.corners:
         files[f"Liberty {corner}"] = views / f"{top}_{corner}.lib"
         files[f"SPEF {corner}"] = views / f"{top}_{corner}.spef"
-    for mode in args.modes + ["ports"]:
+    for mode in args.modes:
         files[f"SDC {mode}"] = views / f"{top}_{mode}.sdc"
     files["scan chains"] = views / "scan_chains.txt"
 
@@ -303,13 +347,27 @@ def main():
                       f"scan chains: {len(flops)} flops in {len(chains)} chains for {len(scan_inputs)} scan inputs"
                       + (f"; {len(strangers)} not in the DEF, such as {', '.join(strangers[:5])}" if strangers else ""))
 
-    # Constraints exactly as signed off
-    for mode in args.modes + ["ports"]:
+    # Constraints: one generated file a mode, without the sign-off helper, with every exception of the mode and the
+    # comment right above it as signed off
+    for mode in args.modes:
         what = f"SDC {mode}"
-        if present[what]:
-            source = args.constraints / f"{top}_{mode}.sdc"
-            report.result(source.is_file() and filecmp.cmp(files[what], source, shallow=False),
-                          f"{what}: same as {source}")
+        if not present[what]:
+            continue
+        source = args.constraints / f"{top}_{mode}.sdc"
+        lines = files[what].read_text().splitlines()
+        report.result(lines[0].startswith("# Hand-off constraints") and "Generated" in lines[0]
+                      and str(source) in " ".join(lines[:8]), f"{what}: heading says it is generated from {source}")
+        helper = [line for line in lines if not line.lstrip().startswith("#") and any(word in line for word in HELPER)]
+        report.result(not helper, f"{what}: no use of the sign-off helper" + (f", found '{helper[0].strip()}'" if helper else ""))
+        try:
+            expected = signed_exceptions(source)
+        except (OSError, ValueError) as error:
+            report.result(False, f"{what}: {error}")
+            continue
+        found = commented_lines(lines)
+        lost = [line for line, comment in expected if (line, comment) not in found]
+        report.result(not lost, f"{what}: {len(expected)} exceptions and case analyses with their comments as signed off"
+                      + (f"; {len(lost)} missing or with another comment, such as '{lost[0]}'" if lost else ""))
 
     print(f"handoff check, {views}: {report.failed} failed")
     return 1 if report.failed else 0
