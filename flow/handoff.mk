@@ -21,7 +21,6 @@ handoff_mode_libs = $(if $(filter shift,$(1)),$(call gate_libs,$(LIB_$(2))),$(LI
 handoff_libs = $(if $(3),$(call kit_files,$(call handoff_mode_libs,$(1),$(2))),$(call handoff_mode_libs,$(1),$(2)))
 HANDOFF_GATE_LIBS := $(filter $(GATE_LIB_DIR)/%,$(call gate_libs,$(LIB_SS) $(LIB_TT) $(LIB_FF)))
 TIMER ?= sta -no_splash -threads $(THREADS) -exit
-.PRECIOUS: $(HANDOFF)/sdc_sessions/%.arrivals
 stem_mode = $(firstword $(subst _, ,$(1)))
 stem_corner = $(lastword $(subst _, ,$(1)))
 
@@ -57,6 +56,7 @@ $(HANDOFF)/sdc_sessions/$(1)/%.arrivals: $$(HANDOFF_$(1))_logic.v $(2)/$(TOP).sp
 	  $(TIMER) flow/handoff_sdc.tcl > $$(@:.arrivals=.log) 2>&1 || { tail -20 $$(@:.arrivals=.log); exit 1; }
 	cat $$@
 
+.SECONDARY: $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc_sessions/$(1)/$(mode)_$(corner).arrivals))
 $(HANDOFF)/$(1)/$(TOP)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc_sessions/$(1)/%_$(corner).arrivals) \
     $(SDC_FILES) scripts/handoff_sdc.py
 	mkdir -p $$(dir $$@)
@@ -124,12 +124,73 @@ check-handoff:
 	  if cmp -s $$file $(HANDOFF)/$$(basename $$file); then echo "ok $(HANDOFF)/$$(basename $$file): same as $$file"; \
 	  else echo "FAIL $(HANDOFF)/$$(basename $$file): missing or not the same as $$file"; status=1; fi; \
 	done; \
+	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	echo "check-handoff: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; exit $$status
 
-# The check must refuse a copy of the frozen LEF without one pin, and an empty view folder.
+# Hand-off constraints against the signed-off ones
+# Each database, mode and corner is timed in OpenSTA's sta on the netlist and SPEF of the views, once under the
+# signed-off constraints and once under the hand-off file, and the worst setup and hold slack of each endpoint of the
+# paths from the inputs and to the outputs must agree within HANDOFF_SDC_LIMIT (ps). The sessions run afresh every
+# time, two at a time, and a session that fails leaves no slack file, which the comparison refuses.
+HANDOFF_SDC_CHECK := $(HANDOFF)/sdc_check
+HANDOFF_SDC_CORNERS := SS FF
+HANDOFF_SDC_LIMIT := 0.5
+HANDOFF_SDC_CASES := $(foreach database,frozen eco,$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(database)/$(mode)_$(corner))))
+HANDOFF_SDC_SESSIONS := $(foreach case,$(HANDOFF_SDC_CASES),\
+  $(HANDOFF_SDC_CHECK)/$(dir $(case))signed_$(notdir $(case)).slacks $(HANDOFF_SDC_CHECK)/$(dir $(case))handoff_$(notdir $(case)).slacks)
+handoff_sdc_pair = --pair "$(subst /, ,$(subst _, ,$(1)))" $(HANDOFF_SDC_CHECK)/$(dir $(1))signed_$(notdir $(1)).slacks \
+  $(HANDOFF_SDC_CHECK)/$(dir $(1))handoff_$(notdir $(1)).slacks
+
+# $(call port_slacks,DATABASE,MODE,CORNER,SDC,SIGNED,SLACKS)
+port_slacks = PORT_CORNER=$(3) PORT_LIBS="$(call handoff_libs,$(2),$(3),$(filter eco,$(1)))" PORT_TOP=$(TOP) \
+  PORT_NETLIST=$(abspath $(HANDOFF)/$(1)/$(TOP)_logic.v) PORT_SPEF=$(abspath $(HANDOFF)/$(1)/$(TOP)_$(3).spef) \
+  PORT_SDC=$(abspath $(4)) PORT_SIGNED_OFF=$(strip $(5)) PORT_SLACKS=$(abspath $(6)) \
+  $(TIMER) scripts/port_slacks.tcl > $(6:.slacks=.log) 2>&1 || { tail -5 $(6:.slacks=.log); exit 1; }
+
+# Stem: DATABASE/SIDE_MODE_CORNER, SIDE being signed or handoff
+$(HANDOFF_SDC_CHECK)/%.slacks: FORCE
+	@mkdir -p $(dir $@) && rm -f $@
+	@$(call port_slacks,$(patsubst %/,%,$(dir $*)),$(word 2,$(subst _, ,$(notdir $*))),$(word 3,$(subst _, ,$(notdir $*))),\
+	  $(if $(filter signed_%,$(notdir $*)),constraints,$(HANDOFF)/$(patsubst %/,%,$(dir $*)))/$(TOP)_$(word 2,$(subst _, ,$(notdir $*))).sdc,\
+	  $(if $(filter signed_%,$(notdir $*)),1,0),$@)
+	@tail -1 $(@:.slacks=.log)
+
+.PHONY: check-handoff-sdc check-handoff-sdc-selftest
+check-handoff-sdc:
+	@status=0; $(MAKE) --no-print-directory -k -j2 $(HANDOFF_SDC_SESSIONS) || status=1; \
+	python3 scripts/compare_port_slacks.py --limit $(HANDOFF_SDC_LIMIT) \
+	  $(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_sdc_pair,$(case))) || status=1; \
+	echo "check-handoff-sdc: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; exit $$status
+
+# The comparison must refuse a copy of the frozen func file with one input delay 2 ps later at SS.
+HANDOFF_SDC_SELFTEST := $(HANDOFF)/sdc_selftest
+$(HANDOFF_SDC_SELFTEST)/shifted_func_SS.slacks: FORCE
+	@rm -f $@
+	@$(call port_slacks,frozen,func,SS,$(HANDOFF_SDC_SELFTEST)/$(TOP)_func.sdc,0,$@)
+	@tail -1 $(@:.slacks=.log)
+
+check-handoff-sdc-selftest:
+	$(call need_file,$(HANDOFF)/frozen/$(TOP)_func.sdc)
+	rm -rf $(HANDOFF_SDC_SELFTEST) && mkdir -p $(HANDOFF_SDC_SELFTEST)
+	cp $(HANDOFF)/frozen/$(TOP)_func.sdc $(HANDOFF_SDC_SELFTEST)/
+	python3 tests/faults/shifted_input_delay.py $(HANDOFF_SDC_SELFTEST)/$(TOP)_func.sdc SS
+	$(MAKE) --no-print-directory -j2 $(HANDOFF_SDC_CHECK)/frozen/signed_func_SS.slacks \
+	  $(HANDOFF_SDC_SELFTEST)/shifted_func_SS.slacks
+	if python3 scripts/compare_port_slacks.py --limit $(HANDOFF_SDC_LIMIT) --pair "frozen func SS" \
+	    $(HANDOFF_SDC_CHECK)/frozen/signed_func_SS.slacks $(HANDOFF_SDC_SELFTEST)/shifted_func_SS.slacks \
+	    > $(HANDOFF_SDC_SELFTEST)/compare.log; then \
+	  cat $(HANDOFF_SDC_SELFTEST)/compare.log; \
+	  echo "check-handoff-sdc-selftest: FAIL, the comparison passed an input delay 2 ps late"; exit 1; fi
+	grep '^FAIL frozen func SS' $(HANDOFF_SDC_SELFTEST)/compare.log
+	echo "check-handoff-sdc-selftest: pass, the comparison refused an input delay 2 ps late"
+
+# The check must refuse a copy of the frozen LEF without one pin, an empty view folder, and a copy of the frozen func
+# SDC without the core reset's hold exception.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 check-handoff-selftest:
 	$(call need_file,$(HANDOFF)/frozen/$(TOP).lef)
+	$(call need_file,$(HANDOFF)/frozen/$(TOP)_func.sdc)
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/empty
 	cp $(HANDOFF)/frozen/$(TOP).lef $(HANDOFF_SELFTEST)/
 	python3 tests/faults/dropped_lef_pin.py $(HANDOFF_SELFTEST)/$(TOP).lef
@@ -140,4 +201,10 @@ check-handoff-selftest:
 	if $(HANDOFF_CHECK) --def $(ROUTED).def $(HANDOFF_SELFTEST)/empty > $(HANDOFF_SELFTEST)/empty.log 2>&1; then \
 	  echo "check-handoff-selftest: FAIL, the check passed an empty view folder"; exit 1; fi
 	grep '^handoff check' $(HANDOFF_SELFTEST)/empty.log
-	echo "check-handoff-selftest: pass, the check refused a LEF without squash_valid and an empty view folder"
+	mkdir -p $(HANDOFF_SELFTEST)/sdc
+	sed '/^set_false_path -hold -from \[get_ports rst_n\]$$/d' $(HANDOFF)/frozen/$(TOP)_func.sdc \
+	  > $(HANDOFF_SELFTEST)/sdc/$(TOP)_func.sdc
+	if $(HANDOFF_CHECK) --def $(ROUTED).def $(HANDOFF_SELFTEST)/sdc > $(HANDOFF_SELFTEST)/sdc.log 2>&1; then \
+	  echo "check-handoff-selftest: FAIL, the check passed a func SDC without the core reset's hold exception"; exit 1; fi
+	grep '^FAIL SDC func: 10 exceptions .* 1 missing' $(HANDOFF_SELFTEST)/sdc.log
+	echo "check-handoff-selftest: pass, the check refused a LEF without squash_valid, an empty view folder and a func SDC without an exception"
