@@ -2,6 +2,7 @@
 # The router's own timer picks another register near the mean and reads its clock a few ps apart from OpenSTA, so
 # the references are taken in the timer that sign-off runs, on the hand-off netlist and SPEF.
 
+set start [clock seconds]
 suppress_msg 1212
 set corner $::env(HANDOFF_CORNER)
 foreach lib $::env(LAYOUT_LIBS_$corner) {
@@ -53,4 +54,4 @@ dict for {clock pins} $references {
     [expr {$early - $rise}] [expr {$late - $rise}]]
 }
 close $handle
-puts "[file tail $::env(HANDOFF_ARRIVALS)]: [dict size $references] clocks"
+puts "[file tail $::env(HANDOFF_ARRIVALS)]: [dict size $references] clocks in [expr {[clock seconds] - $start}] s"
