@@ -123,21 +123,23 @@ Hand-off views
 ``make handoff`` writes the views of both databases: those of the frozen design on the stock kit into
 ``build/handoff/frozen/``, and those of the kit-update ECO database, which is the release, into ``build/handoff/eco/``.
 It first builds whatever the views need (``make gds``, ``make eco`` and the ECO's GDS), and once both databases exist
-it takes about a minute and a half. Each folder holds the same files:
+it takes about six and a half minutes with ``make -j3`` (run handoff-2). Each folder holds the same files:
 
 =================================  ===================================================================================
 File                               Contents
 =================================  ===================================================================================
 ``jacksmelt_cfu.gds``              merged layout of the routed database
 ``jacksmelt_cfu.lef``              abstract: the outline, the 3,129 signal pins, the VDD and VSS pins on the M9
-                                   straps, and an obstruction over the whole outline on every layer that the block
-                                   uses (M1 to M9 and the threshold-voltage layers)
-``jacksmelt_cfu_func_SS.lib``      timing model at SS, and likewise ``_func_TT.lib`` and ``_func_FF.lib``
+                                   straps, an obstruction over the whole outline on M1 to M8 and the
+                                   threshold-voltage layers, and one on M9 everywhere but on the supply pins
+``jacksmelt_cfu_func_SS.lib``      timing model of the ``func`` mode at SS, and likewise at TT and FF
+                                   (``_func_TT.lib``, ``_func_FF.lib``) and for the ``mbist`` and ``shift`` modes
+                                   (``_mbist_SS.lib`` to ``_shift_FF.lib``), nine in all
 ``jacksmelt_cfu_logic.v``          netlist of the logic, scan chains stitched, without filler cells, taps or supplies
 ``jacksmelt_cfu_pg.v``             netlist of every instance, filler cells and taps included, with the supply pins
 ``jacksmelt_cfu_SS.spef``          parasitics for SS, and likewise ``_TT.spef`` and ``_FF.spef``
 ``jacksmelt_cfu_func.sdc``         constraints of the ``func`` mode, and likewise ``_mbist.sdc`` and ``_shift.sdc``,
-                                   each of which reads the shared ``jacksmelt_cfu_ports.sdc`` beside it
+                                   each a file of its own with every port delay as a number for SS, TT and FF
 ``scan_chains.txt``                every scan flop by chain, clock and position from ``scan_in``
 =================================  ===================================================================================
 
@@ -150,20 +152,40 @@ raised wire capacitance. The kit has one set of extraction rules, so each databa
 SPEF files are the same. The ECO's comes from the updated rules and carries 9.4% more wire capacitance than the
 frozen design's (253.6 pF against 231.8 pF on about 105,000 nets).
 
-The SDC files are the constraints as the block is signed off. Their port delays count from the mean clock arrival at
-the block's registers, which the installed sign-off command's ``sdc.tcl`` works out, so the files need that command
-wherever they are read.
+Constraints
+~~~~~~~~~~~
+
+The signed-off constraints count each port delay from the mean clock arrival at the block's registers, which the
+installed sign-off command works out when they are read, so they can't be read where that command is missing. The
+hand-off SDC files stand alone: each mode's file holds every port delay as a number, the budget plus (for an input)
+or less (for an output) the clock's arrival at the register nearest the mean, late for ``-max`` and early for
+``-min``, with that register and its arrivals named in a comment. The arrivals differ by corner, so each file holds
+the delays of SS, TT and FF, and a session sets ``corner`` to one of them before reading it; the file stops with an
+error otherwise. Clocks are propagated, and every exception and case analysis of the signed-off constraints stands
+with its comment. The bound on ``rst_n`` ignores clock latency, so where it reaches an output it gets a second,
+shorter bound at each corner, less the arrival that the output delay now holds. The files name the database and the
+kit they were written from, and are read with the logic netlist (``_logic.v``): ``set_load`` on every port would
+also reach the supply ports of ``_pg.v``. Sign-off's own sessions also set on-chip-variation analysis and the
+recovery, removal and gated-clock checks, which are session settings and not part of any SDC file.
+
+``flow/handoff_sdc.tcl`` measures the arrivals in OpenSTA (``sta``) on the views' netlist and SPEF, one session a
+mode and corner, and ``scripts/handoff_sdc.py`` writes the files from the signed-off ones. ``make check-handoff-sdc``,
+which ``make check-handoff`` runs, times each database and mode at SS and FF twice in ``sta``, once with the
+signed-off constraints and once with the hand-off file, and compares the worst setup and hold slack of each endpoint
+on the paths from every input and to every output; a difference over 0.5 ps fails. The figures are in the run record
+handoff-2.
 
 ``make check-handoff`` holds each database's views to its routed DEF and proves each logic netlist equal to the RTL
 (see the run record handoff-1 for its output). It reads the views as they stand, so a missing view fails.
 
-Timing model
-~~~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-Each model is written from the routed database with its own extracted parasitics, one corner to a session, in the
-functional mode with the uncertainty, the 5% derates and the case analysis of sign-off, but without the ports'
+Each model is written from the routed database with its own extracted parasitics, one mode and one corner to a
+session, with the uncertainty, the 5% derates and the case analysis of sign-off in that mode, but without the ports'
 driving cell. The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C, from
-the installed kit for the frozen design and from the updated one for the ECO database.
+the installed kit for the frozen design and from the updated one for the ECO database. The ``shift`` models read the
+sequential Liberty with the clock gates' arcs unconditioned, as the flow's shift-mode timing does.
 
 The model includes the block's own clock tree, so its arcs count from the ``clk`` and ``hclk`` pins. The block's
 port budgets count from the mean clock arrival at its registers, so the GPU's tree must deliver ``clk`` to the
@@ -185,9 +207,15 @@ The table was read from the models of the ECO database of handoff-1, which diffe
 cell's site. The release models give the same shortest periods to 0.01 ps; the other figures were not read again.
 
 The inputs' hold was signed off with a ``BUFx4_ASAP7_75t_R`` driving each input. With no driver it reads 1.9 ps short
-at FF, so an output of the compute unit must not reach the block faster than through such a buffer. The memory test
-and scan shift modes have no model: ``scan_en`` and the scan ports carry no arc, since the functional mode holds
-``scan_en`` at 0. The model's area is that of the cells and macros (29,204 um2), and the outline is the abstract's.
+at FF, so an output of the compute unit must not reach the block faster than through such a buffer. The model's area
+is that of the cells and macros (29,204 um2), and the outline is the abstract's.
+
+Every port of the block is registered at its edge, and the memory-test select changes only paths inside it, so the
+``mbist`` models have the same arcs and values as the ``func`` ones and differ only in their library name. The
+``shift`` models time every port against the 10 ns shift clock and add a hold arc on ``rst_n``, which the other
+modes exclude by a false path. The scan inputs and outputs have arcs in every mode. ``scan_en`` has an arc in no
+model, since every mode holds it by case analysis: the switch of ``scan_en`` between shift and capture is timed
+neither by sign-off nor by the models, and the tester's timing of it is the GPU's to set.
 
 Kit-update ECO
 --------------

@@ -167,3 +167,33 @@ this file give the paths and the cause of each change.
      - n/a
      - n/a
      - RTL only, no layout
+   * - signoff-10
+     - ``6683f17`` (clean clone, empty build: route-7 and eco-2 rebuilt)
+     - ``make signoff``: both databases from the checkout, both whole sign-off runs (``SIGNOFF PASS``, 29 and 30
+       checks), ``make check``, ``make check-eco-all``
+     - +25.9 (frozen), +13.1 (ECO), sign-off's reading
+     - 0
+     - +6.6 (FF, frozen), +6.0 (FF, ECO)
+     - 0
+     - 0
+     - 100,952 placed (frozen), 100,956 (ECO), 15,812 um2, 57.5% placed
+   * - top-1
+     - ``b963b4e`` (release abstract with open supply pins)
+     - one-instance top: Pad grid to the block's M9 straps, 164 sampled signal nets, global and detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - top of 348.192 x 160.92 um; 310 supply vias on each rail, none over an obstruction, 164 of 164 nets routed
+   * - handoff-2
+     - ``fa55b7c`` (views of release 1.0.1 on signoff-10's databases)
+     - hand-off views of both databases, ``make check-handoff`` with the stand-alone constraints compared, the
+       one-instance top
+     - +22.3 (frozen), +6.8 (ECO), model sessions
+     - 0
+     - +7.7 (FF, frozen), +7.8 (FF, ECO)
+     - n/a
+     - 0 (top)
+     - views only: nine models a database, SDC within 0.0018 ps of the signed-off port slacks, abstract with open
+       supply pins
