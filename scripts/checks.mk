@@ -123,3 +123,19 @@ cell-breakdown: scripts/cell_breakdown.py
 	python3 scripts/cell_breakdown.py $(addprefix --lef ,$(LEF_FILES)) --synthesized $(SYNTH_NETLIST) \
 	  $(foreach stage,place cts route,--stage $(stage)=$(BUILD)/$(stage)/$(TOP).def) \
 	  $(foreach corner,SS FF,--slacks $(corner)=$(HOLD_STUDY)/hold_$(corner).csv) | tee $(HOLD_STUDY)/breakdown.txt
+
+# Standard-cell area by module and cell kind, synthesized and placed, and the cells that placement repair adds by
+# path class. The synthesized side is the grid stage's DEF: the floorplan's netlist after the scan swap with the taps.
+AREA_STUDY = $(BUILD)/area
+AREA_SYNTHESIZED ?= $(BUILD)/pdn/$(TOP).def
+AREA_PLACED ?= $(BUILD)/place/$(TOP).def
+AREA_BREAKDOWN = python3 scripts/area_breakdown.py $(addprefix --lef ,$(LEF_FILES))
+.PHONY: area-breakdown area-breakdown-selftest
+area-breakdown: scripts/area_breakdown.py
+	@mkdir -p $(AREA_STUDY)
+	@$(AREA_BREAKDOWN) --synthesized $(AREA_SYNTHESIZED) --placed $(AREA_PLACED) > $(AREA_STUDY)/breakdown.part; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then mv $(AREA_STUDY)/breakdown.part $(AREA_STUDY)/breakdown.txt; \
+	    tail -1 $(AREA_STUDY)/breakdown.txt; echo "report: $(AREA_STUDY)/breakdown.txt"; \
+	  else tail -3 $(AREA_STUDY)/breakdown.part; rm -f $(AREA_STUDY)/breakdown.part; fi; \
+	  exit $$status
