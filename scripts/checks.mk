@@ -139,3 +139,29 @@ area-breakdown: scripts/area_breakdown.py
 	    tail -1 $(AREA_STUDY)/breakdown.txt; echo "report: $(AREA_STUDY)/breakdown.txt"; \
 	  else tail -3 $(AREA_STUDY)/breakdown.part; rm -f $(AREA_STUDY)/breakdown.part; fi; \
 	  exit $$status
+
+# Damaged inputs that the breakdown must refuse: a missing DEF, a master in no LEF, a component listed twice under a
+# count that hides it (the modules then sum to less than the component lines), and the same under the old count
+AREA_SELFTEST = $(AREA_STUDY)/selftest
+area-breakdown-selftest: scripts/area_breakdown.py
+	$(call need_file,$(AREA_PLACED))
+	$(call need_file,$(AREA_SYNTHESIZED))
+	@rm -rf $(AREA_SELFTEST) && mkdir -p $(AREA_SELFTEST)
+	@awk '!done && $$1 == "-" && $$3 == "INVx1_ASAP7_75t_L" { sub(/INVx1_ASAP7_75t_L/, "INVx1_ASAP7_75t_XL"); done = 1 } 1' \
+	  $(AREA_PLACED) > $(AREA_SELFTEST)/unknown_master.def
+	@awk '!done && $$1 == "-" && $$3 ~ /^SDFHx1_/ { print; done = 1 } 1' $(AREA_PLACED) > $(AREA_SELFTEST)/wrong_count.def
+	@awk '/^COMPONENTS / { $$2 = $$2 + 1 } 1' $(AREA_SELFTEST)/wrong_count.def > $(AREA_SELFTEST)/listed_twice.def
+	@status=0; refused=0; \
+	for case in "missing:cannot read the inputs" "unknown_master:masters are in no LEF" \
+	    "listed_twice:the modules sum to" "wrong_count:COMPONENTS declares"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; log=$(AREA_SELFTEST)/$$name.log; \
+	  $(AREA_BREAKDOWN) --synthesized $(AREA_SYNTHESIZED) --placed $(AREA_SELFTEST)/$$name.def > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "FAIL.*$$expected" $$log; then \
+	    refused=$$((refused + 1)); echo "ok    $$name refused: $$(grep FAIL $$log)"; \
+	  else \
+	    status=1; echo "FAIL  $$name: exit $$result, no \"$$expected\": $$(tail -1 $$log)"; \
+	  fi; \
+	done; \
+	echo "area breakdown selftest: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$refused of 4 damaged inputs refused"; \
+	exit $$status
