@@ -228,18 +228,18 @@ def attribute(netlist, rule_share):
     spread = set()
     port_module = {}
 
-    def endpoint_modules(points, seen_ports):
+    def endpoint_modules(points):
         count = Counter()
         for instance, pin in points:
             if instance == "PIN":
-                owner = port_owner(pin, seen_ports)
+                owner = port_owner(pin)
                 if owner:
                     count[owner] += 1
             else:
                 count[module_of(instance)] += 1
         return count
 
-    def port_owner(port, seen_ports):
+    def port_owner(port):
         # An output port goes with the sequential cells that drive it.
         if port in port_module:
             return port_module[port]
@@ -267,7 +267,7 @@ def attribute(netlist, rule_share):
             source = netlist.driver[netlist.inputs[instance][0][1]]
             module[instance] = module_of(source[0])
             continue
-        count = endpoint_modules(netlist.endpoints(instance), set())
+        count = endpoint_modules(netlist.endpoints(instance))
         if not count:
             count = Counter(module_of(i) if i != "PIN" else "top" for i, _ in netlist.startpoints(instance))
         if not count:
@@ -303,21 +303,22 @@ def breakdown(netlist, module):
     return table
 
 
-def tree_root(netlist, instance, added):
-    """First driver behind a cell through buffers and inverters that placement added"""
+def tree_root(netlist, instance):
+    """First driver behind a cell that is neither a buffer nor an inverter, and the cells passed on the way"""
     cell = instance
+    chain = []
     for _ in range(10000):
         inputs = netlist.inputs.get(cell, [])
         if len(inputs) != 1:
-            return None
+            return None, chain
         source = netlist.driver.get(inputs[0][1])
         if source is None:
-            return None
-        if source[0] == "PIN" or source[0] not in added or kind_of(netlist, source[0]) not in (
-                "buffers", "inverters"):
-            return source
+            return None, chain
+        if source[0] == "PIN" or kind_of(netlist, source[0]) not in ("buffers", "inverters"):
+            return source, chain
         cell = source[0]
-    return None
+        chain.append(cell)
+    return None, chain
 
 
 def root_name(netlist, source):
@@ -336,11 +337,13 @@ def repair_classes(placed, reference, fanout_limit):
 
     # Trees behind one driver
     roots = {}
+    passed = defaultdict(set)
     for name in added:
         if kind_of(placed, name) in ("buffers", "inverters") and not PORT_BUFFER.match(plain(name)):
-            source = tree_root(placed, name, added)
+            source, chain = tree_root(placed, name)
             if source:
                 roots[name] = source
+                passed[source] |= set(chain)
     members = defaultdict(list)
     for name, source in roots.items():
         members[source].append(name)
@@ -349,8 +352,8 @@ def repair_classes(placed, reference, fanout_limit):
         driven[driver].add(net)
     loads = {}
     for source, cells in members.items():
-        tree = set(cells)
-        nets = {net for cell in cells for net in placed.outputs.get(cell, [])} | driven[source]
+        tree = set(cells) | passed[source]
+        nets = {net for cell in tree for net in placed.outputs.get(cell, [])} | driven[source]
         loads[source] = sum(1 for net in nets for load, _ in placed.loads.get(net, []) if load not in tree) \
             + sum(len(placed.port_loads.get(net, [])) for net in nets)
 
@@ -395,7 +398,8 @@ def repair_classes(placed, reference, fanout_limit):
             delta = placed.masters[after[name]]["area"] - placed.masters[before[name]]["area"]
             changes.append((change, placed, name, delta))
     records = [(change, netlist, name, delta, path_class(netlist, name)) for change, netlist, name, delta in changes]
-    trees = sorted(((sum(placed.masters[after[c]]["area"] for c in cells), len(cells), loads[source], source)
+    trees = sorted(((sum(placed.masters[after[c]]["area"] for c in cells), len(cells),
+                     sum(1 for c in cells if kind_of(placed, c) == "inverters"), loads[source], source)
                     for source, cells in members.items()), reverse=True)
     return records, trees
 
@@ -585,11 +589,15 @@ def main():
 
     print()
     print(f"Buffer and inverter trees that placement added behind one driver, largest {options.trees} by area")
-    header = f"{'root':44s} {'cells':>6s} {'um2':>7s} {'loads':>6s}"
+    header = f"{'root':36s} {'master':>14s} {'module':>18s} {'cells':>6s} {'INV':>5s} {'um2':>7s} {'loads':>6s}"
     print(header)
     print("-" * len(header))
-    for area, cells, loads, source in trees[:options.trees]:
-        print(f"{root_name(netlists['placed'], source):44s} {cells:6d} {area:7.1f} {loads:6d}")
+    for area, cells, inverters, loads, source in trees[:options.trees]:
+        master = VT.sub("", netlists["placed"].master(source[0])) if source[0] != "PIN" else "port"
+        owner = modules_of["placed"][source[0]] if source[0] != "PIN" else "top"
+        print(f"{root_name(netlists['placed'], source):36s} {master:>14s} {owner:>18s} {cells:6d} {inverters:5d} "
+              f"{area:7.1f} {loads:6d}")
+    print("loads: cell pins and ports on the tree's nets, synthesized buffers and inverters on the way included")
 
     resizes = Counter((VT.sub("", netlists["synthesized"].master(name)), VT.sub("", netlists["placed"].master(name)))
                       for change, _, name, _, _ in records if change == "resized")
