@@ -736,13 +736,14 @@ module divergent_engine
       .gated_clk   (collect_clk)
     );
 
-    logic [31:0] collect;
+    // Held inverted, so each flop's QN drives its port buffer with no inverter
+    logic [31:0] collect_n;
 
     always_ff @(posedge collect_clk) begin
-      collect <= write_data[32*(lane % LANES_PER_CLOCK) +: 32] & {32{write_lanes[lane]}};
+      collect_n <= ~(write_data[32*(lane % LANES_PER_CLOCK) +: 32] & {32{write_lanes[lane]}});
     end
 
-    assign vres_data[32*lane +: 32] = collect;
+    assign vres_data[32*lane +: 32] = ~collect_n;
   end
 
   always_ff @(posedge clk) begin

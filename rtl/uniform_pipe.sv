@@ -174,7 +174,8 @@ module uniform_pipe
   logic [PC_HASH_W-1:0] a_pc_hash;
   logic [ADDR_W-1:0]    a_base;
   logic [LANES-1:0]     a_mask;
-  logic [LANES*32-1:0]  a_offset;
+  // Held inverted: the scan flops have only a QN output, so the offsets pass from P to T with no inverter
+  logic [LANES*32-1:0]  a_offset_n;
   logic [OFFSET_W-1:0]  a_leader_offset;
   logic                 a_predicted_uniform;
 
@@ -191,7 +192,7 @@ module uniform_pipe
     a_pc_hash <= p_pc_hash;
     a_base <= p_base;
     a_mask <= p_mask;
-    a_offset <= p_offset;
+    a_offset_n <= ~p_offset;
     a_leader_offset <= leader_offset;
     a_predicted_uniform <= predicted_uniform;
   end
@@ -230,7 +231,7 @@ module uniform_pipe
     t_pc_hash <= a_pc_hash;
     t_base <= a_base;
     t_mask <= a_mask;
-    t_offset <= a_offset;
+    t_offset <= ~a_offset_n;
     t_address <= a_address;
     t_predicted_uniform <= a_predicted_uniform;
   end
@@ -337,18 +338,37 @@ module uniform_pipe
     .gated_clk   (result_clk)
   );
 
+  // Results are held inverted, so each flop's QN drives its port buffer with no inverter
+  logic [WAVE_W-1:0] sres_wave_n;
+  logic [DEST_W-1:0] sres_dest_n;
+  logic [LANES-1:0]  sres_lanes_n;
+  logic [1:0]        sres_word_n;
+  logic [127:0]      sres_data_n;
+
   always_ff @(posedge result_clk) begin
-    sres_wave <= d_wave;
-    sres_dest <= d_dest;
-    sres_lanes <= d_mask;
-    sres_word <= d_address[3:2];
-    sres_data <= d_quad;
+    sres_wave_n <= ~d_wave;
+    sres_dest_n <= ~d_dest;
+    sres_lanes_n <= ~d_mask;
+    sres_word_n <= ~d_address[3:2];
+    sres_data_n <= ~d_quad;
   end
 
+  assign sres_wave = ~sres_wave_n;
+  assign sres_dest = ~sres_dest_n;
+  assign sres_lanes = ~sres_lanes_n;
+  assign sres_word = ~sres_word_n;
+  assign sres_data = ~sres_data_n;
+
+  logic [WAVE_W-1:0] squash_wave_n;
+  logic [DEST_W-1:0] squash_dest_n;
+
   always_ff @(posedge clk) begin
-    squash_wave <= d_wave;
-    squash_dest <= d_dest;
+    squash_wave_n <= ~d_wave;
+    squash_dest_n <= ~d_dest;
   end
+
+  assign squash_wave = ~squash_wave_n;
+  assign squash_dest = ~squash_dest_n;
 
   // ---------------------------------------------------------------- control
 

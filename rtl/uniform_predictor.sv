@@ -1,7 +1,7 @@
 // Uniform-load predictor: 256 entries of a two-bit counter and a leader lane.
 // The table is read in stage P by the request's PC hash and written in stage D for every load. The index comes decoded
 // into a registered one-hot select, so the read is one AND-OR level with no select fan-out to buffer. Each entry has
-// its own clock gate, so only the entry being updated is clocked. A read of the entry that is written in the same clock
+// its own clock gates, so only the entry being updated is clocked. A read of the entry that is written in the same clock
 // returns the old value, because the write lands at the closing edge.
 module uniform_predictor
   import cfu_pkg::*;
@@ -60,20 +60,31 @@ module uniform_predictor
     end
   end
 
-  // Entries, one clock gate each
+  // Entries, with a clock gate for the counter and one for the leader. A load with no active lane keeps the leader,
+  // so its gate takes that condition and the leader flops need no hold multiplexer.
   for (genvar entry = 0; entry < PRED_ENTRIES; entry++) begin : g_entry
     logic write_entry;
     logic entry_clock_enable;
+    logic leader_clock_enable;
     logic entry_clk;
+    logic leader_clk;
 
     assign write_entry = update_valid && (update_index == PC_HASH_W'(entry));
     assign entry_clock_enable = write_entry || !rst_n;
+    assign leader_clock_enable = (write_entry && !update_mask_empty) || !rst_n;
 
     clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (entry_clock_enable),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
+    );
+
+    clock_gate u_leader_gate (
+      .clk         (clk),
+      .enable      (leader_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (leader_clk)
     );
 
     logic [1:0]        entry_counter;
@@ -83,12 +94,16 @@ module uniform_predictor
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
         entry_counter <= 2'd2;
-        entry_leader <= '0;
       end else begin
         entry_counter <= next_counter;
-        if (!update_mask_empty) begin
-          entry_leader <= update_lowest_lane;
-        end
+      end
+    end
+
+    always_ff @(posedge leader_clk) begin
+      if (!rst_n) begin
+        entry_leader <= '0;
+      end else begin
+        entry_leader <= update_lowest_lane;
       end
     end
 
