@@ -27,7 +27,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 set_thread_count $::env(SYNTH_THREADS)
-synthesize -stages $out/stages
+synthesize -stages $out/stages -goal area
 
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
