@@ -650,7 +650,9 @@ Utilization is the floorplan figure: the standard-cell area of the placed netlis
 The placed netlist is the one that the placement stage writes, so the figure counts the scan flops, the port buffers,
 the taps and the placement's own timing repair, but none of the cells that the clock tree, hold repair and routing add
 later, and no filler or decap cells. This figure sized the outline at RTL freeze, and the utilization check (``make
-check-utilization``) holds the placed design to 56% within 2 points. The routed layout reads higher, and each run
+check-utilization``) holds the placed design to at most 56.0%, with no tolerance. A placed design over that fails the
+check unless the pending list carries a ``placed-utilization`` row with the figure and its cause, and the check then
+reports the miss as open. The routed layout reads higher, and each run
 record gives its routed figure with the added cells by kind.
 
 The synthesized cells alone would need a core of

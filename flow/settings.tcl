@@ -15,7 +15,6 @@ set core_margin 1.08
 set core_width 311.472
 set core_height 124.2
 set target_utilization 0.56
-set utilization_tolerance 0.02
 
 # Macro masters
 set tag_master fakeram7_64x256

@@ -46,25 +46,11 @@ check [expr {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 
 check [expr {abs($width / $height - 2.5) < 0.05}] [format "core aspect %.3f to 1, long side south" [expr {$width / $height}]]
 
 # Utilization
-# The specification's figure is the placed design's, which check-utilization holds. A later layout's
-# figure, with the tree, hold repair and filler cells in, is printed and not judged here.
+# The specification's figure is the placed design's, which check-utilization holds; it is printed here
 set figures [utilization $block]
 set used [dict get $figures utilization]
-set placed 1
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [regexp {^(clkbuf|hold[0-9])} [$inst getName]]} {
-    set placed 0
-    break
-  }
-}
-set figure [format "utilization %.1f%% (%.0f um2 of cells beside %.0f um2 of macros), target %.0f%% within %.0f points" \
-  [expr {100 * $used}] [dict get $figures cell_area] [dict get $figures macro_area] \
-  [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
-if {$placed} {
-  check [expr {abs($used - $target_utilization) <= $utilization_tolerance}] $figure
-} else {
-  puts "note  $figure, of a layout past placement, so not judged"
-}
+puts [format "note  utilization %.2f%% (%.0f um2 of cells beside %.0f um2 of macros), at most %.1f%%, judged by the utilization check" \
+  [expr {100 * $used}] [dict get $figures cell_area] [dict get $figures macro_area] [expr {100 * $target_utilization}]]
 
 # Macros
 set macros {}

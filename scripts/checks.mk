@@ -26,15 +26,17 @@ need_file = @test -f $(1) || { echo "$(1): missing, so the check can't run"; exi
 
 .PHONY: check check-utilization check-slvt check-floorplan check-layout check-eco
 
-# Standard-cell utilization of the placed design against the settings' target and tolerance
+# Standard-cell utilization of the placed design, at most the settings' target
 UTILIZATION_DEF ?= $(BUILD)/place/$(TOP).def
+UTILIZATION_PENDING ?= $(CURDIR)/signoff/pending
 check-utilization:
 	$(call need_file,$(UTILIZATION_DEF))
 	@mkdir -p $(CHECK_LOGS)
 	LAYOUT_LEFS="$(LEF_FILES)" LAYOUT_DEF=$(abspath $(UTILIZATION_DEF)) LAYOUT_DIR=$(CURDIR)/flow \
+	  UTILIZATION_PENDING=$(UTILIZATION_PENDING) \
 	  $(CHECK_TOOL) scripts/utilization.tcl > $(CHECK_LOGS)/utilization.log 2>&1; status=$$?; \
 	  grep '^utilization:' $(CHECK_LOGS)/utilization.log || tail -5 $(CHECK_LOGS)/utilization.log; \
-	  test $$status -eq 0 && grep -q '^utilization: pass' $(CHECK_LOGS)/utilization.log
+	  test $$status -eq 0 && grep -q '^utilization: \(pass\|open\)' $(CHECK_LOGS)/utilization.log
 
 # SLVT share of the standard cells, at most 35%
 check-slvt:

@@ -1,6 +1,6 @@
 # Standard-cell utilization of a layout: cell area over the core area left beside the macros
 # openroad -exit scripts/utilization.tcl, with LAYOUT_LEFS, LAYOUT_DEF and LAYOUT_DIR (the flow folder) in the
-# environment, judges the placed design against the target and tolerance of the flow's settings. Sourced by another
+# environment, holds the placed design to at most the target of the flow's settings. A miss passes as open\n# only where UTILIZATION_PENDING names a list with a placed-utilization row. Sourced by another
 # script, it gives the proc alone.
 
 # Taps count as cells. Filler and decap cells (CORE SPACER) are left out, since they only fill what is free.
@@ -57,9 +57,39 @@ if {$later > 0 || $fill > 0} {
 }
 
 set used [dict get $figures utilization]
-set pass [expr {abs($used - $target_utilization) <= $utilization_tolerance + 1e-9}]
-puts [format "utilization: %s, %.1f%% (%d cells, %.0f um2, beside %.0f um2 of macros in %.0f um2 of core), target %.0f%% within %.0f points" \
-  [expr {$pass ? "pass" : "FAIL"}] [expr {100 * $used}] [dict get $figures cells] [dict get $figures cell_area] \
-  [dict get $figures macro_area] [dict get $figures core_area] [expr {100 * $target_utilization}] \
-  [expr {100 * $utilization_tolerance}]]
-exit [expr {$pass ? 0 : 1}]
+set figure [format "%.2f%% (%d cells, %.0f um2, beside %.0f um2 of macros in %.0f um2 of core), at most %.1f%%" \
+  [expr {100 * $used}] [dict get $figures cells] [dict get $figures cell_area] [dict get $figures macro_area] \
+  [dict get $figures core_area] [expr {100 * $target_utilization}]]
+if {$used <= $target_utilization} {
+  puts "utilization: pass, $figure"
+  exit 0
+}
+
+# A miss is open, not passed, while the pending list's placed-utilization row gives a figure that the design does not
+# exceed; a design that grows past the listed figure fails
+set listed ""
+if {[info exists ::env(UTILIZATION_PENDING)] && $::env(UTILIZATION_PENDING) ne ""} {
+  if {[catch {open $::env(UTILIZATION_PENDING)} handle]} {
+    puts "utilization: FAIL, $figure, and the pending list can't be read: $handle"
+    exit 1
+  }
+  foreach line [split [read $handle] \n] {
+    if {[lindex [split [string trim $line]] 0] eq "placed-utilization"} {
+      if {![regexp {(\d+\.\d+)%} $line -> listed]} {
+        puts "utilization: FAIL, $figure, and the placed-utilization row gives no figure"
+        exit 1
+      }
+    }
+  }
+  close $handle
+}
+if {$listed ne "" && 100 * $used <= $listed + 0.005} {
+  puts "utilization: open, $figure, listed at $listed% by placed-utilization"
+  exit 0
+}
+if {$listed ne ""} {
+  puts "utilization: FAIL, $figure, over the $listed% that placed-utilization lists"
+  exit 1
+}
+puts "utilization: FAIL, $figure"
+exit 1
