@@ -679,6 +679,14 @@ route-3 (DR-20). The engine's head buffer now declares each entry's registers in
 sign-off's RTL check read the array words, written on four gated clocks, as a memory it could not map. Synthesis then
 gives 74,939 cells with 20,839 flops.
 
+Release 1.1 changes the RTL for area, with the ports' behaviour unchanged (run area-1). The kit's scan flops have a
+QN output only, and synthesis keeps every register's polarity for the equivalence check, so a register read as its
+true value needs an inverter. The A-stage offsets, the scalar and squash results and the vector collection register
+only feed the next stage or a port, so they now hold their complement, which takes 3,239 inverters out. Each predictor
+entry's leader has its own clock gate, which takes the empty-mask hold, in place of a hold multiplexer on each of its
+1,280 flops. Synthesis, which now also builds for area and keeps the smaller netlist, gives 69,755 standard cells with
+20,839 flops and 569 clock gates.
+
 The outline is fixed from the frozen netlist's placed cells, 13,962 um2 after placement repair with the taps. At 56%
 they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 124.2 um (38,685 um2, 2.51 to 1). The
 width is a whole number of sites and the height a multiple of 2.16 um. With the 1.08 um margin on every side, the die
