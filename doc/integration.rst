@@ -81,8 +81,8 @@ Power
 The block is fed from the GPU's bumps over it, one per rail every 50 um in each direction, onto its M9 straps. Its own
 static IR-drop share is 3% of the TT supply per rail (21 mV); the GPU's grid above the bumps needs its own share,
 since the drops of the levels add. On the testbench's workload at 1.4 GHz, sign-off measured the release (ECO)
-database at 135.7 mW per block, 109.3 mW of it in the macros, with a static drop of 2.83% (19.8 mV) at TT, in its
-whole run signoff-7 and again in the release run signoff-9. The frozen design read 135.8 mW and 2.83% (signoff-6).
+database at 137.2 mW per block, with a static drop of 2.83% (19.8 mV) at TT, in its whole run signoff-12 of release
+1.1. The frozen design read 137.2 mW and 2.83% (signoff-11).
 The first estimate was 80 mW, so the GPU's grid should be sized for the measured figure.
 
 Reaching the supply pins

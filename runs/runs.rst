@@ -197,3 +197,40 @@ this file give the paths and the cause of each change.
      - 0 (top)
      - views only: nine models a database, SDC within 0.0018 ps of the signed-off port slacks, abstract with open
        supply pins
+   * - area-1
+     - ``b925cd5`` (complement registers, predictor leader gates, synthesis for area; 14 placement trials)
+     - synthesis to GDS and the kit-update ECO; area by module and by placement's repair class
+     - +13.3 (flow, routed)
+     - 0
+     - +4.7 (FF, flow)
+     - 0
+     - 0
+     - 85,623 placed, 14,225 um2, 57.05% placed (route-7 57.52%); 64.19% routed (63.74%)
+   * - signoff-11
+     - ``b925cd5`` (empty build, frozen database of area-1)
+     - ``make signoff-frozen`` with ``--record``: whole sign-off run (``SIGNOFF PASS``, 29 checks), ``make check``
+     - +20.5, sign-off's reading
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 100,414 placed, 15,925 um2, 137.2 mW, drop 2.83%
+   * - signoff-12
+     - ``b925cd5`` (kit-update ECO on signoff-11's database)
+     - ``make signoff-eco`` with ``--record``: whole sign-off run (``SIGNOFF PASS``, 30 checks), ``make
+       check-eco-all``
+     - +6.8, sign-off's reading
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 20 of 100,414 instances changed (0.02%), no banned instance, 15,925 um2, 137.2 mW, drop 2.83%
+   * - handoff-3
+     - ``b925cd5`` (views of release 1.1 on signoff-11's and signoff-12's databases)
+     - hand-off views of both databases, ``make check-handoff``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - constraints within 0.0018 ps of the signed-off port slacks, both netlists equivalent
