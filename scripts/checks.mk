@@ -167,3 +167,72 @@ area-breakdown-selftest: scripts/area_breakdown.py
 	done; \
 	echo "area breakdown selftest: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$refused of 4 damaged inputs refused"; \
 	exit $$status
+
+# Standard-cell power of a sign-off run by cell class, module, threshold voltage, clock rate, clock gate and
+# register. POWER_RUN is the run's folder; its database's DEF goes with it, the ECO DEF for a run of the ECO.
+POWER_STUDY = $(BUILD)/power
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_DEF ?= $(if $(filter %_eco,$(POWER_RUN)),$(ECO_DONE).def,$(BUILD)/route/$(TOP).def)
+POWER_REPORT ?= $(POWER_STUDY)/breakdown.txt
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(addprefix --lef ,$(LEF_FILES))
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown: scripts/power_breakdown.py
+	@mkdir -p $(dir $(POWER_REPORT))
+	@$(POWER_BREAKDOWN) --run $(POWER_RUN) --def $(POWER_DEF) > $(POWER_REPORT).part; status=$$?; \
+	  if [ $$status -eq 0 ]; then mv $(POWER_REPORT).part $(POWER_REPORT); \
+	    tail -1 $(POWER_REPORT); echo "report: $(POWER_REPORT)"; \
+	  else tail -3 $(POWER_REPORT).part; rm -f $(POWER_REPORT).part; fi; \
+	  exit $$status
+
+# Damaged copies of the run that the breakdown must refuse, each in a run folder of its own: a truncated line of
+# instances.tsv, one flop's power raised so that the sum misses report.json by 1%, a report without
+# macro_power_mw, a line of a kind that activity.tcl does not hold, a flop without clock activity, a hold buffer
+# renamed so that no class takes it, and no activity.tcl. Files that a case leaves alone are linked, not copied.
+POWER_SELFTEST = $(POWER_STUDY)/selftest
+POWER_CASES = truncated_line:instances.tsv~line sum_mismatch:instances.tsv~sums missing_figure:no~figure~macro_power_mw \
+  unknown_activity:activity.tcl~line no_activity:has~no~activity~on~CLK unknown_class:no~cell~class~takes \
+  missing_file:No~such~file
+power-breakdown-selftest: scripts/power_breakdown.py
+	$(call need_file,$(POWER_RUN)/report.json)
+	$(call need_file,$(POWER_DEF))
+	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
+	@for case in $(POWER_CASES); do \
+	  name=$${case%%:*}; run=$(POWER_SELFTEST)/$$name; mkdir -p $$run/power $$run/activity; \
+	  ln -s $(abspath $(POWER_RUN))/report.json $$run/report.json; \
+	  ln -s $(abspath $(POWER_RUN))/power/instances.tsv $$run/power/instances.tsv; \
+	  ln -s $(abspath $(POWER_RUN))/activity/activity.tcl $$run/activity/activity.tcl; \
+	  ln -s $(abspath $(POWER_DEF)) $$run/layout.def; \
+	done
+	@cd $(POWER_SELFTEST) && rm truncated_line/power/instances.tsv sum_mismatch/power/instances.tsv \
+	  missing_figure/report.json unknown_activity/activity/activity.tcl no_activity/activity/activity.tcl \
+	  unknown_class/power/instances.tsv unknown_class/layout.def missing_file/activity/activity.tcl
+	@awk 'NR == 1000 { $$0 = substr($$0, 1, index($$0, "\t") + 12) } 1' $(POWER_RUN)/power/instances.tsv \
+	  > $(POWER_SELFTEST)/truncated_line/power/instances.tsv
+	@awk -F'\t' -v OFS='\t' -v CONVFMT=%.17g -v extra=$$(python3 -c 'import json; f = json.load(open("$(POWER_RUN)/report.json"))["figures"]; \
+	    print((f["power_mw"] - f["macro_power_mw"]) * 1e-5)') \
+	  '!done && $$2 ~ /^SDFH/ { $$3 += extra; $$6 += extra; done = 1 } 1' $(POWER_RUN)/power/instances.tsv \
+	  > $(POWER_SELFTEST)/sum_mismatch/power/instances.tsv
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["macro_power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_RUN)/report.json \
+	  $(POWER_SELFTEST)/missing_figure/report.json
+	@awk 'NR == 2 { print "set ::so::glitch(clk) 0" } 1' $(POWER_RUN)/activity/activity.tcl \
+	  > $(POWER_SELFTEST)/unknown_activity/activity/activity.tcl
+	@awk '!done && /\$$_S?DFF/ && /\.CLK\)"/ { done = 1; next } 1' $(POWER_RUN)/activity/activity.tcl \
+	  > $(POWER_SELFTEST)/no_activity/activity/activity.tcl
+	@name=$$(awk -F'\t' '$$1 ~ /^hold[0-9]+$$/ { print $$1; exit }' $(POWER_RUN)/power/instances.tsv); \
+	  sed "s/\<$$name\>/spare$${name#hold}/" $(POWER_RUN)/power/instances.tsv \
+	    > $(POWER_SELFTEST)/unknown_class/power/instances.tsv; \
+	  sed "s/\<$$name\>/spare$${name#hold}/g" $(POWER_DEF) > $(POWER_SELFTEST)/unknown_class/layout.def
+	@status=0; refused=0; \
+	for case in $(POWER_CASES); do \
+	  name=$${case%%:*}; expected=$$(echo $${case#*:} | tr '~' ' '); log=$(POWER_SELFTEST)/$$name.log; \
+	  $(POWER_BREAKDOWN) --run $(POWER_SELFTEST)/$$name --def $(POWER_SELFTEST)/$$name/layout.def > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "FAIL.*$$expected" $$log; then \
+	    refused=$$((refused + 1)); echo "ok    $$name refused: $$(grep FAIL $$log)"; \
+	  else \
+	    status=1; echo "FAIL  $$name: exit $$result, no \"$$expected\": $$(tail -1 $$log)"; \
+	  fi; \
+	done; \
+	echo "power breakdown selftest: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$refused of $(words $(POWER_CASES)) damaged inputs refused"; \
+	exit $$status
