@@ -771,6 +771,16 @@ A first estimate is 80 mW, of which 43 mW is in macros (13 x 3 mW for the 64x256
 first synthesis. At the TT supply of 0.70 V, which the PDK's TT Liberty gives, that is 114 mA, or 2.3 W/mm2. A 50 um
 bump tile (2,500 um2) then draws about 8 mA from its bump, and a 256x64 bank alone 4.3 mA.
 
+Standard-cell power is the sign-off's total power less its macro power (``power_mw`` less ``macro_power_mw``),
+measured at TT in the functional mode on the testbench's workload. Release 1.1 measured 27.604 mW on the frozen
+database (signoff-11) and 27.959 mW on the ECO database (signoff-12). The next release must be at least 10% lower on
+each, so the power check (``make check-power``) reads both runs' reports and holds the frozen database to at most
+24.84 mW and the ECO database to at most 25.16 mW, with no tolerance. A database over its target fails the check
+unless the pending list carries a ``standard-cell-power`` row that gives the measured figure in mW, or a higher one,
+with its cause, and the check then reports the miss as open. A missing report or figure fails. The power breakdown
+(``make power-breakdown``) divides one run's standard-cell power by cell class, module, clock rate, clock gate and
+register, and the run records quote it.
+
 The static drop limit is 3% per rail at TT. The drop is computed at the typical corner, so the budget is 3% of 0.70 V,
 21 mV on VDD and 21 mV on VSS. This 3% is the block's own share; the GPU's grid above the bumps has its own, since the
 drops of the levels add. We plan to split it evenly:

@@ -236,3 +236,62 @@ power-breakdown-selftest: scripts/power_breakdown.py
 	done; \
 	echo "power breakdown selftest: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$refused of $(words $(POWER_CASES)) damaged inputs refused"; \
 	exit $$status
+
+# Standard-cell power (power_mw less macro_power_mw) of each database on the workload, at most 90% of release
+# 1.1's: the frozen baseline is signoff-11's, the ECO baseline signoff-12's, and the targets are rounded down
+POWER_FROZEN_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_ECO_RUN ?= $(BUILD)/signoff/$(TOP)_eco
+POWER_FROZEN_BASELINE := 27.604 signoff-11
+POWER_ECO_BASELINE := 27.959 signoff-12
+POWER_FROZEN_TARGET := 24.84
+POWER_ECO_TARGET := 25.16
+POWER_PENDING ?= $(CURDIR)/signoff/pending
+CHECK_POWER = python3 scripts/check_power.py
+power_databases = --database frozen $(1) $(POWER_FROZEN_TARGET) $(POWER_FROZEN_BASELINE) \
+  --database ECO $(2) $(POWER_ECO_TARGET) $(POWER_ECO_BASELINE)
+.PHONY: check-power check-power-selftest
+check-power:
+	@$(CHECK_POWER) --pending $(POWER_PENDING) $(call power_databases,$(POWER_FROZEN_RUN),$(POWER_ECO_RUN))
+
+# Copies of both runs' reports that read exactly the baselines (release 1.1's reports already do), under pending
+# lists without a standard-cell-power row, with a row above both figures, with one between them, and with a row
+# that gives no figure; then the frozen report without macro_power_mw and the ECO report missing
+POWER_CHECK_SELFTEST = $(POWER_STUDY)/check_selftest
+check-power-selftest: scripts/check_power.py
+	$(call need_file,$(POWER_FROZEN_RUN)/report.json)
+	$(call need_file,$(POWER_ECO_RUN)/report.json)
+	@rm -rf $(POWER_CHECK_SELFTEST) && mkdir -p $(POWER_CHECK_SELFTEST)/frozen $(POWER_CHECK_SELFTEST)/eco \
+	  $(POWER_CHECK_SELFTEST)/no_figure $(POWER_CHECK_SELFTEST)/no_report
+	@for part in "$(POWER_FROZEN_RUN) frozen $(firstword $(POWER_FROZEN_BASELINE))" \
+	    "$(POWER_ECO_RUN) eco $(firstword $(POWER_ECO_BASELINE))"; do \
+	  set -- $$part; \
+	  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+	    figures["power_mw"] = figures["macro_power_mw"] + float(sys.argv[3]); \
+	    json.dump(report, open(sys.argv[2], "w"), indent=1)' $$1/report.json $(POWER_CHECK_SELFTEST)/$$2/report.json $$3; \
+	done
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["macro_power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_CHECK_SELFTEST)/frozen/report.json \
+	  $(POWER_CHECK_SELFTEST)/no_figure/report.json
+	@grep -v '^standard-cell-power' $(POWER_PENDING) > $(POWER_CHECK_SELFTEST)/no_row.pending || true
+	@cp $(POWER_CHECK_SELFTEST)/no_row.pending $(POWER_CHECK_SELFTEST)/above.pending
+	@echo "standard-cell-power  Frozen 27.700 mW and ECO 28.000 mW." >> $(POWER_CHECK_SELFTEST)/above.pending
+	@cp $(POWER_CHECK_SELFTEST)/no_row.pending $(POWER_CHECK_SELFTEST)/between.pending
+	@echo "standard-cell-power  Both databases at most 27.700 mW." >> $(POWER_CHECK_SELFTEST)/between.pending
+	@cp $(POWER_CHECK_SELFTEST)/no_row.pending $(POWER_CHECK_SELFTEST)/bare.pending
+	@echo "standard-cell-power  Over the target on both databases." >> $(POWER_CHECK_SELFTEST)/bare.pending
+	@status=0; passed=0; \
+	for case in "no_row frozen eco FAIL.FAIL" "above frozen eco open.open" "between frozen eco open.FAIL" \
+	    "bare frozen eco FAIL.FAIL" "no_row no_figure no_report FAIL.FAIL"; do \
+	  set -- $$case; log=$(POWER_CHECK_SELFTEST)/$$1_$$2_$$3.log; \
+	  $(CHECK_POWER) --pending $(POWER_CHECK_SELFTEST)/$$1.pending \
+	    $(call power_databases,$(POWER_CHECK_SELFTEST)/$$2,$(POWER_CHECK_SELFTEST)/$$3) > $$log 2>&1; result=$$?; \
+	  verdicts=$$(sed -n 's/^power: \([a-zA-Z]*\),.*/\1/p' $$log | paste -sd.); \
+	  expected=$$([ "$$4" = open.open ] && echo 0 || echo 1); \
+	  if [ "$$verdicts" = "$$4" ] && [ $$result -eq $$expected ]; then \
+	    passed=$$((passed + 1)); echo "ok    $$1, $$2 and $$3:"; sed 's/^/        /' $$log; \
+	  else \
+	    status=1; echo "FAIL  $$1, $$2 and $$3: exit $$result, verdicts $$verdicts, expected $$4"; cat $$log; \
+	  fi; \
+	done; \
+	echo "power check selftest: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$passed of 5 cases as expected"; \
+	exit $$status
