@@ -234,3 +234,13 @@ this file give the paths and the cause of each change.
      - n/a
      - n/a
      - constraints within 0.0018 ps of the signed-off port slacks, both netlists equivalent
+   * - power-0
+     - ``9ca96d4`` (the power breakdown and check on release 1.1's signoff-11 and signoff-12 reports)
+     - no flow or sign-off run: ``make power-breakdown`` on both databases, ``make check-power``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - standard cells 27.604 mW (frozen) and 27.959 mW (ECO) against 24.84 and 25.16 mW; clock tree 7.646 mW, 6.303 of
+       it at full rate; ungated flops 3.811 mW
