@@ -167,3 +167,131 @@ area-breakdown-selftest: scripts/area_breakdown.py
 	done; \
 	echo "area breakdown selftest: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$refused of 4 damaged inputs refused"; \
 	exit $$status
+
+# Standard-cell power of a sign-off run by cell class, module, threshold voltage, clock rate, clock gate and
+# register. POWER_RUN is the run's folder; its database's DEF goes with it, the ECO DEF for a run of the ECO.
+POWER_STUDY = $(BUILD)/power
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_DEF ?= $(if $(filter %_eco,$(POWER_RUN)),$(ECO_DONE).def,$(BUILD)/route/$(TOP).def)
+POWER_REPORT ?= $(POWER_STUDY)/breakdown.txt
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(addprefix --lef ,$(LEF_FILES))
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown: scripts/power_breakdown.py
+	@mkdir -p $(dir $(POWER_REPORT))
+	@$(POWER_BREAKDOWN) --run $(POWER_RUN) --def $(POWER_DEF) > $(POWER_REPORT).part; status=$$?; \
+	  if [ $$status -eq 0 ]; then mv $(POWER_REPORT).part $(POWER_REPORT); \
+	    tail -1 $(POWER_REPORT); echo "report: $(POWER_REPORT)"; \
+	  else tail -3 $(POWER_REPORT).part; rm -f $(POWER_REPORT).part; fi; \
+	  exit $$status
+
+# Damaged copies of the run that the breakdown must refuse, each in a run folder of its own: a truncated line of
+# instances.tsv, one flop's power raised so that the sum misses report.json by 1%, a report without
+# macro_power_mw, a line of a kind that activity.tcl does not hold, a flop without clock activity, a hold buffer
+# renamed so that no class takes it, and no activity.tcl. Files that a case leaves alone are linked, not copied.
+POWER_SELFTEST = $(POWER_STUDY)/selftest
+POWER_CASES = truncated_line:instances.tsv~line sum_mismatch:instances.tsv~sums missing_figure:no~figure~macro_power_mw \
+  unknown_activity:activity.tcl~line no_activity:has~no~activity~on~CLK unknown_class:no~cell~class~takes \
+  missing_file:No~such~file
+power-breakdown-selftest: scripts/power_breakdown.py
+	$(call need_file,$(POWER_RUN)/report.json)
+	$(call need_file,$(POWER_DEF))
+	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
+	@for case in $(POWER_CASES); do \
+	  name=$${case%%:*}; run=$(POWER_SELFTEST)/$$name; mkdir -p $$run/power $$run/activity; \
+	  ln -s $(abspath $(POWER_RUN))/report.json $$run/report.json; \
+	  ln -s $(abspath $(POWER_RUN))/power/instances.tsv $$run/power/instances.tsv; \
+	  ln -s $(abspath $(POWER_RUN))/activity/activity.tcl $$run/activity/activity.tcl; \
+	  ln -s $(abspath $(POWER_DEF)) $$run/layout.def; \
+	done
+	@cd $(POWER_SELFTEST) && rm truncated_line/power/instances.tsv sum_mismatch/power/instances.tsv \
+	  missing_figure/report.json unknown_activity/activity/activity.tcl no_activity/activity/activity.tcl \
+	  unknown_class/power/instances.tsv unknown_class/layout.def missing_file/activity/activity.tcl
+	@awk 'NR == 1000 { $$0 = substr($$0, 1, index($$0, "\t") + 12) } 1' $(POWER_RUN)/power/instances.tsv \
+	  > $(POWER_SELFTEST)/truncated_line/power/instances.tsv
+	@awk -F'\t' -v OFS='\t' -v CONVFMT=%.17g -v extra=$$(python3 -c 'import json; f = json.load(open("$(POWER_RUN)/report.json"))["figures"]; \
+	    print((f["power_mw"] - f["macro_power_mw"]) * 1e-5)') \
+	  '!done && $$2 ~ /^SDFH/ { $$3 += extra; $$6 += extra; done = 1 } 1' $(POWER_RUN)/power/instances.tsv \
+	  > $(POWER_SELFTEST)/sum_mismatch/power/instances.tsv
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["macro_power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_RUN)/report.json \
+	  $(POWER_SELFTEST)/missing_figure/report.json
+	@awk 'NR == 2 { print "set ::so::glitch(clk) 0" } 1' $(POWER_RUN)/activity/activity.tcl \
+	  > $(POWER_SELFTEST)/unknown_activity/activity/activity.tcl
+	@awk '!done && /\$$_S?DFF/ && /\.CLK\)"/ { done = 1; next } 1' $(POWER_RUN)/activity/activity.tcl \
+	  > $(POWER_SELFTEST)/no_activity/activity/activity.tcl
+	@name=$$(awk -F'\t' '$$1 ~ /^hold[0-9]+$$/ { print $$1; exit }' $(POWER_RUN)/power/instances.tsv); \
+	  sed "s/\<$$name\>/spare$${name#hold}/" $(POWER_RUN)/power/instances.tsv \
+	    > $(POWER_SELFTEST)/unknown_class/power/instances.tsv; \
+	  sed "s/\<$$name\>/spare$${name#hold}/g" $(POWER_DEF) > $(POWER_SELFTEST)/unknown_class/layout.def
+	@status=0; refused=0; \
+	for case in $(POWER_CASES); do \
+	  name=$${case%%:*}; expected=$$(echo $${case#*:} | tr '~' ' '); log=$(POWER_SELFTEST)/$$name.log; \
+	  $(POWER_BREAKDOWN) --run $(POWER_SELFTEST)/$$name --def $(POWER_SELFTEST)/$$name/layout.def > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "FAIL.*$$expected" $$log; then \
+	    refused=$$((refused + 1)); echo "ok    $$name refused: $$(grep FAIL $$log)"; \
+	  else \
+	    status=1; echo "FAIL  $$name: exit $$result, no \"$$expected\": $$(tail -1 $$log)"; \
+	  fi; \
+	done; \
+	echo "power breakdown selftest: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$refused of $(words $(POWER_CASES)) damaged inputs refused"; \
+	exit $$status
+
+# Standard-cell power (power_mw less macro_power_mw) of each database on the workload, at most 90% of release
+# 1.1's: the frozen baseline is signoff-11's, the ECO baseline signoff-12's, and the targets are rounded down
+POWER_FROZEN_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_ECO_RUN ?= $(BUILD)/signoff/$(TOP)_eco
+POWER_FROZEN_BASELINE := 27.604 signoff-11
+POWER_ECO_BASELINE := 27.959 signoff-12
+POWER_FROZEN_TARGET := 24.84
+POWER_ECO_TARGET := 25.16
+POWER_PENDING ?= $(CURDIR)/signoff/pending
+CHECK_POWER = python3 scripts/check_power.py
+power_databases = --database frozen $(1) $(POWER_FROZEN_TARGET) $(POWER_FROZEN_BASELINE) \
+  --database ECO $(2) $(POWER_ECO_TARGET) $(POWER_ECO_BASELINE)
+.PHONY: check-power check-power-selftest
+check-power:
+	@$(CHECK_POWER) --pending $(POWER_PENDING) $(call power_databases,$(POWER_FROZEN_RUN),$(POWER_ECO_RUN))
+
+# Copies of both runs' reports that read exactly the baselines (release 1.1's reports already do), under pending
+# lists without a standard-cell-power row, with a row above both figures, with one between them, and with a row
+# that gives no figure; then the frozen report without macro_power_mw and the ECO report missing
+POWER_CHECK_SELFTEST = $(POWER_STUDY)/check_selftest
+check-power-selftest: scripts/check_power.py
+	$(call need_file,$(POWER_FROZEN_RUN)/report.json)
+	$(call need_file,$(POWER_ECO_RUN)/report.json)
+	@rm -rf $(POWER_CHECK_SELFTEST) && mkdir -p $(POWER_CHECK_SELFTEST)/frozen $(POWER_CHECK_SELFTEST)/eco \
+	  $(POWER_CHECK_SELFTEST)/no_figure $(POWER_CHECK_SELFTEST)/no_report
+	@for part in "$(POWER_FROZEN_RUN) frozen $(firstword $(POWER_FROZEN_BASELINE))" \
+	    "$(POWER_ECO_RUN) eco $(firstword $(POWER_ECO_BASELINE))"; do \
+	  set -- $$part; \
+	  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+	    figures["power_mw"] = figures["macro_power_mw"] + float(sys.argv[3]); \
+	    json.dump(report, open(sys.argv[2], "w"), indent=1)' $$1/report.json $(POWER_CHECK_SELFTEST)/$$2/report.json $$3; \
+	done
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["macro_power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_CHECK_SELFTEST)/frozen/report.json \
+	  $(POWER_CHECK_SELFTEST)/no_figure/report.json
+	@grep -v '^standard-cell-power' $(POWER_PENDING) > $(POWER_CHECK_SELFTEST)/no_row.pending || true
+	@cp $(POWER_CHECK_SELFTEST)/no_row.pending $(POWER_CHECK_SELFTEST)/above.pending
+	@echo "standard-cell-power  Frozen 27.700 mW and ECO 28.000 mW." >> $(POWER_CHECK_SELFTEST)/above.pending
+	@cp $(POWER_CHECK_SELFTEST)/no_row.pending $(POWER_CHECK_SELFTEST)/between.pending
+	@echo "standard-cell-power  Both databases at most 27.700 mW." >> $(POWER_CHECK_SELFTEST)/between.pending
+	@cp $(POWER_CHECK_SELFTEST)/no_row.pending $(POWER_CHECK_SELFTEST)/bare.pending
+	@echo "standard-cell-power  Over the target on both databases." >> $(POWER_CHECK_SELFTEST)/bare.pending
+	@status=0; passed=0; \
+	for case in "no_row frozen eco FAIL.FAIL" "above frozen eco open.open" "between frozen eco open.FAIL" \
+	    "bare frozen eco FAIL.FAIL" "no_row no_figure no_report FAIL.FAIL"; do \
+	  set -- $$case; log=$(POWER_CHECK_SELFTEST)/$$1_$$2_$$3.log; \
+	  $(CHECK_POWER) --pending $(POWER_CHECK_SELFTEST)/$$1.pending \
+	    $(call power_databases,$(POWER_CHECK_SELFTEST)/$$2,$(POWER_CHECK_SELFTEST)/$$3) > $$log 2>&1; result=$$?; \
+	  verdicts=$$(sed -n 's/^power: \([a-zA-Z]*\),.*/\1/p' $$log | paste -sd.); \
+	  expected=$$([ "$$4" = open.open ] && echo 0 || echo 1); \
+	  if [ "$$verdicts" = "$$4" ] && [ $$result -eq $$expected ]; then \
+	    passed=$$((passed + 1)); echo "ok    $$1, $$2 and $$3:"; sed 's/^/        /' $$log; \
+	  else \
+	    status=1; echo "FAIL  $$1, $$2 and $$3: exit $$result, verdicts $$verdicts, expected $$4"; cat $$log; \
+	  fi; \
+	done; \
+	echo "power check selftest: $$([ $$status -eq 0 ] && echo pass || echo FAIL), $$passed of 5 cases as expected"; \
+	exit $$status
