@@ -234,6 +234,16 @@ this file give the paths and the cause of each change.
      - n/a
      - n/a
      - constraints within 0.0018 ps of the signed-off port slacks, both netlists equivalent
+   * - signoff-13
+     - ``d8eec97`` (clean clone of release 1.1, empty build)
+     - ``make signoff-frozen`` against the record, ``make signoff-eco SIGNOFF_ARGS=--release``, ``make handoff
+       check-handoff``: both ``SIGNOFF PASS`` (30 and 31 checks)
+     - +20.5 (frozen), +6.8 (ECO), sign-off's reading
+     - 0
+     - +4.9 and +3.6 (FF)
+     - 0
+     - 0
+     - every recorded figure equal to signoff-11's and signoff-12's; 15,925 um2, 137.2 mW
    * - power-0
      - ``9ca96d4`` (the power breakdown and check on release 1.1's signoff-11 and signoff-12 reports)
      - no flow or sign-off run: ``make power-breakdown`` on both databases, ``make check-power``
