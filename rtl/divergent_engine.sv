@@ -52,6 +52,7 @@ module divergent_engine
   output logic [LANES*32-1:0]      vres_data,
   output logic                     vres_done_valid,
   output logic [WAVE_W-1:0]        vres_done_wave,
+  output logic                     vres_done_possible,
 
   output logic                     engine_idle
 );
@@ -756,6 +757,10 @@ module divergent_engine
 
   assign vres_done_valid = head_complete;
   assign vres_done_wave = oldest_wave;
+
+  // A load completes only with a line in the data cycle or a hand-over, because the oldest load has lanes left unless
+  // it is empty, and an empty one completes in the data cycle
+  assign vres_done_possible = d_valid || ((miss_state == MISS_WAIT) && handover_valid);
 
   // ---------------------------------------------------------------- control
 

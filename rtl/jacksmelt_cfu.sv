@@ -314,10 +314,12 @@ module jacksmelt_cfu
   logic [LANES*32-1:0]     head_offset;
   logic                    vres_done_valid;
   logic [WAVE_W-1:0]       vres_done_wave;
+  logic                    vres_done_possible;
 
   reissue_queue u_queue (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
+    .scan_en                  (scan_en),
     .stage_d_valid            (stage_d_valid),
     .divert_valid             (divert_valid),
     .divert_wave              (divert_wave),
@@ -342,6 +344,7 @@ module jacksmelt_cfu
     .head_offset              (head_offset),
     .vres_done_valid          (vres_done_valid),
     .vres_done_wave           (vres_done_wave),
+    .vres_done_possible       (vres_done_possible),
     .test_bus                 (test_bus),
     .test_ce                  (test_ce[MACRO_OFFSET0 +: 8]),
     .test_fail                (test_fail[MACRO_OFFSET0 +: 8])
@@ -383,6 +386,7 @@ module jacksmelt_cfu
     .vres_data           (vres_data),
     .vres_done_valid     (vres_done_valid),
     .vres_done_wave      (vres_done_wave),
+    .vres_done_possible  (vres_done_possible),
     .engine_idle         (engine_idle)
   );
 

@@ -8,6 +8,7 @@ module reissue_queue
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // Diverted loads from stage D
   input  logic                     stage_d_valid,
@@ -40,6 +41,7 @@ module reissue_queue
   // Vector results leaving the engine
   input  logic                     vres_done_valid,
   input  logic [WAVE_W-1:0]        vres_done_wave,
+  input  logic                     vres_done_possible,
 
   // Memory test, offset macros in bits 3:0 and entry macros in bits 7:4
   input  mbist_bus_t               test_bus,
@@ -196,26 +198,53 @@ module reissue_queue
 
   // ---------------------------------------------------------------- pending loads per wave
 
+  // Counts are clocked in groups of eight waves, while the load in stage D or a load that the engine may return in
+  // this clock is of the group. These terms come from flops, because the divert and the return are decided too late
+  // for a clock gate.
+  localparam int WAVE_GROUP_W = 3;
+  localparam int WAVE_GROUPS = WAVES >> WAVE_GROUP_W;
+  localparam int GROUP_INDEX_W = WAVE_W - WAVE_GROUP_W;
+
+  logic [WAVE_GROUPS-1:0] pending_clk;
+
+  for (genvar group = 0; group < WAVE_GROUPS; group++) begin : g_wave_group
+    logic count_may_change;
+
+    assign count_may_change = (stage_d_valid && (divert_wave[WAVE_W-1:WAVE_GROUP_W] == GROUP_INDEX_W'(group)))
+                              || (vres_done_possible
+                                  && (vres_done_wave[WAVE_W-1:WAVE_GROUP_W] == GROUP_INDEX_W'(group)));
+
+    clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (count_may_change || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk[group])
+    );
+  end
+
   // A wave's count rises when one of its loads is diverted and falls when the engine returns one
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_wave
     logic                 rise;
     logic                 fall;
     logic [PENDING_W-1:0] pending;
     logic [PENDING_W-1:0] pending_next;
+    logic                 any_pending;
 
     assign rise = divert_valid && (divert_wave == WAVE_W'(wave));
     assign fall = vres_done_valid && (vres_done_wave == WAVE_W'(wave));
     assign pending_next = pending + PENDING_W'(rise) - PENDING_W'(fall);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pending_clk[wave >> WAVE_GROUP_W]) begin
       if (!rst_n) begin
         pending <= '0;
-        wave_pending[wave] <= 1'b0;
+        any_pending <= 1'b0;
       end else begin
         pending <= pending_next;
-        wave_pending[wave] <= pending_next != '0;
+        any_pending <= pending_next != '0;
       end
     end
+
+    assign wave_pending[wave] = any_pending;
 
     pending_without_load : assert property (@(posedge clk) disable iff (!rst_n)
       (fall && !rise) |-> (pending != '0));
