@@ -127,7 +127,20 @@ module tag_array
   (* keep *) logic [SET_W-1:0] t_bank_set;
   logic                        t_compare;
 
-  always_ff @(posedge clk) begin
+  // The owner's set and tag are clocked in a slot and in the clock after it, when they return to zero, and in reset
+  logic t_owner;
+  logic address_clk;
+
+  assign t_owner = t_pipe || t_engine || t_fill_read || t_fill_write;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (macro_ce || t_owner || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     t_set <= macro_set;
     t_valid_set <= macro_set;
     t_bank_set <= macro_set;
@@ -227,41 +240,70 @@ module tag_array
     kept_tag <= read_tag;
   end
 
-  // Valid bits
-  logic             touch;
-  logic [WAY_W-1:0] touch_way;
+  // Valid bits, clocked only for a fill's two slots, a clear and reset. In the read slot the victim is cleared
+  // unless the line is already present.
+  logic valid_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (t_fill_read || t_fill_write || clear_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n || clear_valid) begin
       for (int set = 0; set < SETS; set++) begin
         valid[set] <= '0;
       end
-    end else begin
-      if (keep_set) begin
-        valid[t_set][new_victim] <= 1'b0;
-      end
-      if (t_fill_write) begin
-        valid[t_set][victim_way] <= 1'b1;
-      end
+    end else if (t_fill_write) begin
+      valid[t_set][victim_way] <= 1'b1;
+    end else if (!hit) begin
+      valid[t_set][new_victim] <= 1'b0;
     end
   end
 
-  // Replacement state: each tree bit points away from the way last used
+  // Replacement state: each tree bit points away from the way last used. The sets are clocked in groups of eight,
+  // while the slot in its T cycle addresses the group.
+  localparam int PLRU_GROUP_W = 3;
+  localparam int PLRU_GROUPS = SETS >> PLRU_GROUP_W;
+
+  logic             touch;
+  logic [WAY_W-1:0] touch_way;
+  logic             touch_possible;
+
   assign touch = ((t_pipe || t_engine) && hit) || t_fill_write;
   assign touch_way = t_fill_write ? victim_way : hit_way;
+  assign touch_possible = t_pipe || t_engine || t_fill_write;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int set = 0; set < SETS; set++) begin
-        plru[set] <= '0;
+  for (genvar group = 0; group < PLRU_GROUPS; group++) begin : g_plru
+    logic       plru_clk;
+    logic [2:0] group_plru [1 << PLRU_GROUP_W];
+
+    clock_gate u_plru_gate (
+      .clk         (clk),
+      .enable      ((touch_possible && (t_set[SET_W-1:PLRU_GROUP_W] == (SET_W - PLRU_GROUP_W)'(group))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (plru_clk)
+    );
+
+    always_ff @(posedge plru_clk) begin
+      if (!rst_n) begin
+        for (int set = 0; set < (1 << PLRU_GROUP_W); set++) begin
+          group_plru[set] <= '0;
+        end
+      end else if (touch) begin
+        group_plru[t_set[PLRU_GROUP_W-1:0]][0] <= !touch_way[1];
+        if (touch_way[1]) begin
+          group_plru[t_set[PLRU_GROUP_W-1:0]][2] <= !touch_way[0];
+        end else begin
+          group_plru[t_set[PLRU_GROUP_W-1:0]][1] <= !touch_way[0];
+        end
       end
-    end else if (touch) begin
-      plru[t_set][0] <= !touch_way[1];
-      if (touch_way[1]) begin
-        plru[t_set][2] <= !touch_way[0];
-      end else begin
-        plru[t_set][1] <= !touch_way[0];
-      end
+    end
+
+    for (genvar set = 0; set < (1 << PLRU_GROUP_W); set++) begin : g_set
+      assign plru[group * (1 << PLRU_GROUP_W) + set] = group_plru[set];
     end
   end
 
