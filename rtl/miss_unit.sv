@@ -141,10 +141,48 @@ module miss_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each slot's line is clocked only while a request could allocate it. Slots 0 to 2 only take the pipeline's line
+  // and slot 3 only the engine's.
+  for (genvar slot = 0; slot < MISS_SLOTS; slot++) begin : g_slot
+    logic                   may_allocate;
+    logic                   line_clk;
+    logic [LINE_ADDR_W-1:0] line;
+
+    if (slot == ENGINE_SLOT) begin : g_engine
+      assign may_allocate = engine_miss_request && !busy[slot];
+    end else begin : g_pipe
+      assign may_allocate = pipe_miss_request && !busy[slot];
+    end
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (may_allocate),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      if (allocate && (allocate_slot == MISS_ID_W'(slot))) begin
+        line <= (slot == ENGINE_SLOT) ? engine_miss_line : pipe_miss_line;
+      end
+    end
+
+    assign slot_line[slot] = line;
+  end
+
+  // The last allocation and the request order, clocked while a miss is requested
+  logic allocate_clk;
+
+  clock_gate u_allocate_gate (
+    .clk         (clk),
+    .enable      (pipe_miss_request || engine_miss_request),
+    .test_enable (scan_en),
+    .gated_clk   (allocate_clk)
+  );
+
+  always_ff @(posedge allocate_clk) begin
     if (allocate) begin
       last_line <= allocate_line;
-      slot_line[allocate_slot] <= allocate_line;
     end
   end
 
@@ -161,7 +199,7 @@ module miss_unit
   assign miss_free = !miss_valid || miss_ready;
   assign fifo_pop = miss_free && (fifo_count != '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge allocate_clk) begin
     if (allocate) begin
       request_fifo[fifo_tail] <= allocate_slot;
     end
@@ -187,7 +225,17 @@ module miss_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The request registers are clocked while requests wait, since miss_ready comes too late for a clock gate
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (fifo_count != '0),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (fifo_pop) begin
       miss_id <= request_fifo[fifo_head];
       miss_addr <= slot_line[request_fifo[fifo_head]];
