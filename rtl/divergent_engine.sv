@@ -376,6 +376,7 @@ module divergent_engine
   logic [LANE_GROUP_W-1:0]    offer_group;
   logic                       walk_step;
   logic                       walk_finishing;
+  logic                       walk_state_enable;
 
   walk_block #(
     .LANES_PER_CLOCK (LANES_PER_CLOCK)
@@ -383,6 +384,7 @@ module divergent_engine
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .state_enable    (walk_state_enable),
     .stage_write     (address_load),
     .stage_line      (sum_line),
     .stage_base_high (next_base[ADDR_W-1:32]),
@@ -422,6 +424,17 @@ module divergent_engine
   assign retry_ready = retry_any && miss_idle && !miss_event;
   assign walk_allowed = walk_valid && !retry_any && !(miss_event && (d_context != walk_context))
                         && (miss_idle || (miss_context == walk_context));
+
+  // Clock gate terms without the slot grant: a walk step or a retry may issue, a load may be taken, or a hand-over
+  // may release parked lanes
+  logic step_possible;
+  logic take_possible;
+  logic handover_ready;
+
+  assign step_possible = walk_allowed && offer_valid;
+  assign take_possible = (address_valid || next_valid) && (!walk_valid || (miss_idle && !retry_any));
+  assign handover_ready = (miss_state == MISS_WAIT) && handover_valid;
+  assign walk_state_enable = take_possible || step_possible || miss_event || handover_ready;
 
   assign send_consumed = send_valid && (send_empty || (engine_slot_request && engine_slot_grant));
   assign send_space = !send_valid || send_consumed || kill_send;
@@ -475,7 +488,17 @@ module divergent_engine
   // A ready hand-over stops new slot requests, so that a clock without a hit comes within two clocks
   assign handover_hold = (miss_state == MISS_WAIT) && handover_valid && !handover_take;
 
-  always_ff @(posedge clk) begin
+  // The send register is clocked while a retry or a walk step may issue
+  logic send_clk;
+
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (retry_ready || step_possible),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
     if (issue_retry) begin
       send_empty <= retry_empty[retry_pick];
       send_context <= retry_context[retry_pick];
@@ -495,8 +518,28 @@ module divergent_engine
 
   // ---------------------------------------------------------------- tag and data cycles
 
-  // Only t_valid depends on the grant; the fields follow the send register in every clock
-  always_ff @(posedge clk) begin
+  // Only t_valid depends on the grant; the fields follow the send register. The send register changes only after a
+  // clock in which it was valid, so the tag-cycle fields are clocked after such a clock and the data-cycle fields one
+  // clock later.
+  logic send_was_valid;
+  logic t_clk;
+  logic d_clk;
+
+  clock_gate u_t_gate (
+    .clk         (clk),
+    .enable      (send_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (t_clk)
+  );
+
+  clock_gate u_d_gate (
+    .clk         (clk),
+    .enable      (send_was_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (d_clk)
+  );
+
+  always_ff @(posedge t_clk) begin
     t_empty <= send_empty;
     t_context <= send_context;
     t_group <= send_group;
@@ -504,9 +547,7 @@ module divergent_engine
     t_mask <= send_mask;
   end
 
-  // The tag hit comes late in the tag cycle and goes straight into a flop
-  always_ff @(posedge clk) begin
-    d_hit <= engine_tag_hit;
+  always_ff @(posedge d_clk) begin
     d_empty <= t_empty;
     d_context <= t_context;
     d_group <= t_group;
@@ -514,14 +555,21 @@ module divergent_engine
     d_mask <= t_mask;
   end
 
+  // The tag hit comes late in the tag cycle and goes straight into a flop
+  always_ff @(posedge clk) begin
+    d_hit <= engine_tag_hit;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_valid <= 1'b0;
+      send_was_valid <= 1'b0;
       engine_slot_request <= 1'b0;
       t_valid <= 1'b0;
       d_valid <= 1'b0;
     end else begin
       send_valid <= issue_retry || walk_step || send_stays;
+      send_was_valid <= send_valid;
       engine_slot_request <= send_real_next && !handover_hold;
       t_valid <= send_consumed && !kill_send;
       d_valid <= t_valid && !kill_t;
@@ -568,8 +616,18 @@ module divergent_engine
     end
   end
 
+  // Every line pushed comes with a miss in the data cycle
+  logic retry_clk;
+
+  clock_gate u_retry_gate (
+    .clk         (clk),
+    .enable      (miss_event),
+    .test_enable (scan_en),
+    .gated_clk   (retry_clk)
+  );
+
   for (genvar entry = 0; entry < RETRY_ENTRIES; entry++) begin : g_retry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge retry_clk) begin
       if (retry_write[entry]) begin
         case (retry_source[entry])
           2'd0: begin
@@ -609,13 +667,20 @@ module divergent_engine
   // ---------------------------------------------------------------- miss register
 
   // A refused request stays up and is tried again every clock until slot 3 is free
-  always_ff @(posedge clk) begin
-    if (miss_take) begin
-      miss_context <= d_context;
-      miss_group <= d_group;
-      miss_line <= d_line;
-      miss_mask <= d_mask;
-    end
+  logic miss_clk;
+
+  clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (miss_take),
+    .test_enable (scan_en),
+    .gated_clk   (miss_clk)
+  );
+
+  always_ff @(posedge miss_clk) begin
+    miss_context <= d_context;
+    miss_group <= d_group;
+    miss_line <= d_line;
+    miss_mask <= d_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -747,7 +812,36 @@ module divergent_engine
     assign vres_data[32*lane +: 32] = ~collect_n;
   end
 
-  always_ff @(posedge clk) begin
+  // The oldest load's lanes and the result's fields change only with a line in the data cycle, a hand-over, or a
+  // load taken into an empty engine. A load completes only with a line or a hand-over, because the oldest load has
+  // lanes left unless it is empty, and an empty one completes in the data cycle.
+  logic completion_possible;
+  logic oldest_change;
+  logic left_clk;
+
+  assign completion_possible = d_valid || handover_ready;
+  assign oldest_change = completion_possible || ((address_valid || next_valid) && (context_count == '0));
+
+  clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (oldest_change || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    if (!rst_n) begin
+      oldest_left <= '0;
+      oldest_empty <= 1'b0;
+    end else begin
+      oldest_left <= oldest_left_next;
+      if (oldest_from_ring || oldest_from_load) begin
+        oldest_empty <= !(|oldest_left_next);
+      end
+    end
+  end
+
+  always_ff @(posedge left_clk) begin
     if (head_complete) begin
       vres_wave <= context_wave[head_context];
       vres_dest <= context_dest[head_context];
@@ -757,10 +851,7 @@ module divergent_engine
 
   assign vres_done_valid = head_complete;
   assign vres_done_wave = oldest_wave;
-
-  // A load completes only with a line in the data cycle or a hand-over, because the oldest load has lanes left unless
-  // it is empty, and an empty one completes in the data cycle
-  assign vres_done_possible = d_valid || ((miss_state == MISS_WAIT) && handover_valid);
+  assign vres_done_possible = completion_possible;
 
   // ---------------------------------------------------------------- control
 
@@ -778,8 +869,6 @@ module divergent_engine
       head_context <= '0;
       tail_context <= '0;
       context_count <= '0;
-      oldest_left <= '0;
-      oldest_empty <= 1'b0;
       fresh <= 1'b1;
       vres_valid <= 1'b0;
     end else begin
@@ -794,10 +883,6 @@ module divergent_engine
         head_context <= head_context + CONTEXT_W'(1);
       end
       context_count <= walk_take ? count_after_complete + (CONTEXT_W + 1)'(1) : count_after_complete;
-      oldest_left <= oldest_left_next;
-      if (oldest_from_ring || oldest_from_load) begin
-        oldest_empty <= !(|oldest_left_next);
-      end
       fresh <= head_complete || (fresh && !(|write_lanes));
       vres_valid <= head_complete;
     end
