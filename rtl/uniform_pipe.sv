@@ -279,6 +279,7 @@ module uniform_pipe
     .clk           (clk),
     .scan_en       (scan_en),
     .stage_a_valid (a_valid),
+    .stage_t_valid (t_valid),
     .leader_offset (a_leader_offset),
     .lane_offset   (t_offset),
     .lane_mask     (d_mask),
@@ -414,6 +415,33 @@ module uniform_pipe
 
   always_ff @(posedge clk) begin
     last_d_wave <= d_wave;
+  end
+
+  // The repeat flags are clocked only after an order divert or while a set flag's wave has nothing pending
+  logic order_clk;
+
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (order_divert_seen || (|(order_repeat & ~wave_pending)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    if (!rst_n) begin
+      order_repeat <= '0;
+    end else begin
+      for (int wave = 0; wave < WAVES; wave++) begin
+        if (order_divert_seen && (last_d_wave == WAVE_W'(wave))) begin
+          order_repeat[wave] <= 1'b1;
+        end else if (!wave_pending[wave]) begin
+          order_repeat[wave] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge order_clk) begin
     if (order_trigger) begin
       order_wave <= last_d_wave;
     end
@@ -422,17 +450,9 @@ module uniform_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_divert_seen <= 1'b0;
-      order_repeat <= '0;
       order_hold <= 1'b0;
     end else begin
       order_divert_seen <= deliverable && wave_pending[d_wave];
-      for (int wave = 0; wave < WAVES; wave++) begin
-        if (order_divert_seen && (last_d_wave == WAVE_W'(wave))) begin
-          order_repeat[wave] <= 1'b1;
-        end else if (!wave_pending[wave]) begin
-          order_repeat[wave] <= 1'b0;
-        end
-      end
       if (order_trigger) begin
         order_hold <= 1'b1;
       end else if (!wave_pending[order_wave]) begin

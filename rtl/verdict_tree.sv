@@ -13,6 +13,7 @@ module verdict_tree
   input  logic [OFFSET_W-1:0]     leader_offset,
 
   // Stage T
+  input  logic                    stage_t_valid,
   input  logic [LANES*32-1:0]     lane_offset,
 
   // Stage D
@@ -49,7 +50,18 @@ module verdict_tree
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The offsets and leader copies change only with a load in stage A, so the matches are clocked only when that load
+  // reaches stage T
+  logic match_clk;
+
+  clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (stage_t_valid),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
     lane_match_d <= lane_match;
   end
 
