@@ -60,6 +60,16 @@ module uniform_predictor
     end
   end
 
+  // Every entry's gates hang below one that opens for an update and in reset
+  logic table_clk;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (update_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
   // Entries, with a clock gate for the counter and one for the leader. A load with no active lane keeps the leader,
   // so its gate takes that condition and the leader flops need no hold multiplexer.
   for (genvar entry = 0; entry < PRED_ENTRIES; entry++) begin : g_entry
@@ -74,14 +84,14 @@ module uniform_predictor
     assign leader_clock_enable = (write_entry && !update_mask_empty) || !rst_n;
 
     clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (table_clk),
       .enable      (entry_clock_enable),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     clock_gate u_leader_gate (
-      .clk         (clk),
+      .clk         (table_clk),
       .enable      (leader_clock_enable),
       .test_enable (scan_en),
       .gated_clk   (leader_clk)
