@@ -415,10 +415,16 @@ miss and fill interface resets with ``rst_n``, and the fabric port facing the un
 a slot issued before the reset would otherwise be taken for a new one. The minimum lengths are 4 ``clk`` cycles (2.86
 ns) for ``rst_n`` and 2 ``hclk`` cycles (5.0 ns) for ``hresetn``; the interface document derives them.
 
-Clock gates sit on pipeline stage registers that carry no load, on the engine and collection registers when idle, on
-the predictor entries and counters when not written, and on the sequencer outside memory test. The ``clock_gate``
-wrapper holds one ``ICGx2_ASAP7_75t_L``, the PDK's latch-based gate in LVT like every other clock cell, with its test
-enable on ``scan_en``. Flops and clock buffers are LVT.
+Clock gates sit on pipeline stage registers that carry no load, on the engine and collection registers when idle, on the
+predictor entries and counters when not written, and on the sequencer outside memory test. Control and address registers
+that hold their value in most cycles are gated too: the pending-load counts, the valid bits and replacement state, the
+miss-slot lines and request registers, the engine's retry, send, miss and walk registers, and the order flags. The 256
+predictor entries' gates hang below one gate that opens only for an update. These gates take their enables from flops or
+a few gates after them, not from a late decision such as a divert or a slot grant, because the gate stands above its
+flops in the clock tree. In route-1 a gate's clock arrived 117 ps before its flops' clock, and the gate asked 86 ps of
+setup at SS against 40 ps for a flop. Where the exact condition is late, the enable is a wider one from flops and the
+register keeps its own condition. The ``clock_gate`` wrapper holds one ``ICGx2_ASAP7_75t_L``, the PDK's latch-based gate
+in LVT like every other clock cell, with its test enable on ``scan_en``. Flops and clock buffers are LVT.
 
 Every flop is a scan flop (``SDFH*``, inverting output) except the two ``reset_sync`` stages, which need an asynchronous
 clear that the scan flops lack, and the first stage of each synchronizer. The flops are stitched by location after the
@@ -686,6 +692,12 @@ only feed the next stage or a port, so they now hold their complement, which tak
 entry's leader has its own clock gate, which takes the empty-mask hold, in place of a hold multiplexer on each of its
 1,280 flops. Synthesis, which now also builds for area and keeps the smaller netlist, gives 69,755 standard cells with
 20,839 flops and 569 clock gates.
+
+After release 1.1 we gated the registers that were still clocked in every cycle, because sign-off's power check on
+the workload put most of the 27.6 mW of standard-cell power in the full-rate clock tree and in flops that hold their
+value. 2,005 of the 2,153 ungated flops now sit behind 34 new clock gates, with the function of every register and
+the ports' behaviour unchanged. Synthesis gives 69,574 standard cells with 20,840 flops and 603 clock gates, in
+24,844.0 um2 with the macros.
 
 The outline is fixed from the frozen netlist's placed cells, 13,962 um2 after placement repair with the taps. At 56%
 they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 124.2 um (38,685 um2, 2.51 to 1). The
