@@ -264,7 +264,8 @@ module tag_array
   end
 
   // Replacement state: each tree bit points away from the way last used. The sets are clocked in groups of eight,
-  // while the slot in its T cycle addresses the group.
+  // while the slot in its T cycle addresses the group. The group stays in the write condition as well, so that a
+  // wider enable changes nothing.
   localparam int PLRU_GROUP_W = 3;
   localparam int PLRU_GROUPS = SETS >> PLRU_GROUP_W;
 
@@ -292,7 +293,7 @@ module tag_array
         for (int set = 0; set < (1 << PLRU_GROUP_W); set++) begin
           group_plru[set] <= '0;
         end
-      end else if (touch) begin
+      end else if (touch && (t_set[SET_W-1:PLRU_GROUP_W] == (SET_W - PLRU_GROUP_W)'(group))) begin
         group_plru[t_set[PLRU_GROUP_W-1:0]][0] <= !touch_way[1];
         if (touch_way[1]) begin
           group_plru[t_set[PLRU_GROUP_W-1:0]][2] <= !touch_way[0];
