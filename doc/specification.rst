@@ -696,8 +696,8 @@ entry's leader has its own clock gate, which takes the empty-mask hold, in place
 After release 1.1 we gated the registers that were still clocked in every cycle, because sign-off's power check on
 the workload put most of the 27.6 mW of standard-cell power in the full-rate clock tree and in flops that hold their
 value. 2,005 of the 2,153 ungated flops now sit behind 34 new clock gates, with the function of every register and
-the ports' behaviour unchanged. Synthesis gives 69,574 standard cells with 20,840 flops and 603 clock gates, in
-24,844.0 um2 with the macros.
+the ports' behaviour unchanged. Synthesis gives 68,899 standard cells with 20,840 flops and 603 clock gates, in
+24,837.7 um2 with the macros.
 
 The outline is fixed from the frozen netlist's placed cells, 13,962 um2 after placement repair with the taps. At 56%
 they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 124.2 um (38,685 um2, 2.51 to 1). The
