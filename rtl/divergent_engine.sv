@@ -376,7 +376,6 @@ module divergent_engine
   logic [LANE_GROUP_W-1:0]    offer_group;
   logic                       walk_step;
   logic                       walk_finishing;
-  logic                       walk_state_enable;
 
   walk_block #(
     .LANES_PER_CLOCK (LANES_PER_CLOCK)
@@ -384,7 +383,6 @@ module divergent_engine
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .state_enable    (walk_state_enable),
     .stage_write     (address_load),
     .stage_line      (sum_line),
     .stage_base_high (next_base[ADDR_W-1:32]),
@@ -425,16 +423,12 @@ module divergent_engine
   assign walk_allowed = walk_valid && !retry_any && !(miss_event && (d_context != walk_context))
                         && (miss_idle || (miss_context == walk_context));
 
-  // Clock gate terms without the slot grant: a walk step or a retry may issue, a load may be taken, or a hand-over
-  // may release parked lanes
+  // Clock gate terms without the slot grant: a walk step may issue, or a hand-over may release parked lanes
   logic step_possible;
-  logic take_possible;
   logic handover_ready;
 
   assign step_possible = walk_allowed && offer_valid;
-  assign take_possible = (address_valid || next_valid) && (!walk_valid || (miss_idle && !retry_any));
   assign handover_ready = (miss_state == MISS_WAIT) && handover_valid;
-  assign walk_state_enable = take_possible || step_possible || miss_event || handover_ready;
 
   assign send_consumed = send_valid && (send_empty || (engine_slot_request && engine_slot_grant));
   assign send_space = !send_valid || send_consumed || kill_send;

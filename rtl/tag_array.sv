@@ -127,20 +127,7 @@ module tag_array
   (* keep *) logic [SET_W-1:0] t_bank_set;
   logic                        t_compare;
 
-  // The owner's set and tag are clocked in a slot and in the clock after it, when they return to zero, and in reset
-  logic t_owner;
-  logic address_clk;
-
-  assign t_owner = t_pipe || t_engine || t_fill_read || t_fill_write;
-
-  clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (macro_ce || t_owner || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
+  always_ff @(posedge clk) begin
     t_set <= macro_set;
     t_valid_set <= macro_set;
     t_bank_set <= macro_set;

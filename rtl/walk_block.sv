@@ -12,9 +12,6 @@ module walk_block
   input  logic                              rst_n,
   input  logic                              scan_en,
 
-  // The engine's enable for the walk state's clock gate
-  input  logic                              state_enable,
-
   // Lines of the load behind the current one, written with the engine's address stage
   input  logic                              stage_write,
   input  logic [LANES*COMPACT_LINE_W-1:0]   stage_line,
@@ -181,18 +178,7 @@ module walk_block
     end
   end
 
-  // The walk state changes only when a load is taken, a lane is walked, lanes come back on a miss or parked lanes
-  // are released, and the engine's enable covers each of these
-  logic state_clk;
-
-  clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (state_enable || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (state_clk)
-  );
-
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_bank <= 1'b0;
       not_walked <= '0;
