@@ -76,14 +76,14 @@ report_clock_skew -digits 1
 # the tree. Hold buffers can land on paths that share a driver with late ones, so setup is
 # repaired once more after them.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair takes only the buffers with the most delay per area at FF.
 set other_buffers [get_lib_cells -quiet $hold_buffer_others]
 set_dont_use $other_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use $other_buffers
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

@@ -107,7 +107,8 @@ ROUTED := $(BUILD)/route/$(TOP)
 .PHONY: route finish
 route: $(ROUTED).odb $(ROUTED).spef $(foreach mode,$(MODES),$(BUILD)/route/timing_$(mode).rpt)
 
-$(eval $(call layout_stage,route,$(CTS_DONE).odb $(TREE_ESTIMATE_HOOK) $(SYNTH_SDC) $(SDC_FILES),$(CORNER_SETTINGS)))
+$(eval $(call layout_stage,route,$(CTS_DONE).odb flow/route_repair.tcl $(TREE_ESTIMATE_HOOK) $(SYNTH_SDC) \
+  $(SDC_FILES),$(CORNER_SETTINGS)))
 $(ROUTED).def $(BUILD)/route/drc.rpt: $(ROUTED).odb ;
 
 # Netlists with and without filler and tap cells, and the extracted parasitics

@@ -36,7 +36,7 @@ foreach corner $repair_corners {
 # Slew is repaired with a fifth in hand. On route-7's first build, extraction read a 100 um net at
 # 341 ps that the global routes had kept inside the 320 ps limit.
 repair_design -slew_margin 20
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set other_buffers [get_lib_cells -quiet $hold_buffer_others]
 set_dont_use $other_buffers
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -77,21 +77,32 @@ check_placement
 
 # Detailed route
 # The router's report can't be written through the build link, so it gets the real path.
-set drc_report [file normalize [file join $stage_dir drc.rpt]]
-file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+proc route_in_detail {} {
+  set drc_report [file normalize [file join $::stage_dir drc.rpt]]
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $::signal_layers 0] \
+    -top_routing_layer [lindex $::signal_layers 1] -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach line [split [read $handle] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
     }
+    close $handle
   }
-  close $handle
+  puts "router violations: $violations"
 }
-puts "router violations: $violations"
+
+route_in_detail
+
+# Repair on the extracted routes, and the changed nets routed again
+set post_route_repaired 0
+source [file join $::env(LAYOUT_DIR) route_repair.tcl]
+if {$post_route_repaired} {
+  route_in_detail
+}
 set antenna_violations [check_antennas -report_file [file join $stage_dir antenna.rpt]]
 puts "antenna violations on the detailed routes: $antenna_violations"
 

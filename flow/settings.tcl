@@ -119,9 +119,13 @@ set skew_limit_share 0.05
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair after the tree
-# Setup is repaired at SS and hold at SS and FF, with hold_margin kept in hand on the placement's
-# estimate. Hold repair may add buffers up to this share of the instances.
+# Setup is repaired at SS and hold at SS and FF, with setup_margin and hold_margin kept in hand on
+# the estimates. Hold repair may add buffers up to this share of the instances. Without a setup
+# margin the gated design of power-1 left more ends near zero for the repair on the extracted
+# routes, which then grew the routed cells by 17 um2 more than a margin of 10 ps; at 20 ps they
+# grew by 427 um2.
 set repair_corners {SS FF}
+set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 40
 
@@ -138,6 +142,16 @@ set hold_buffer_others {*/BUFx*_ASAP7_75t_SL */BUFx3_ASAP7_75t_L */BUFx4f_ASAP7_
 # estimate by 7.2 ps at 1% and 10.7 ps at 0.1% (12.7 ps at worst). The margin before routing stays at
 # 10 ps, since the ends that repair leaves there read up to 8.8 ps lower on the global routes.
 set route_hold_margin 12
+
+# Repair on the extracted routes
+# Repair before detailed routing works on estimates, and on the gated design of power-1 those read
+# some clock branches 18 ps off the extracted wires, so scan-input ends that met 12 ps of hold on
+# the global routes missed by 6 ps at FF once extracted. After detailed routing the layout is
+# extracted, and ends that miss these margins are repaired once more by sizing and buffers, as an
+# ECO, and routed again.
+set post_route_setup_margin 22
+set post_route_hold_margin 6
+set post_route_buffer_percent 2
 
 # Filler cells
 # They go in before detailed routing, so that the router sees the decaps' M1 shapes. Each
