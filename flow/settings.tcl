@@ -149,7 +149,7 @@ set route_hold_margin 12
 # the global routes missed by 6 ps at FF once extracted. After detailed routing the layout is
 # extracted, and ends that miss these margins are repaired once more by sizing and buffers, as an
 # ECO, and routed again.
-set post_route_setup_margin 22
+set post_route_setup_margin 25
 set post_route_hold_margin 6
 set post_route_buffer_percent 2
 
