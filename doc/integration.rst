@@ -213,9 +213,11 @@ is that of the cells and macros (29,204 um2), and the outline is the abstract's.
 Every port of the block is registered at its edge, and the memory-test select changes only paths inside it, so the
 ``mbist`` models have the same arcs and values as the ``func`` ones and differ only in their library name. The
 ``shift`` models time every port against the 10 ns shift clock and add a hold arc on ``rst_n``, which the other
-modes exclude by a false path. The scan inputs and outputs have arcs in every mode. ``scan_en`` has an arc in no
-model, since every mode holds it by case analysis: the switch of ``scan_en`` between shift and capture is timed
-neither by sign-off nor by the models, and the tester's timing of it is the GPU's to set.
+modes exclude by a false path. The scan inputs and outputs have arcs in every mode. ``scan_en`` has arcs in the
+``shift`` models only, a setup and a hold arc to ``clk`` and to ``hclk``, because it reaches the scan flops and clock
+gates of both clocks. The ``func`` and ``mbist`` modes hold it at 0. In ``shift`` its change between shift and
+capture is timed against the shift clock with the budget of the other scan ports (2 ns), so the GPU's test control
+must drive ``scan_en`` from that clock.
 
 Kit-update ECO
 --------------

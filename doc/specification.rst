@@ -437,7 +437,11 @@ keeps each of them within 5% of the period of the mean, the window that the port
 paths. ``make clock-report`` measures it at SS, TT and FF on the routed layout.
 
 The ``mbist`` timing mode holds the memory-test select register at 1 by case analysis and ``func`` holds it at 0, so every
-macro path is timed in one of the two. ``shift`` holds ``scan_en`` at 1, and the other modes hold it at 0.
+macro path is timed in one of the two. Both hold ``scan_en`` at 0. ``shift`` leaves ``scan_en`` free, so that its
+change between shift and capture is timed at the 10 ns shift clock to the SE pin of every scan flop and clock gate,
+within the scan ports' budget of 2 ns. Nothing else changes against a ``shift`` mode with ``scan_en`` held at 1,
+because the PDK gives the scan flops' D and SI pins and the gates' enables a setup and hold check that no value of SE
+turns off.
 
 SLVT cells are used only where timing needs it and stay under 35% of cells, which our own script counts. Stage T, the
 crossbar stage after a bank read and the walk block are expected to need SLVT, so that share is budgeted from the first
