@@ -254,7 +254,7 @@ check-handoff-selftest:
 	  "SDC without an exception, the abstract with obstructed supply pins, and LEFs without the M5 or M9 obstruction"
 
 # The check must refuse a view folder whose shift model at SS is missing and whose shift model at FF has lost the
-# arcs of scan_in[5]. The other views are links to the frozen ones.
+# arcs of scan_in[5] and of scan_en. The other views are links to the frozen ones.
 HANDOFF_MODELS_SELFTEST := $(HANDOFF)/selftest_models
 .PHONY: check-handoff-models-selftest
 check-handoff-selftest: check-handoff-models-selftest
@@ -266,10 +266,14 @@ check-handoff-models-selftest:
 	rm $(HANDOFF_MODELS_SELFTEST)/views/$(TOP)_shift_SS.lib $(HANDOFF_MODELS_SELFTEST)/views/$(TOP)_shift_FF.lib
 	cp $(HANDOFF)/frozen/$(TOP)_shift_FF.lib $(HANDOFF_MODELS_SELFTEST)/views/
 	python3 tests/faults/dropped_model_arcs.py $(HANDOFF_MODELS_SELFTEST)/views/$(TOP)_shift_FF.lib 'scan_in[5]'
+	python3 tests/faults/dropped_model_arcs.py $(HANDOFF_MODELS_SELFTEST)/views/$(TOP)_shift_FF.lib scan_en
 	if $(HANDOFF_CHECK) --def $(ROUTED).def $(HANDOFF_MODELS_SELFTEST)/views > $(HANDOFF_MODELS_SELFTEST)/check.log 2>&1; \
 	  then echo "check-handoff-selftest: FAIL, the check passed a folder without the shift model at SS"; exit 1; fi
 	grep '^FAIL Liberty shift SS: .* missing' $(HANDOFF_MODELS_SELFTEST)/check.log
 	grep '^FAIL Liberty shift FF: .*scan_in\[5\] (without clk hold_rising, clk setup_rising)' \
 	  $(HANDOFF_MODELS_SELFTEST)/check.log
+	grep '^FAIL Liberty shift FF: .*scan_en (without clk hold_rising, clk setup_rising, hclk hold_rising, hclk setup_rising)' \
+	  $(HANDOFF_MODELS_SELFTEST)/check.log
 	grep '^handoff check' $(HANDOFF_MODELS_SELFTEST)/check.log
-	echo "check-handoff-selftest: pass, the check refused a missing shift model and one without scan_in[5]'s arcs"
+	echo "check-handoff-selftest: pass, the check refused a missing shift model and one without the arcs of scan_in[5]" \
+	  "and scan_en"

@@ -13,10 +13,12 @@ SPEF_DIRECTIONS = {"I": "input", "O": "output", "B": "inout"}
 FILL_MASTERS = re.compile(r"^\s*(DECAP|FILLER|TAPCELL)\w*\s", re.M)
 
 # Arcs of the timing models, as the ports' constraints give them. The AHB-Lite port and the last scan chain are on
-# hclk, every other port on clk. scan_en is held by case analysis in every mode, and rst_n has a hold check only in
-# shift. req_ready and miss_valid pass through an AND with rst_n after their flops.
+# hclk, every other port on clk. scan_en is held by case analysis in func and mbist, and in shift it reaches the scan
+# flops and clock gates of both clocks. rst_n has a hold check only in shift. req_ready and miss_valid pass through
+# an AND with rst_n after their flops.
 FABRIC_PORT = re.compile(r"^h(resetn|sel|addr|trans|write|size|wdata|ready|readyout|resp|rdata)(\[|$)")
-HELD_PORTS = {"scan_en"}
+SCAN_ENABLE = "scan_en"
+SCAN_ENABLE_MODES = {"shift"}
 RESET_HOLD_MODES = {"shift"}
 RESET_GATED = {"req_ready", "miss_valid"}
 CLOCK_ARCS = {"minimum_period", "min_pulse_width"}
@@ -335,8 +337,10 @@ def idle_ports(path):
 
 def expected_arcs(mode, name, direction, fabric_scan):
     """Arcs that a mode's model must give a signal port: {(related pin, timing type)}"""
-    if name in HELD_PORTS:
-        return set()
+    if name == SCAN_ENABLE:
+        if mode not in SCAN_ENABLE_MODES:
+            return set()
+        return {(clock, kind) for clock in ("clk", "hclk") for kind in ("setup_rising", "hold_rising")}
     fabric = FABRIC_PORT.match(name) or name in (f"scan_in[{fabric_scan}]", f"scan_out[{fabric_scan}]")
     clock = "hclk" if fabric else "clk"
     if direction == "output":
