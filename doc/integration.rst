@@ -217,7 +217,8 @@ modes exclude by a false path. The scan inputs and outputs have arcs in every mo
 ``shift`` models only, a setup and a hold arc to ``clk`` and to ``hclk``, because it reaches the scan flops and clock
 gates of both clocks. The ``func`` and ``mbist`` modes hold it at 0. In ``shift`` its change between shift and
 capture is timed against the shift clock with the budget of the other scan ports (2 ns), so the GPU's test control
-must drive ``scan_en`` from that clock.
+must drive ``scan_en`` from that clock. At the smallest slews, the ECO database's ``shift`` models of run scan-en-1
+ask at the ``scan_en`` pin for 1,304 ps of setup and 223 ps of hold against ``clk`` at SS, and 807 and 134 ps at FF.
 
 Kit-update ECO
 --------------

@@ -234,3 +234,12 @@ this file give the paths and the cause of each change.
      - n/a
      - n/a
      - constraints within 0.0018 ps of the signed-off port slacks, both netlists equivalent
+   * - scan-en-1
+     - ``aab9291`` (``scan_en`` free in ``shift``; copies of signoff-11's and signoff-12's databases)
+     - sign-off's slack check on both databases, ``make handoff check-handoff``
+     - +20.5 (frozen), +6.8 (ECO), sign-off's reading; ``scan_en`` +6,383.6 and +6,358.4 (``shift``, SS)
+     - 0
+     - +4.9 and +3.6 (FF); ``scan_en`` +24.4 and +25.8 (``shift``, FF)
+     - n/a
+     - n/a
+     - layouts unchanged; ``shift`` models with ``scan_en`` arcs to ``clk`` and ``hclk``
