@@ -244,3 +244,12 @@ this file give the paths and the cause of each change.
      - n/a
      - standard cells 27.604 mW (frozen) and 27.959 mW (ECO) against 24.84 and 25.16 mW; clock tree 7.646 mW, 6.303 of
        it at full rate; ungated flops 3.811 mW
+   * - scan-en-1
+     - ``aab9291`` (``scan_en`` free in ``shift``; copies of signoff-11's and signoff-12's databases)
+     - sign-off's slack check on both databases, ``make handoff check-handoff``
+     - +20.5 (frozen), +6.8 (ECO), sign-off's reading; ``scan_en`` +6,383.6 and +6,358.4 (``shift``, SS)
+     - 0
+     - +4.9 and +3.6 (FF); ``scan_en`` +24.4 and +25.8 (``shift``, FF)
+     - n/a
+     - n/a
+     - layouts unchanged; ``shift`` models with ``scan_en`` arcs to ``clk`` and ``hclk``
