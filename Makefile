@@ -22,7 +22,8 @@ include flow/handoff_top.mk
 
 
 # Release: every stage from the checkout to the frozen database and its GDS, its whole sign-off run and the own
-# checks; then the kit-update ECO on that database, its whole sign-off run on the updated kit and its own checks;
+# checks; then the kit-update ECO on that database, its whole sign-off run on the updated kit, its own checks and
+# the standard-cell power of both runs;
 # then the hand-off views of both and their check. The two sign-off runs take about three hours each, one after the
 # other. Failures are the next work; this runs outside CI.
 SIGNOFF_JOBS ?= 6
@@ -57,4 +58,5 @@ signoff-eco: eco eco-gds eco-ir $(SIGNOFF_ECO_INPUTS)
 	@$(call signoff_inputs_exist,$(filter-out %/drc.rpt,$(SIGNOFF_ECO_INPUTS)))
 	test -f $(BUILD)/route/drc.rpt && test -f $(ECO_DIR)/drc.rpt
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory check-eco-all || status=1; exit $$status
+	  $(MAKE) --no-print-directory check-eco-all || status=1; \
+	  $(MAKE) --no-print-directory check-power || status=1; exit $$status

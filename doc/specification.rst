@@ -418,8 +418,10 @@ ns) for ``rst_n`` and 2 ``hclk`` cycles (5.0 ns) for ``hresetn``; the interface 
 Clock gates sit on pipeline stage registers that carry no load, on the engine and collection registers when idle, on the
 predictor entries and counters when not written, and on the sequencer outside memory test. Control and address registers
 that hold their value in most cycles are gated too: the pending-load counts, the valid bits and replacement state, the
-miss-slot lines and request registers, the engine's retry, send, miss and walk registers, and the order flags. The 256
-predictor entries' gates hang below one gate that opens only for an update. These gates take their enables from flops or
+miss-slot lines and request registers, the engine's retry, send and miss registers, and the order flags. The walk
+state and the tag array's T-cycle set and tag stay on the free clock, since behind a gate they launched 40 to 60 ps
+late into ungated registers on the tightest paths (power-1). The 256 predictor entries' gates hang below one gate that
+opens only for an update. These gates take their enables from flops or
 a few gates after them, not from a late decision such as a divert or a slot grant, because the gate stands above its
 flops in the clock tree. In route-1 a gate's clock arrived 117 ps before its flops' clock, and the gate asked 86 ps of
 setup at SS against 40 ps for a flop. Where the exact condition is late, the enable is a wider one from flops and the
@@ -699,9 +701,9 @@ entry's leader has its own clock gate, which takes the empty-mask hold, in place
 
 After release 1.1 we gated the registers that were still clocked in every cycle, because sign-off's power check on
 the workload put most of the 27.6 mW of standard-cell power in the full-rate clock tree and in flops that hold their
-value. 2,005 of the 2,153 ungated flops now sit behind 34 new clock gates, with the function of every register and
-the ports' behaviour unchanged. Synthesis gives 68,899 standard cells with 20,840 flops and 603 clock gates, in
-24,837.7 um2 with the macros.
+value (power-0). 1,881 of the 2,156 ungated flops on ``clk`` now sit behind 32 new clock gates, with the function of
+every register and the ports' behaviour unchanged. Synthesis gives 69,339 standard cells with 20,840 flops and 601
+clock gates, in 24,845.5 um2 with the macros.
 
 The outline is fixed from the frozen netlist's placed cells, 13,962 um2 after placement repair with the taps. At 56%
 they need 24,932 um2 beside the 13,750 um2 of macros, so the core is 311.472 by 124.2 um (38,685 um2, 2.51 to 1). The
