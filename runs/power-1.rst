@@ -6,8 +6,11 @@ rate, and 3.8 mW in the 2,156 flops on ``clk`` that no gate covered, although th
 power-1 is the RTL change that gates those registers and the flow changes that brought the gated design back to
 release 1.1's sign-off margins. Its layout (trial G6, commit ``b6b354b``) measures 20.957 mW of standard-cell power at
 TT on the workload, 24.1% below release 1.1's 27.604 mW and under the target of 24.84 mW. Sign-off's slack check reads
-setup +30.2 ps at SS and hold +10.9 ps at FF in every mode. This run is not a release: the whole sign-off runs of the
-new frozen and ECO databases are still to come (see the last section).
+setup +30.2 ps at SS and hold +10.9 ps at FF in every mode. The kit-update ECO on it (``make eco``) changed 46
+instances (0.05% by ``make check-eco``) with no banned instance and no macro or pin moved, and measures 21.304 mW,
+23.8% below release 1.1's 27.959 mW and under 25.16 mW, with setup +15.1 ps and hold +11.0 ps and a static drop of
+2.81% on VSS by the ECO stage's own analysis. These are sign-off's power and slack checks alone; the whole runs of
+both databases follow as signoff-14 and signoff-15.
 
 What was changed
 ----------------
