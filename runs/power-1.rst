@@ -124,8 +124,16 @@ cells and taps, against release 1.1's 16,005.4 um2.
      - +30.2 ps / +10.9 ps; ``shift`` removal +29.4 ps
      - 15,919.6 um2
      - kept
+   * - G7
+     - G6 with the replacement state back on the free clock (593 gates)
+     - not run
+     - +14.3 ps on the flow's extraction
+     - 16,353.2 um2, placed at 58.10%
+     - dropped: area and placed utilization
 
-G6 places at 56.81% (84,246 cells, 14,165 um2), under the pending row's 57.05%. The repair on the extracted routes
+G6 places at 56.81% (84,246 cells, 14,165 um2), under the pending row's 57.05%. G7 shows how far one placement lies
+from the next: taking 192 flops and eight gates out of the gated set moved placement's repair from +0.7% to +1.8% of
+the cell area and the placed utilization from 56.81% to 58.10%. The repair on the extracted routes
 changed 5,744 cells of G6 and routed 13,551 nets again, with no router violation.
 
 Before and after
@@ -163,8 +171,15 @@ Not run, and open
 * The whole sign-off runs of the new frozen and ECO databases with ``--record``, ``make check``, ``make
   check-eco-all``, the hand-off views, the release run and the clean-checkout ``make signoff`` have not been run on
   this design. Until they have, release 1.1 stays the signed-off release.
-* The mutant check has not been run on the gated RTL, so its survivors are not known. Coverage was run on the first
-  gated RTL only (lines 99.1%, branches 98.6%, one new uncovered branch: a fill's read slot that finds its line
-  already present, which the bench never makes).
+* Sign-off's coverage and mutant checks (``--only coverage,mutants``) pass on G6's RTL, but two more mutants survive
+  than in release 1.1: 27 of 30 drawn over all modules are caught (28 in release 1.1) and 17 of 20 in control logic
+  (18). Both new survivors sit in the replacement state of one group of eight sets, ``g_plru[4]``: a tree bit's write
+  stuck at 0 (``rtl/tag_array.sv`` line 284) and the group's reset inverted (line 281). The grouped form gives each
+  group its own copy of the update, so a drawn mutant changes the victim in 8 of the 64 sets, which the locked bench
+  rarely reaches, where release 1.1's single update changed it in all of them. The bench is locked and takes no new
+  test, so both stay open. G7 took the grouping back out and left release 1.1's four survivors, but it is not kept:
+  the design is not changed to remove a mutant, and G7 failed area. Coverage is 99.1% of lines and 98.6% of branches
+  (release 1.1: 99.1% and 98.8%), with one new uncovered branch, a fill's read slot that finds its line already
+  present, which the bench never makes.
 * The gated flops' data pins still follow busy buses: the miss unit's 2,048 line-buffer flops take 0.83 mW while
   clocked on under 2.4% of cycles.
