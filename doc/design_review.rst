@@ -233,6 +233,26 @@ those of the RTL with DR-20, as the mutant report gives them.
      - Left. The term is redundant in every state that the engine reaches, and no port differed in over 1,000 such
        clocks.
 
+The gated RTL of power-1 keeps these four, renumbered, and adds two. Its replacement state is clocked in eight groups
+of eight sets, and each group has its own copy of the update, so the draw now picks copies that act on one group
+alone:
+
+.. list-table:: Mutants added by the grouped replacement state (power-1)
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Mutant
+     - What it changes
+     - Outcome
+   * - ``tag_array.sv:284``, ``!touch_way[1]`` stuck at 0 in ``g_plru[4]``
+     - The first tree bit of sets 32 to 39 always points to ways 0 and 1, so a fill there may evict another way than
+       the reference's. Only a set filled past its four ways shows it, as a later miss on the evicted line.
+     - Open. Not run side by side; the bench is locked and takes no new test.
+   * - ``tag_array.sv:281``, the reset condition of ``g_plru[4]`` inverted
+     - Sets 32 to 39 are cleared at each of their gate's clocks instead of updated, so their tree bits stay at 0 and
+       their victims differ from the reference's, as above.
+     - Open, for the same reason.
+
 A mutant of the retry group field (``divergent_engine.sv:573``) survived on the frozen RTL too. Every group field is
 constant 0 when ``VLANES`` is 32, and sign-off proved it equivalent on the RTL with DR-20 and again in mutants-1. With
 fewer lanes it becomes reachable and needs a run that retries lines in groups other than 0.
