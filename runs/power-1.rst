@@ -174,7 +174,7 @@ Not run, and open
 * Sign-off's coverage and mutant checks (``--only coverage,mutants``) pass on G6's RTL, but two more mutants survive
   than in release 1.1: 27 of 30 drawn over all modules are caught (28 in release 1.1) and 17 of 20 in control logic
   (18). Both new survivors sit in the replacement state of one group of eight sets, ``g_plru[4]``: a tree bit's write
-  stuck at 0 (``rtl/tag_array.sv`` line 284) and the group's reset inverted (line 281). The grouped form gives each
+  stuck at 0 (``rtl/tag_array.sv`` line 284) and the group's reset condition inverted (line 281). The grouped form gives each
   group its own copy of the update, so a drawn mutant changes the victim in 8 of the 64 sets, which the locked bench
   rarely reaches, where release 1.1's single update changed it in all of them. The bench is locked and takes no new
   test, so both stay open. G7 took the grouping back out and left release 1.1's four survivors, but it is not kept:
