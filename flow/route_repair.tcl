@@ -68,6 +68,12 @@ set other_buffers [get_lib_cells -quiet $hold_buffer_others]
 set_dont_use $other_buffers
 repair_timing -hold -hold_margin $post_route_hold_margin -max_buffer_percent $post_route_buffer_percent
 unset_dont_use $other_buffers
+
+# Slew and capacitance, with the same fifth in hand as before detailed routing and scan_en free as there. Without it
+# a net that this repair changed read 327 ps at a flop's data pin once routed again, over the 320 ps limit (power-1).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 report_routed "post-route repair"
 
 # Legalization
