@@ -263,3 +263,21 @@ this file give the paths and the cause of each change.
      - n/a
      - n/a
      - layouts unchanged; ``shift`` models with ``scan_en`` arcs to ``clk`` and ``hclk``
+   * - power-1
+     - ``cd4471f`` (trials G1 to G8: clock gates on the held registers, repair on the extracted routes; G8 kept)
+     - the flow to the GDS and the ECO, sign-off's electrical, slack and power checks on both databases
+     - +29.5 (frozen), +16.5 (ECO), sign-off's reading
+     - 0
+     - +10.9 and +11.0 (FF)
+     - 0
+     - 0
+     - 98,928 placed, 56.81% placed, 15,921.0 um2 with taps; standard cells 20.957 and 21.303 mW; ECO 11 changed
+   * - signoff-14
+     - ``8fc1214`` (clean clone, empty build, trial G6's flow)
+     - ``make signoff-frozen`` with ``--record``: whole frozen run, failed by one slew
+     - +30.2, sign-off's reading
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - electrical check failed on one pin (327 ps against 320 ps); mended in ``cd4471f``
