@@ -130,68 +130,134 @@ read_spef [file join $stage_dir start.spef]
 
 # Setup: sizing and Vt first, buffers only where those fall short. No cell is moved to shorten
 # its wires, since every move counts as a change.
-repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp
-report_slack "sized"
-repair_timing -setup -sequence sizeup,vt_swap,buffer -skip_last_gasp
-
-# Slew and capacitance
-# The constraints hold scan_en at 0, and the timer gives a constant net no slew, so the scan
-# enable tree is repaired with that case analysis lifted. The raised capacitance took 35 of its
-# pins over the 320 ps limit (eco-1), which sign-off checks in the shift mode too.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5 -cap_margin 5
-set_case_analysis 0 [get_ports scan_en]
-
+# Slew and capacitance: the constraints hold scan_en at 0, and the timer gives a constant net no
+# slew, so the scan enable tree is repaired with that case analysis lifted. The raised capacitance
+# took 35 of its pins over the 320 ps limit (eco-1), which sign-off checks in the shift mode too.
 # Hold is repaired only where it fails, since the frozen layout keeps its own hold margin. A
 # first trial that padded every end to 6 ps added 702 buffers, most of them at the east end,
 # where they raised the worst VSS drop by 0.1 point of the supply (eco-1).
 set eco_hold_margin -0.1
 set eco_buffer_percent 5
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
-report_slack "repaired"
+proc repair_all {round} {
+  repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp
+  report_slack "sized ($round)"
+  repair_timing -setup -sequence sizeup,vt_swap,buffer -skip_last_gasp
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::eco_buffer_percent
+  report_slack "repaired ($round)"
+}
 
 # Legalization
 # Sizing makes room for a wider cell by shifting its neighbours, so a cell that was moved but
 # kept its master goes back to its frozen place first (route-7's first ECO moved hold40423 by
 # one site). Every cell of the frozen master is then held while new and resized cells find
 # their rows, and released after.
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![is_standard_cell [$inst getMaster]] || ![dict exists $start_state $name]} {
-    continue
+proc legalize {} {
+  set restored 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![is_standard_cell [$inst getMaster]] || ![dict exists $::start_state $name]} {
+      continue
+    }
+    lassign [dict get $::start_state $name] master location orient
+    if {[[$inst getMaster] getName] eq $master
+        && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr restored
+    }
   }
-  lassign [dict get $start_state $name] master location orient
-  if {[[$inst getMaster] getName] eq $master
-      && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    incr restored
+  puts "moved cells put back: $restored"
+  set held {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![is_standard_cell $master]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $::start_state $name] && [lindex [dict get $::start_state $name] 0] eq [$master getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $held]
+}
+
+# A resized cell keeps its frozen place, which sign-off's frozen placement check holds. A cell
+# sized up with no free sites beside it lands in the nearest room (release 1.2's first ECO put
+# rebuffer16033, INVx4 to INVx6, three rows down), and legalization moves one that overlaps a
+# neighbour. Such a cell takes its frozen master and place back and is left alone by the next
+# round of repair, which then takes another way.
+proc revert_moved_resized {} {
+  set reverted {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![is_standard_cell [$inst getMaster]] || ![dict exists $::start_state $name]} {
+      continue
+    }
+    lassign [dict get $::start_state $name] master location orient
+    if {[[$inst getMaster] getName] ne $master
+        && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
+      lappend reverted "$name ([[$inst getMaster] getName] back to $master)"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setDoNotTouch 1
+      lappend ::kept_frozen $inst
+    }
+  }
+  return $reverted
+}
+
+set kept_frozen {}
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  repair_all $round
+  set held_count [legalize]
+  set reverted [revert_moved_resized]
+  puts "round $round: [llength $reverted] resized cells moved and put back as they were[expr {[llength $reverted] ? ": [join $reverted {; }]" : ""}]"
+  if {![llength $reverted]} {
+    break
   }
 }
-puts "moved cells put back: $restored"
+if {[llength $reverted]} {
+  set held_count [legalize]
+  report_slack "after the last round"
+}
+foreach inst $kept_frozen {
+  $inst setDoNotTouch 0
+}
 
+# Every cell of the start stands where it stood, whatever its master now
+set moved {}
 set changed {}
-set held {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_standard_cell $master]} {
     continue
   }
   set name [$inst getName]
-  set frozen_master [expr {[dict exists $start_state $name]
-    && [lindex [dict get $start_state $name] 0] eq [$master getName]}]
-  if {!$frozen_master || [dict get $start_state $name] ne [instance_state $inst]} {
+  if {![dict exists $start_state $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $start_state $name] frozen_master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend moved $name
+  }
+  if {[dict get $start_state $name] ne [instance_state $inst]} {
     lappend changed $inst
   }
-  if {$frozen_master && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+if {[llength $moved]} {
+  error "[llength $moved] cells of the frozen layout moved: [lrange $moved 0 4]"
 }
 check_placement
 check_port_buffers 1
@@ -221,7 +287,7 @@ dict for {name net} $reroute {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "legalized: [llength $changed] changed or added cells, [llength $held] held, [dict size $reroute] nets to route again"
+puts "legalized: [llength $changed] changed or added cells, $held_count held, 0 moved, [dict size $reroute] nets to route again"
 
 set congestion_file [file join $stage_dir congestion_markers.rpt]
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_file} message]} {

@@ -121,6 +121,7 @@ def main():
     counted = 0
     banned_before = 0
     moved_macros = []
+    moved_cells = []
     first = []
     for name in reference["components"].keys() | eco["components"].keys():
         before = reference["components"].get(name)
@@ -147,6 +148,7 @@ def main():
                 found.append("cell")
             if before[1] != after[1]:
                 found.append("place")
+                moved_cells.append(name)
             if reference["connections"].get(name, {}) != eco["connections"].get(name, {}):
                 found.append("connections")
         for reason in found:
@@ -178,6 +180,8 @@ def main():
         print(f"      first changed: {'; '.join(first)}")
     report(not banned_after, f"banned instances in the ECO: {len(banned_after)} {' '.join(banned_after[:5])}")
     report(not moved_macros, f"macros moved: {len(moved_macros)} {' '.join(sorted(moved_macros)[:5])}")
+    # Sign-off's frozen placement holds every standard cell of the start in its place and orientation, resized or not
+    report(not moved_cells, f"standard cells moved: {len(moved_cells)} {' '.join(sorted(moved_cells)[:5])}")
     report(not moved_pins, f"pins moved: {len(moved_pins)} {' '.join(moved_pins[:5])}")
     print(f"eco changes: {'pass' if failures == 0 else 'FAIL'}, {changed} changed instances, {share:.2f}% of {counted}")
     return 1 if failures else 0
