@@ -81,9 +81,12 @@ Power
 The block is fed from the GPU's bumps over it, one per rail every 50 um in each direction, onto its M9 straps. Its own
 static IR-drop share is 3% of the TT supply per rail (21 mV); the GPU's grid above the bumps needs its own share,
 since the drops of the levels add. On the testbench's workload at 1.4 GHz, sign-off measured the release (ECO)
-database at 137.2 mW per block, with a static drop of 2.83% (19.8 mV) at TT, in its whole run signoff-12 of release
-1.1. The frozen design read 137.2 mW and 2.83% (signoff-11).
-The first estimate was 80 mW, so the GPU's grid should be sized for the measured figure.
+database of release 1.2 at 130.6 mW per block, 21.304 mW of it in standard cells and the rest in the
+macros, with a static drop at TT of 2.83% (19.8 mV) on VSS and 2.43% on VDD, in its whole run signoff-16. The frozen design read 130.6 mW
+(20.957 mW in standard cells) and 2.83% (19.8 mV) on VSS, 2.43% on VDD (signoff-15). Release 1.1 read 137.2 mW and
+2.83% on both databases (signoff-11, signoff-12); release 1.2 gates the registers that held their value, and the 96
+blocks of a GPU draw about 0.6 W less. The first estimate was 80 mW, so the GPU's grid should be sized for the
+measured figure. The macros' Liberty is typical only, so the macros' 109.7 mW is an estimate.
 
 Reaching the supply pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,8 +152,8 @@ file, since the ECO moves no pin.
 
 The ECO views must be used with the updated kit: they contain no fractional-drive cell, and their SPEF carries the
 raised wire capacitance. The kit has one set of extraction rules, so each database is extracted once and its three
-SPEF files are the same. The ECO's comes from the updated rules and carries 9.4% more wire capacitance than the
-frozen design's (253.6 pF against 231.8 pF on about 105,000 nets).
+SPEF files are the same. The ECO's comes from the updated rules and carries 9.3% more wire capacitance than the
+frozen design's (234.6 pF against 214.6 pF on about 103,000 nets, signoff-15 and signoff-16).
 
 Constraints
 ~~~~~~~~~~~

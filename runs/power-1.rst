@@ -9,8 +9,8 @@ TT on the workload, 24.1% below release 1.1's 27.604 mW and under the target of 
 setup +30.2 ps at SS and hold +10.9 ps at FF in every mode. The kit-update ECO on it (``make eco``) changed 46
 instances (0.05% by ``make check-eco``) with no banned instance and no macro or pin moved, and measures 21.304 mW,
 23.8% below release 1.1's 27.959 mW and under 25.16 mW, with setup +15.1 ps and hold +11.0 ps and a static drop of
-2.81% on VSS by the ECO stage's own analysis. These are sign-off's power and slack checks alone; the whole runs of
-both databases follow as signoff-14 and signoff-15.
+2.81% on VSS by the ECO stage's own analysis. These are sign-off's power and slack checks alone. Signoff-14 was
+the first whole frozen run of G6; the whole runs of release 1.2 (G8's flow) are signoff-15 and signoff-16.
 
 What was changed
 ----------------
@@ -178,9 +178,10 @@ and ``fill_data`` paths carry longer chains.
 Not run, and open
 -----------------
 
-* The whole sign-off runs of the new frozen and ECO databases with ``--record``, ``make check``, ``make
-  check-eco-all``, the hand-off views, the release run and the clean-checkout ``make signoff`` have not been run on
-  this design. Until they have, release 1.1 stays the signed-off release.
+* The whole sign-off runs of G8's frozen and ECO databases with ``--record`` followed as signoff-15 and signoff-16,
+  with ``make check``, ``make check-eco-all``, ``make check-power`` and the hand-off views (handoff-4). The first ECO
+  of signoff-16's clone moved one resized cell, which sign-off's frozen check failed; the ECO stage was mended first
+  (signoff-15's record), so the ECO database of release 1.2 changes 12 instances, not G8's 11.
 * Sign-off's coverage and mutant checks (``--only coverage,mutants``) pass on G6's RTL, but two more mutants survive
   than in release 1.1: 27 of 30 drawn over all modules are caught (28 in release 1.1) and 17 of 20 in control logic
   (18). Both new survivors sit in the replacement state of one group of eight sets, ``g_plru[4]``: a tree bit's write

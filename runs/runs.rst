@@ -281,3 +281,35 @@ this file give the paths and the cause of each change.
      - 0
      - 0
      - electrical check failed on one pin (327 ps against 320 ps); mended in ``cd4471f``
+   * - signoff-15
+     - ``77e7be5`` (clean clone, empty build, release 1.2's frozen database; flow of ``cd4471f``)
+     - ``make signoff-frozen`` with ``--record``: whole sign-off run (``SIGNOFF PASS``, 29 checks), ``make check``
+     - +29.5, sign-off's reading
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 98,928 placed, 56.81% placed, 15,840 um2 by sign-off (15,921.0 with taps); 130.6 mW, 20.957 mW standard cells;
+       drop 2.83%
+   * - signoff-16
+     - ``298b20a`` (ECO that keeps resized cells in place, on signoff-15's database)
+     - ``make signoff-eco`` with ``--record``: whole sign-off run (``SIGNOFF PASS``, 30 checks), ``make
+       check-eco-all``, ``make check-power``; a first ECO run at ``77e7be5`` failed the frozen check (one resized
+       cell moved) and was stopped
+     - +16.5, sign-off's reading
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 12 of 98,928 instances changed (0.01%), none moved, no banned instance; 130.6 mW, 21.304 mW
+       standard cells; drop 2.83%
+   * - handoff-4
+     - ``298b20a`` (views of release 1.2 on signoff-15's and signoff-16's databases)
+     - hand-off views of both databases, ``make check-handoff``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - constraints within 0.0080 ps of the signed-off port slacks, both netlists equivalent, ``shift`` models with
+       ``scan_en`` arcs

@@ -11,19 +11,19 @@ jacksmelt_cfu,bench_uniform_hit_clocks,5
 jacksmelt_cfu,bench_uniform_loads_per_clock,1
 jacksmelt_cfu,bench_uniform_loads_per_clock_after_miss,1
 jacksmelt_cfu,bench_verdict_clocks,5
-jacksmelt_cfu,cell_area_um2,15924.8
+jacksmelt_cfu,cell_area_um2,15840.4
 jacksmelt_cfu,core_area_um2,38684.8
 jacksmelt_cfu,die_area_um2,39630.5
 jacksmelt_cfu,excepted_endpoints,130
-jacksmelt_cfu,exceptions,13
-jacksmelt_cfu,hold_slack_ns,0.004924
+jacksmelt_cfu,exceptions,12
+jacksmelt_cfu,hold_slack_ns,0.010911
 jacksmelt_cfu,max_delays_ns,0.714
 jacksmelt_cfu,period_ns,0.714
-jacksmelt_cfu,power_mw,137.223
-jacksmelt_cfu,setup_slack_ns,0.020525
-jacksmelt_cfu,synth_cells,69755
-jacksmelt_cfu,timed_endpoints,136881
-jacksmelt_cfu,wire_length_um,1.11669e+06
+jacksmelt_cfu,power_mw,130.613
+jacksmelt_cfu,setup_slack_ns,0.029468
+jacksmelt_cfu,synth_cells,69322
+jacksmelt_cfu,timed_endpoints,158420
+jacksmelt_cfu,wire_length_um,1.1204e+06
 jacksmelt_cfu_eco,bench_claim_stall_clocks,123
 jacksmelt_cfu_eco,bench_divergent_clocks_per_line,1
 jacksmelt_cfu_eco,bench_divergent_mixed_clocks_per_line,1
@@ -36,17 +36,17 @@ jacksmelt_cfu_eco,bench_uniform_hit_clocks,5
 jacksmelt_cfu_eco,bench_uniform_loads_per_clock,1
 jacksmelt_cfu_eco,bench_uniform_loads_per_clock_after_miss,1
 jacksmelt_cfu_eco,bench_verdict_clocks,5
-jacksmelt_cfu_eco,cell_area_um2,15925
+jacksmelt_cfu_eco,cell_area_um2,15840.6
 jacksmelt_cfu_eco,core_area_um2,38684.8
 jacksmelt_cfu_eco,die_area_um2,39630.5
-jacksmelt_cfu_eco,eco_changed_pct,0.00995827
+jacksmelt_cfu_eco,eco_changed_pct,0.00808644
 jacksmelt_cfu_eco,excepted_endpoints,130
-jacksmelt_cfu_eco,exceptions,13
-jacksmelt_cfu_eco,hold_slack_ns,0.003587
+jacksmelt_cfu_eco,exceptions,12
+jacksmelt_cfu_eco,hold_slack_ns,0.010956
 jacksmelt_cfu_eco,max_delays_ns,0.714
 jacksmelt_cfu_eco,period_ns,0.714
-jacksmelt_cfu_eco,power_mw,137.243
-jacksmelt_cfu_eco,setup_slack_ns,0.006811
-jacksmelt_cfu_eco,synth_cells,69755
-jacksmelt_cfu_eco,timed_endpoints,136881
-jacksmelt_cfu_eco,wire_length_um,1.11677e+06
+jacksmelt_cfu_eco,power_mw,130.589
+jacksmelt_cfu_eco,setup_slack_ns,0.016472
+jacksmelt_cfu_eco,synth_cells,69322
+jacksmelt_cfu_eco,timed_endpoints,158420
+jacksmelt_cfu_eco,wire_length_um,1.12051e+06
