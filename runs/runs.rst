@@ -313,3 +313,13 @@ this file give the paths and the cause of each change.
      - n/a
      - constraints within 0.0080 ps of the signed-off port slacks, both netlists equivalent, ``shift`` models with
        ``scan_en`` arcs
+   * - signoff-17
+     - ``e906f62`` (release 1.2's record; signoff-16's clone and build)
+     - ``make signoff-eco SIGNOFF_ARGS=--release``: whole ECO run with the release bars against the record
+       (``SIGNOFF PASS``, 31 checks), ``make check-eco-all``, ``make check-power``
+     - +16.5, sign-off's reading
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 28 of 28 recorded figures within their tolerances; 21.304 mW standard cells

@@ -262,10 +262,30 @@ slacks:
 
 Each model is written in a session with one corner loaded, from constraints without ``set_driving_cell``.
 
+Release run (signoff-17)
+------------------------
+
+The record of signoff-15 and signoff-16 was committed as ``e906f62``, and the same clone, its ``runs/signoff.csv``
+set back, was brought to that commit with its ``build/`` kept. ``make signoff-eco THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--release`` found every stage up to date, since no stage's inputs had changed, and ran the whole ECO
+run with the release bars, compared with the record. It took 105 minutes (00:51 to 02:35) and ended with
+``SIGNOFF PASS jacksmelt_cfu_eco: 31 passed; not applicable: antenna, rebuilt, levels``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 425 s
+   PASS  slack        66 of 66 items passed, 796 s
+   PASS  power        4 of 4 items passed, 2096 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS jacksmelt_cfu_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make check-eco-all`` and ``make check-power`` passed again.
+
 What these runs do not show
 ---------------------------
 
-The release run with ``--release``, which compares the ECO database with this record, and ``make signoff`` from a
-clean checkout, compared with the README, had not been run when this record was written. The clone was made from the
-project's own repository on this machine. The frozen run ran at ``77e7be5`` and the ECO run at ``298b20a``; the
-commits between them change only the ECO stage and the ECO check.
+``make signoff`` from a clean checkout, compared with the README, had not been run when this record was written; the
+release run reused the clone's ``build/`` rather than an empty one. The clone was made from the project's own
+repository on this machine. The frozen run ran at ``77e7be5`` and the ECO run at ``298b20a``; the commits between
+them change only the ECO stage and the ECO check.
