@@ -317,9 +317,11 @@ group of ``VLANES`` lanes (``FIGURE divergent_clocks_per_line``, at most 1.0).
 
 The latency from an idle engine is exact, and chip integration can rely on it. Take a diverted load that is accepted at
 edge 0 while the divergent engine, its head buffer, the reissue queue and every miss slot are idle, whose active lanes
-read *L* distinct lines that are all cached, and after which no other load is accepted and no fill arrives before its
-result. Its ``vres_valid`` is then sampled high at edge 9 + *L*, exactly once. *L* runs from 1 to 32, since
-``VLANES`` is 32 and the lanes form one group. A load with an empty mask counts as one line and returns at edge 10.
+all read cached lines, and after which no other load is accepted and no fill arrives before its result. Its
+``vres_valid`` is then sampled high at edge 9 + *L*, exactly once. *L* is the number of distinct lines in each group of
+``VLANES`` lanes (lanes 0 to ``VLANES`` - 1, the next ``VLANES``, and so on), summed over the groups that hold an
+active lane, so a group with no active lane costs nothing. With ``VLANES`` at 32 the lanes form one group and *L* runs
+from 1 to 32. A load with an empty mask still counts as one line and returns at edge 10.
 The figure holds for a load predicted divergent and for one predicted uniform and squashed by its verdict or its empty
 mask. For example, a load whose lanes read four cached lines returns at edge 13, and one whose 32 lanes each read a
 line of their own returns at edge 41. A load squashed for a miss or for a pending load of its wave is outside this case,
@@ -407,6 +409,11 @@ lines its loads miss on.
 * The fabric returns exactly one fill for every accepted request, with ``fill_id`` equal to the request's ``miss_id``.
   The fill may come in any order and with any latency, at the earliest at the edge after the request's transfer. A
   fill is one cycle of ``fill_valid`` with the whole line. Only one fill arrives per cycle.
+* The fill writer writes the fills into the cache one at a time, each over a read slot and then, unless the line is
+  already valid, a write slot, each slot free or claimed (see Fills against lookups). This takes a variable time after
+  the fill arrives, and until the write a lookup of the line may miss. The miss slot is freed only after that write,
+  and after the hand-over of the line if the engine waits on it (see Same miss slot); until then it cannot take a new
+  miss.
 * A fill for an id that has no outstanding request is a fabric error. The unit's behaviour is then undefined, and the
   testbench asserts that it never happens.
 * The fabric's memory is constant during a run. The cache is read-only.
@@ -450,8 +457,9 @@ A test runs March C- with solid backgrounds on all 17 macros, one after another 
 Each read is compared in the cycle after it. A mismatch in any bit sets that macro's fail flag, which stays set until
 the next test starts or a core reset. The operations take 26,240 clocks (2,560 per 256-word data bank and 640 per
 64-word macro), 18.7 us at 714 ps, and the whole test, from taking the macros to done, ends within 26,240 + 64 clocks.
-On an idle core, ``req_ready`` is low for 26,247 cycles, 26,240 of them for the operations and the rest for the hold,
-the last compare and the valid-bit clear. Done rises one cycle before ``req_ready``.
+On an idle core that accepts no load at the edge at which ``req_ready`` falls (see step 2), ``req_ready`` is low for
+26,247 cycles, 26,240 of them for the operations and the rest for the hold, the last compare and the valid-bit clear.
+Done rises one cycle before ``req_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +484,11 @@ the last compare and the valid-bit clear. Done rises one cycle before ``req_read
 A run goes like this:
 
 1. Software writes CTRL.RUN = 1. A write that takes RUN from 0 to 1 also clears STATUS.DONE and FAIL in the same edge.
-2. RUN crosses to ``clk`` through a two-flop synchronizer with no reset. The sequencer holds ``req_ready`` low from
-   the next edge and clears its fail flags. It waits at least four clocks, and then until it sees stages P to D, the
+2. RUN crosses to ``clk`` through a two-flop synchronizer with no reset. RUN changes at the ``hclk`` edge that ends
+   the write. The synchronizer's flops take it at the first and second ``clk`` edges after that, the sequencer raises
+   its hold at the third, and the registered ``req_ready`` falls at the fourth, each one edge later if the first
+   synchronizer flop resolves late. A load can still be accepted at that fourth edge, and it completes before the test
+   starts. The sequencer clears its fail flags. It waits at least four clocks, and then until it sees stages P to D, the
    reissue queue, the divergent engine, every miss slot and the fill writer empty. Loads already accepted complete and
    return normally, and misses already requested wait for their fills, so the fabric must go on returning fills.
 3. The sequencer takes the macros and runs the test. ``req_ready`` stays low. From here the test always runs to the
@@ -485,17 +496,19 @@ A run goes like this:
 4. At the end it clears every cache valid bit, since the test overwrote the cache, raises done and releases the load
    port. The predictor and the reissue queue keep their state (the queue is empty).
 5. Done crosses to ``hclk`` through a two-flop synchronizer with no reset. The fail flags stay unchanged while done is
-   high. One ``hclk`` edge after the synchronized done rises, the register port samples the fail flags. If CTRL.RUN is
-   1, it sets STATUS.DONE and loads FAIL from the sample three edges later, but only if the synchronized done stayed
-   high throughout. STATUS.DONE is therefore set at the sixth or seventh ``hclk`` edge after the core's done rises, and
-   a read whose address phase is sampled at that edge or later returns it. Until then STATUS and FAIL read 0. A done
-   that falls during the crossing, because of a core reset, either leaves the copy unloaded or lets it load the
-   finished test's own map. It never loads a map that the reset cleared.
+   high. One ``hclk`` edge after the synchronized done rises, the register port samples the fail flags. If CTRL.RUN is 1
+   at that edge, it sets STATUS.DONE and loads FAIL from the sample three edges later, but only if the synchronized done
+   stayed high throughout. RUN counts only at the sample: if it falls afterwards, the commit still happens on the same
+   condition, and a write that takes RUN from 0 to 1 at or before the commit's edge cancels it. With a commit,
+   STATUS.DONE is set at the sixth or seventh ``hclk`` edge after the core's done rises, and a read whose address phase
+   is sampled at that edge or later returns it. Until then STATUS and FAIL read 0. A done that falls during the
+   crossing, because of a core reset, either leaves the copy unloaded or lets it load the finished test's own map. It
+   never loads a map that the reset cleared.
 6. Software reads STATUS and FAIL, then writes RUN = 0. The core sees RUN low, clears done and returns to idle. The
    copy keeps its value until the next 0-to-1 write of RUN or ``hresetn``.
 
-A RUN that falls during a test does not abort it; that test's result is not recorded, because the copy is loaded only
-while RUN is 1. A RUN that rises again before such a test ends is served by it.
+A RUN that falls during a test does not abort it; that test's result is not recorded unless RUN is 1 again when the
+test's done is sampled. A RUN that rises again before such a test ends is served by it.
 
 The macro behavioural models used by the testbench inject a fault through a package with the variables ``fault_on``,
 ``fault_instance``, ``fault_addr``, ``fault_bit`` and ``fault_value``. A model whose instance path, with backslashes and
@@ -514,7 +527,9 @@ reissue queue, pending counts, divergent engine and memory-test sequencer with i
 fabric domain: the register port, CTRL and the fabric-side copy of done and the fail map. The two synchronizers, RUN's
 into ``clk`` (``u_mbist.u_run_sync``) and done's into ``hclk`` (``u_regs.u_done_sync``), have no reset. They keep
 following their inputs through either reset and settle two edges of their own clock after the input does. Neither
-reset touches the other domain's state. Both clocks must run while their reset is low.
+reset touches the other domain's state. Both clocks must run while their reset is low. At other times either clock may
+stop and the other domain goes on working: AHB-Lite transfers keep zero wait states while ``clk`` is stopped, loads are
+served while ``hclk`` is stopped, and a crossing completes once the stopped clock runs again.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -566,7 +581,10 @@ synchronously by the AHB system.
 * A core done that was crossing when ``hresetn`` began is ignored for the same reason. The done synchronizer is not
   reset and may still show done after the reset, but RUN is 0 by then.
 
-Both resets together leave the unit idle, with RUN = 0 and the copy cleared.
+Both resets together leave the unit idle, with RUN = 0 and the copy cleared, when ``hresetn`` is first sampled low at
+least one ``clk`` cycle before ``rst_n`` rises. Otherwise RUN's synchronizer may still show a RUN of 1 at edge *r*\ +2,
+and the test restarts as under Core reset alone and holds ``req_ready`` low for a test's length, about 18.7 us; its
+result is not recorded, since RUN is 0.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -614,13 +632,16 @@ Same line, two loads on consecutive clocks
 
 Same set, fill against hits
     A fill updates its set with a read-modify-write over two cache slots, because the tag macro has no write mask. The
-    victim is the lowest invalid way, or else the pseudo-LRU way. Its valid bit is cleared at the end of the read
-    slot's tag cycle, before any bank is written, and the new line becomes valid when all eight banks are written. A
-    lookup before the clear may hit the victim's old line and gets correct data; a lookup after it misses. A fill whose
-    line is already valid in the set writes nothing. That is a refetch: a load that missed before the line's first fill
-    was written asks for the line again once that slot is freed, and is served from the second fill's line buffer.
-    Fills are written one at a time, so two fills to one set never overwrite each other's tag. At most one way hits
-    any lookup.
+    victim is the lowest invalid way, or else the pseudo-LRU way. Each set holds a three-bit pseudo-LRU tree: one bit
+    picks ways 0 and 1 or ways 2 and 3, and one bit in each pair picks its way. Every lookup that hits the set, from the
+    pipeline or the engine, and every fill write point the tree away from that way. ``rst_n`` clears it, which makes way
+    0 the pseudo-LRU way, and the memory test leaves it unchanged. The victim's valid bit is cleared at the end of the
+    read slot's tag cycle, before any bank is written, and the new line becomes valid when all eight banks are written.
+    A lookup before the clear may hit the victim's old line and gets correct data; a lookup after it misses. A fill
+    whose line is already valid in the set writes nothing. That is a refetch: a load that missed before the line's first
+    fill was written asks for the line again once that slot is freed, and is served from the second fill's line buffer.
+    Fills are written one at a time, so two fills to one set never overwrite each other's tag. At most one way hits any
+    lookup.
 
 Same wave
     Results of one wave come in request order (see Order). A scalar hit of a wave with an older load pending is
