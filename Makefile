@@ -9,11 +9,12 @@ THREADS ?= 8
 all: place
 
 help:
-	@echo "make model | bench | synth | floorplan | place | route | gds | check | eco | check-eco-all | handoff | check-handoff | handoff-top | signoff"
+	@echo "make model | bench | replacement-bench | synth | floorplan | place | route | gds | check | eco | check-eco-all | handoff | check-handoff | handoff-top | signoff"
 
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tests/tests.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/eco.mk

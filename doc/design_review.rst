@@ -247,11 +247,27 @@ alone:
    * - ``tag_array.sv:284``, ``!touch_way[1]`` stuck at 0 in ``g_plru[4]``
      - The first tree bit of sets 32 to 39 always points to ways 0 and 1, so a fill there may evict another way than
        the reference's. Only a set filled past its four ways shows it, as a later miss on the evicted line.
-     - Open. Not run side by side; the bench is locked and takes no new test.
+     - Caught since mutants-2 by the replacement-order bench (``cfu_replacement_tb``, seed 1). It survives the
+       locked bench alone, which is what a release counts.
    * - ``tag_array.sv:281``, the reset condition of ``g_plru[4]`` inverted
      - Sets 32 to 39 are cleared at each of their gate's clocks instead of updated, so their tree bits stay at 0 and
        their victims differ from the reference's, as above.
-     - Open, for the same reason.
+     - The same as the row above.
+
+The locked bench's reference model checks only that a miss request never names a line that no fill could have
+evicted, so it passes any victim in a full set. The replacement-order bench keeps each set's four ways and tree as
+the interface gives them under "Same set, fill against hits", issues one load at a time and lets the unit go quiet
+after each, and then requires a miss request for exactly the lines that the model does not hold. Its directed part
+fills every one of the 64 sets and takes a victim in each tree state where the root and the two pair bits name
+different ways, with hits from the pipeline and from the engine. A random part follows a core reset. The fault
+``tests/faults/plru_root_bit.patch``, in which ``plru_way`` picks the pair with the first pair's bit instead of the
+root (``tag_array.sv:198``), fails it at the first probe of set 0, and sign-off's faults check holds it there.
+
+Two things remain that no bench at the ports can show. Every way of a set is invalid after ``rst_n`` or a memory
+test, so fills take ways 0 to 3 in order, and the fills of ways 1 and 3 rewrite all three tree bits before the set is
+full. The tree's reset value, and the memory test leaving the tree alone, therefore change no output, and a fault in
+either goes uncaught. The bench also assumes that a fill is written within ten idle clocks of the load's return,
+which the documents leave open.
 
 A mutant of the retry group field (``divergent_engine.sv:573``) survived on the frozen RTL too. Every group field is
 constant 0 when ``VLANES`` is 32, and sign-off proved it equivalent on the RTL with DR-20 and again in mutants-1. With

@@ -68,3 +68,10 @@ needs = ["build/route/jacksmelt_cfu.def"]
 build = "mkdir -p build/checks && python3 tests/faults/moved_cells.py build/route/jacksmelt_cfu.def build/checks/eco_trial.def"
 command = "mkdir -p build/checks && { test -f build/checks/eco_trial.def || cp build/route/jacksmelt_cfu.def build/checks/eco_trial.def; } && make check-eco ECO_DEF=build/checks/eco_trial.def"
 says = "FAIL  changed instances"
+
+# Replacement-order bench (make replacement-bench): the victim's pair picked by the first pair's bit instead of the
+# tree's root bit
+[[fault]]
+patch = "tests/faults/plru_root_bit.patch"
+command = "make replacement-bench"
+says = "BENCH FAIL"

@@ -56,6 +56,14 @@ model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram7_64x28.sv"]
 
+# Replacement-order bench: the cache's victims against a model of each set's ways and pseudo-LRU tree
+[[extra_bench]]
+top = "cfu_replacement_tb"
+files = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram_256x64.sv",
+  "tb/models/fakeram7_64x28.sv", "tb/cfu_ref_model.sv", "tb/cfu_stimulus.sv", "tb/cfu_fabric.sv",
+  "tests/cfu_replacement_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Timing modes
 [[mode]]
 name = "func"
