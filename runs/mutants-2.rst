@@ -64,7 +64,18 @@ draw is the one of signoff-15.
      - 99.1%, 98.6%
      - 99.1%, 98.6%
 
-The fault fails at the first probe of set 0 (seed 1):
+The fault fails at the first probe of set 0 (seed 1). The coverage and mutant checks of CI's first step, run alone
+(``--only coverage,mutants -j 4``) on a copy of the checkout with the fault applied, both fail on that run and end
+``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 138 s
+           error run: run seed=1 of cfu_replacement_tb does not pass: BENCH FAIL line 0cbf0f46400, ...
+   ERROR mutants      0 of 1 items passed, 153 s
+           error run: with no mutant on, run seed=1 of cfu_replacement_tb does not pass on the RTL as Yosys reads it: ...
+
+The bench's line in full:
 
 .. code-block:: text
 
