@@ -31,8 +31,9 @@ Results
 -------
 
 ``signoff run signoff/jacksmelt_cfu.toml --only lock,design,bench,coverage,mutants -j 8`` (CI's first step) and
-``--only faults -j 6`` on ``ab2947f``'s RTL and locked bench with the new bench, configuration and fault added. The
-draw is the one of signoff-15.
+``--only faults -j 6`` on the files of ``19ad7c2``: ``ab2947f``'s RTL and locked bench with the new bench,
+configuration and fault added. The draw is the one of signoff-15. CI passed on a clean clone of ``19ad7c2`` with an
+empty home folder (14 steps, 17.5 minutes on eight threads).
 
 .. code-block:: text
 

@@ -324,7 +324,7 @@ this file give the paths and the cause of each change.
      - 0
      - 28 of 28 recorded figures within their tolerances; 21.304 mW standard cells
    * - mutants-2
-     - ``ab2947f``'s RTL and locked bench, with the replacement-order bench and its fault
+     - ``19ad7c2`` (``ab2947f``'s RTL and locked bench, with the replacement-order bench and its fault)
      - sign-off's lock, design, bench, coverage and mutant checks (28 of 30 and 18 of 20 caught with both benches,
        27 and 17 by the locked bench alone) and its faults check (9 of 9, the replacement-order fault among them)
      - n/a
